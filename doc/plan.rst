@@ -1,0 +1,115 @@
+Hagetmau-TIFB design plan
+=========================
+
+``tifb`` is the time interleaver and frame builder of a four-channel DVB-T2
+exciter, in IHP SG13G2 at 100.571 MHz. Each channel takes rotated,
+cell-interleaved cells from the BICM mapper, time-interleaves each PLP in a
+shared SRAM store, and builds T2 frames for the frequency interleaver. The
+block is implemented flat as one level, ``tifb``. What is seen at the ports and
+registers is specified in the interface specification. This plan covers the
+structure, the clocking, the memories and the floorplan.
+
+Clocks, resets and modes
+------------------------
+
+============== ======================================================================
+name           value
+============== ======================================================================
+``clk_core``   9.943 ns (100.571 MHz, 11 times 64/7 MHz); 40 ns in scan shift
+``clk_ring``   40 ns (25 MHz), asynchronous to ``clk_core``
+``rst_core_n`` active low, asserted asynchronously, released through a synchronizer
+``rst_ring_n`` as above, in the ``clk_ring`` domain
+``func``       ``scan_en`` = 0, ``test_mode`` = 0
+``shift``      ``scan_en`` = 1, ``test_mode`` = 1, both clocks at 25 MHz
+============== ======================================================================
+
+``test_mode`` bypasses the reset synchronizers and forces every clock gate open
+through its test enable.
+
+Units
+-----
+
+================== ======== ===========================================================
+unit               one per  function
+================== ======== ===========================================================
+``tifb_cell_in``   channel  input registers and skid buffers for the cell and L1 streams
+``tifb_plp_table`` channel  shadow and active PLP table and frame parameters, commits
+``tifb_ti_wr_agen`` channel write addresses, FEC-block and TI-block counts, in-place wait
+``tifb_ti_rd_agen`` channel read addresses, skipped columns, per-frame shares
+``tifb_frame_builder`` channel frame sequencer, L1, PLP, auxiliary and dummy cells,
+                            output FIFO and output register
+``tifb_channel``   channel  the channel's units and its status counters
+``tifb_bank_arbiter`` block 16 round-robin arbiters over 8 ports, grant in one cycle
+``tifb_bank_port`` bank     request select, SRAM input registers, read capture register
+``tifb_mem_hub``   block    the arbiters, bank ports and SRAMs, return select
+``tifb_sram_1024x64`` bank  wrapper of ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
+``tifb_ring_node`` block    ring node on ``clk_ring``, request side of the crossing
+``tifb_regs``      block    register decode on ``clk_core``, response side of the crossing
+``tifb_sync``, ``tifb_reset_sync``, ``tifb_clkgate`` as needed  synchronizer, reset
+                            synchronizer and clock-gate wrappers
+================== ======== ===========================================================
+
+Channel to memory hub
+~~~~~~~~~~~~~~~~~~~~~
+
+Each channel has one write port and one read port on the hub. Both are
+request-and-grant ports.
+
+==================== ===== ====================================================
+signal (channel c)   dir   function
+==================== ===== ====================================================
+``wr_req``           to    a write is requested; held with its payload until granted
+``wr_addr[12:0]``    to    absolute cell address in the channel's store
+``wr_data[27:0]``    to    cell
+``wr_gnt``           from  the request is accepted in this cycle
+``rd_req``           to    a read is requested; held until granted
+``rd_addr[12:0]``    to    absolute cell address
+``rd_gnt``           from  the request is accepted in this cycle
+``rd_ret_valid``     from  read data returned, ``READ_RETURN`` cycles after the grant
+``rd_ret_data[27:0]`` from the cell
+==================== ===== ====================================================
+
+Grant is combinational from the request in the same cycle. Requests from the
+channel come straight from registers. Returns arrive in grant order, with a
+fixed delay. The bank of a request is ``addr[3:0]``, its half ``addr[4]`` and
+its SRAM word ``{c, addr[12:5]}``.
+
+Register bus
+~~~~~~~~~~~~
+
+``tifb_regs`` decodes the ring requests and drives one register bus to the four
+channels: ``cfg_write``, ``cfg_read`` (one-cycle pulses), ``cfg_channel[1:0]``,
+``cfg_addr[7:0]`` and ``cfg_wdata[31:0]``. The selected channel answers with
+``cfg_rdata[31:0]`` and ``cfg_error`` in the cycle after the pulse.
+
+Read pipeline
+-------------
+
+===== ========================================================== ============
+cycle stage                                                      where
+===== ========================================================== ============
+0     frame-builder request register                             channel
+1     arbitration and grant (in cycle 0), bank input register    hub, bank port
+2     SRAM samples its inputs                                    bank
+3     SRAM access (7.23 to 7.35 ns at the slow corner), capture  bank port
+      register at the data pins
+4     return of the addressed 28-bit cell, selected by channel   hub
+5     channel output register                                    channel
+===== ========================================================== ============
+
+The read latency is 5 cycles from the request register to the channel's
+output register, within the limit of 7. ``READ_RETURN`` is 4. Each port holds
+at most one request. A channel needs one write and one read per 11 cycles, and
+each round-robin arbiter serves every requesting port at least once in 8
+cycles, so the throughput holds with all four channels on one bank.
+
+Memories
+--------
+
+Every bank is an ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` behind
+``tifb_sram_1024x64``, with ``A_DLY`` tied to 1, the BIST inputs tied off and
+``A_MEN`` forced low while ``scan_en`` is high. A cell is written alone, into
+bits 27:0 of its half, with the bit mask. The read data appears 7.23 to 7.35 ns
+after the clock at the slow corner (kit data sheet), so the capture register
+stands at the data pins, and the SRAM clocks arrive about 0.9 ns ahead of the
+bank-port registers.
