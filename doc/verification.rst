@@ -41,11 +41,21 @@ op   name           action
                     ``frame`` (frames counted from 0)
 4    wait done      wait until every channel has output all its expected cells
 5    wait cycles    wait ``data`` ``clk_core`` cycles
+6    start traffic  start every cell source and L1 source of the case
 ==== ============== =====================================================================
+
+The sources stay idle until the *start traffic* operation, which follows the
+first commit of a case, because every PLP is off before it.
 
 A commit written right after a *wait frame* for frame k is loaded at the start
 of frame k + 1, which the model assumes. Every frame of a case is long enough
 for this.
+
+The reset runs use two cases. The run ``reset_core`` plays the case
+``reset_a`` until the reset, checking each output cell against the start of
+the expected output, and then the case ``reset_b`` from its beginning, checked
+in full. The L1 streams of ``reset_b`` begin with a short partial share that
+ends with bit 0 set, which the block drops after the reset.
 
 Runs
 ----
