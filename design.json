@@ -1,0 +1,90 @@
+{
+  "top": "tifb",
+  "files": [
+    "rtl/tifb_pkg.sv",
+    "rtl/tifb_sync.sv",
+    "rtl/tifb_reset_sync.sv",
+    "rtl/tifb_clkgate.sv",
+    "rtl/tifb_sram_1024x64.sv",
+    "rtl/tifb_bank_arbiter.sv",
+    "rtl/tifb_bank_port.sv",
+    "rtl/tifb_mem_hub.sv",
+    "rtl/tifb_cell_in.sv",
+    "rtl/tifb_plp_table.sv",
+    "rtl/tifb_ti_wr_agen.sv",
+    "rtl/tifb_ti_rd_agen.sv",
+    "rtl/tifb_frame_builder.sv",
+    "rtl/tifb_channel.sv",
+    "rtl/tifb_ring_node.sv",
+    "rtl/tifb_regs.sv",
+    "rtl/tifb.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 9.943,
+      "target_ns": 9.943
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "tifb_tb",
+    "files": [
+      "tb/tifb_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=order",
+      "+test=resync",
+      "+test=reconfig",
+      "+test=shapes",
+      "+test=drops",
+      "+test=stalls",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_both"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/tifb_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/constraints/tifb.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_cell",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
