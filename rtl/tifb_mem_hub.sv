@@ -27,6 +27,7 @@ module tifb_mem_hub #(
 
   logic [7:0][8:0]   port_address;
   logic [15:0][7:0]  bank_grant;
+  logic [7:0][15:0]  port_grant;
   logic [15:0][3:0]  bank_return_to;
   logic [15:0][27:0] bank_return_data;
   logic [3:0]        return_valid;
@@ -69,30 +70,38 @@ module tifb_mem_hub #(
   end
 
   // GRANTS BACK TO THE PORTS
-  always_comb begin
-    wr_gnt = '0;
-    rd_gnt = '0;
-    for (int bank = 0; bank < 16; bank++) begin
-      for (int channel = 0; channel < 4; channel++) begin
-        wr_gnt[channel] = wr_gnt[channel] | bank_grant[bank][2 * channel];
-        rd_gnt[channel] = rd_gnt[channel] | bank_grant[bank][2 * channel + 1];
-      end
+  for (genvar port = 0; port < 8; port++) begin : g_port_grant
+    for (genvar bank = 0; bank < 16; bank++) begin : g_bank
+      assign port_grant[port][bank] = bank_grant[bank][port];
     end
+  end
+
+  for (genvar channel = 0; channel < 4; channel++) begin : g_grant
+    assign wr_gnt[channel] = |port_grant[2 * channel];
+    assign rd_gnt[channel] = |port_grant[2 * channel + 1];
   end
 
   // RETURN SELECT
   // A read port is granted at most once a cycle, so at most one bank returns to a channel.
-  always_comb begin
-    return_valid = '0;
-    return_data = '0;
-    for (int channel = 0; channel < 4; channel++) begin
+  for (genvar channel = 0; channel < 4; channel++) begin : g_return
+    logic [15:0] hit;
+    logic [27:0] data;
+
+    for (genvar bank = 0; bank < 16; bank++) begin : g_bank
+      assign hit[bank] = bank_return_to[bank][channel];
+    end
+
+    always_comb begin
+      data = '0;
       for (int bank = 0; bank < 16; bank++) begin
-        if (bank_return_to[bank][channel]) begin
-          return_valid[channel] = 1'b1;
-          return_data[channel] = return_data[channel] | bank_return_data[bank];
+        if (hit[bank]) begin
+          data = data | bank_return_data[bank];
         end
       end
     end
+
+    assign return_valid[channel] = |hit;
+    assign return_data[channel] = data;
   end
 
   // RETURN REGISTER

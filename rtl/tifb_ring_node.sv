@@ -183,10 +183,6 @@ module tifb_ring_node #(
             count <= '0;
             ring_in_ready <= 1'b1;
             state <= RECEIVE;
-          end else if (!core_ready) begin
-            responding <= 1'b1;
-            refused <= 1'b1;
-            state <= SEND;
           end else begin
             responding <= 1'b1;
             refused <= 1'b0;
@@ -194,7 +190,7 @@ module tifb_ring_node #(
           end
         end
 
-        // The previous access may still hold its acknowledge high.
+        // The previous access can still hold its acknowledge high.
         WAIT_IDLE: begin
           if (!core_ready) begin
             refused <= 1'b1;
