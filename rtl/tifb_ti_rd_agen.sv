@@ -1,0 +1,297 @@
+// Read side of the time interleaver: per-PLP reader contexts, skipped ranks and frame shares.
+module tifb_ti_rd_agen
+  import tifb_pkg::*;
+#(
+  parameter int PLP_DEPTH = 6
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  // active table
+  input  logic [PLP_DEPTH-1:0][12:0]    plp_base,
+  input  logic [PLP_DEPTH-1:0][12:0]    plp_rows,
+  input  logic [PLP_DEPTH-1:0][12:0]    plp_last,
+
+  // stored block taken at an interleaving-frame start
+  input  logic                          take_valid,
+  input  logic [2:0]                    take_plp,
+  input  logic [12:0]                   take_stride,
+  input  logic [12:0]                   take_cells,
+  input  logic [12:0]                   take_share,
+  input  logic [1:0]                    take_extra,
+
+  // frame shares
+  input  logic [PLP_DEPTH-1:0][1:0]     frame_phase,
+  input  logic                          frame_begin,
+  output logic                          sum_done,
+  output logic [13:0]                   frame_plp_cells,
+  output logic                          idle,
+
+  // read issue
+  input  logic                          read_allow,
+  output logic                          read_issue,
+  output logic                          rd_req,
+  output logic [12:0]                   rd_addr,
+  input  logic                          rd_gnt,
+
+  // position for the writer
+  output logic [PLP_DEPTH-1:0][12:0]    read_rank,
+  output logic [PLP_DEPTH-1:0]          read_done
+);
+
+  localparam int INDEX_BITS = $clog2(PLP_DEPTH);
+
+  // READER CONTEXTS
+
+  logic        ctx_done [PLP_DEPTH];       // no unread cell stored
+  logic [12:0] ctx_rank [PLP_DEPTH];
+  logic [12:0] ctx_cell [PLP_DEPTH];       // cell index at the rank
+  logic [12:0] ctx_addr [PLP_DEPTH];
+  logic [12:0] ctx_stride [PLP_DEPTH];
+  logic [12:0] ctx_cells [PLP_DEPTH];      // W of the block
+  logic [12:0] ctx_share [PLP_DEPTH];      // W div P_I
+  logic [1:0]  ctx_extra [PLP_DEPTH];      // W mod P_I
+  logic [12:0] ctx_remaining [PLP_DEPTH];
+  logic [12:0] ctx_frame_left [PLP_DEPTH];
+
+  always_comb begin
+    for (int p = 0; p < PLP_DEPTH; p++) begin
+      read_rank[p] = ctx_rank[p];
+      read_done[p] = ctx_done[p];
+    end
+  end
+
+  // CONTROL
+
+  typedef enum logic [2:0] {
+    READER_IDLE,
+    READER_SUM,
+    READER_NEXT,
+    READER_LOAD,
+    READER_WALK
+  } reader_state_t;
+
+  reader_state_t reader_state;
+  logic [2:0]    cur;
+  logic          cur_last;
+
+  assign cur_last = {29'd0, cur} == PLP_DEPTH - 1;
+
+  // WORKING CONTEXT
+
+  logic [12:0] work_rank;
+  logic [12:0] work_cell;
+  logic [12:0] work_addr;
+  logic [12:0] work_stride;
+  logic [12:0] work_cells;
+  logic [12:0] work_remaining;
+  logic [12:0] work_frame_left;
+  logic [12:0] work_base;
+  logic [12:0] work_rows;
+  logic [12:0] work_last;
+
+  // RANK STEP
+
+  logic [12:0] step_rank;
+  logic [13:0] step_cell_sum;
+  logic [13:0] step_cell_wrap;
+  logic [13:0] step_addr_sum;
+  logic [13:0] step_addr_wrap;
+  logic [12:0] step_cell;
+  logic [12:0] step_addr;
+  logic        step_at_last;
+  logic        rank_real;
+  logic        walking;
+  logic        granted;
+  logic        skip;
+
+  assign step_rank      = work_rank + 13'd1;
+  assign step_at_last   = step_rank == work_last;
+  assign step_cell_sum  = {1'b0, work_cell} + {1'b0, work_rows};
+  assign step_cell_wrap = step_cell_sum - {1'b0, work_last};
+  assign step_addr_sum  = {1'b0, work_addr} + {1'b0, work_stride};
+  assign step_addr_wrap = step_addr_sum - {1'b0, work_last};
+  assign step_cell      = step_at_last ? work_last
+                        : step_cell_wrap[13] ? step_cell_sum[12:0] : step_cell_wrap[12:0];
+  assign step_addr      = step_at_last ? work_last
+                        : step_addr_wrap[13] ? step_addr_sum[12:0] : step_addr_wrap[12:0];
+
+  assign rank_real  = work_cell < work_cells;
+  assign walking    = (reader_state == READER_WALK) && (work_frame_left != 13'd0);
+  assign granted    = rd_req && rd_gnt;
+  assign skip       = walking && !rd_req && !rank_real;
+  assign read_issue = walking && !rd_req && rank_real && read_allow;
+
+  // SEQUENCE
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reader_state    <= READER_IDLE;
+      cur             <= '0;
+      sum_done        <= 1'b0;
+      frame_plp_cells <= '0;
+    end else begin
+      sum_done <= 1'b0;
+      case (reader_state)
+        READER_IDLE: begin
+          if (frame_begin) begin
+            reader_state    <= READER_SUM;
+            cur             <= '0;
+            frame_plp_cells <= '0;
+          end
+        end
+        READER_SUM: begin
+          frame_plp_cells <= frame_plp_cells + {1'b0, ctx_frame_left[cur[INDEX_BITS-1:0]]};
+          if (cur_last) begin
+            reader_state <= READER_NEXT;
+            cur          <= '0;
+            sum_done     <= 1'b1;
+          end else begin
+            cur <= cur + 3'd1;
+          end
+        end
+        READER_NEXT: begin
+          if (ctx_frame_left[cur[INDEX_BITS-1:0]] != 13'd0) begin
+            reader_state <= READER_LOAD;
+          end else if (cur_last) begin
+            reader_state <= READER_IDLE;
+          end else begin
+            cur <= cur + 3'd1;
+          end
+        end
+        READER_LOAD: begin
+          reader_state <= READER_WALK;
+        end
+        default: begin
+          if ((work_frame_left == 13'd0) && !rd_req) begin
+            if (cur_last) begin
+              reader_state <= READER_IDLE;
+            end else begin
+              reader_state <= READER_NEXT;
+              cur          <= cur + 3'd1;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  assign idle = (reader_state == READER_IDLE) && !rd_req;
+
+  // READ REQUEST
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_req  <= 1'b0;
+      rd_addr <= '0;
+    end else if (read_issue) begin
+      rd_req  <= 1'b1;
+      rd_addr <= work_base + work_addr;
+    end else if (rd_gnt) begin
+      rd_req <= 1'b0;
+    end
+  end
+
+  // CONTEXT UPDATES
+
+  // The rank advances at the grant, never at the request, because the writer of the next
+  // TI-block may use a place as soon as its rank has passed.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      work_rank       <= '0;
+      work_cell       <= '0;
+      work_addr       <= '0;
+      work_stride     <= '0;
+      work_cells      <= '0;
+      work_remaining  <= '0;
+      work_frame_left <= '0;
+      work_base       <= '0;
+      work_rows       <= '0;
+      work_last       <= '0;
+      for (int p = 0; p < PLP_DEPTH; p++) begin
+        ctx_done[p]       <= 1'b1;
+        ctx_rank[p]       <= '0;
+        ctx_cell[p]       <= '0;
+        ctx_addr[p]       <= '0;
+        ctx_stride[p]     <= '0;
+        ctx_cells[p]      <= '0;
+        ctx_share[p]      <= '0;
+        ctx_extra[p]      <= '0;
+        ctx_remaining[p]  <= '0;
+        ctx_frame_left[p] <= '0;
+      end
+    end else begin
+      if (take_valid) begin
+        for (int p = 0; p < PLP_DEPTH; p++) begin
+          if (take_plp == p[2:0]) begin
+            ctx_done[p]      <= take_cells == 13'd0;
+            ctx_rank[p]      <= '0;
+            ctx_cell[p]      <= '0;
+            ctx_addr[p]      <= '0;
+            ctx_stride[p]    <= take_stride;
+            ctx_cells[p]     <= take_cells;
+            ctx_share[p]     <= take_share;
+            ctx_extra[p]     <= take_extra;
+            ctx_remaining[p] <= take_cells;
+          end
+        end
+      end
+
+      // frame k of an interleaving frame carries one cell more while k < W mod P_I
+      if (frame_begin) begin
+        for (int p = 0; p < PLP_DEPTH; p++) begin
+          if (ctx_done[p]) begin
+            ctx_frame_left[p] <= '0;
+          end else if (frame_phase[p] < ctx_extra[p]) begin
+            ctx_frame_left[p] <= ctx_share[p] + 13'd1;
+          end else begin
+            ctx_frame_left[p] <= ctx_share[p];
+          end
+        end
+      end
+
+      if (reader_state == READER_LOAD) begin
+        for (int p = 0; p < PLP_DEPTH; p++) begin
+          if (cur == p[2:0]) begin
+            work_rank       <= ctx_rank[p];
+            work_cell       <= ctx_cell[p];
+            work_addr       <= ctx_addr[p];
+            work_stride     <= ctx_stride[p];
+            work_cells      <= ctx_cells[p];
+            work_remaining  <= ctx_remaining[p];
+            work_frame_left <= ctx_frame_left[p];
+            work_base       <= plp_base[p];
+            work_rows       <= plp_rows[p];
+            work_last       <= plp_last[p];
+          end
+        end
+      end
+
+      if (skip || granted) begin
+        work_rank <= step_rank;
+        work_cell <= step_cell;
+        work_addr <= step_addr;
+        for (int p = 0; p < PLP_DEPTH; p++) begin
+          if (cur == p[2:0]) begin
+            ctx_rank[p] <= step_rank;
+            ctx_cell[p] <= step_cell;
+            ctx_addr[p] <= step_addr;
+          end
+        end
+      end
+
+      if (granted) begin
+        work_remaining  <= work_remaining - 13'd1;
+        work_frame_left <= work_frame_left - 13'd1;
+        for (int p = 0; p < PLP_DEPTH; p++) begin
+          if (cur == p[2:0]) begin
+            ctx_remaining[p]  <= work_remaining - 13'd1;
+            ctx_frame_left[p] <= work_frame_left - 13'd1;
+            ctx_done[p]       <= work_remaining == 13'd1;
+          end
+        end
+      end
+    end
+  end
+
+endmodule
