@@ -4,7 +4,7 @@ cd "$(dirname "$0")/.."
 
 build=build/tb
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-rtl=${RTL:-$(ls rtl/*.sv)}
+rtl=${RTL:-$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')}
 
 mkdir -p $build
 verilator --binary --timing -Wno-fatal -j 4 --threads 1 --timescale 1ns/1ps \

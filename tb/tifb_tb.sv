@@ -348,9 +348,9 @@ module tifb_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       if (core_armed && quiet_cycles < 3
           && (source_ready[c] || source_ready[c + CHANNELS] || out_valid[c]))
-        fail($sformatf("ch%0d cell_ready %0d l1_ready %0d out_valid %0d %s rst_core_n",
-                       c, source_ready[c], source_ready[c + CHANNELS], out_valid[c],
-                       rst_core_n ? "within two cycles after" : "during"));
+        fail($sformatf("ch%0d cell_ready %0d l1_ready %0d out_valid %0d with rst_core_n %0d, %0d cycles after release",
+                       c, source_ready[c], source_ready[c + CHANNELS], out_valid[c], rst_core_n,
+                       quiet_cycles));
       if (core_armed && rst_core_n
           && ($isunknown({source_ready[c], source_ready[c + CHANNELS], out_valid[c]})
               || (out_valid[c] && $isunknown(out_cell(c)))))
@@ -495,7 +495,10 @@ module tifb_tb;
   endfunction
 
   function automatic string access_name(logic [2:0] kind);
-    return kind == KIND_WRITE ? "write" : "read";
+    string name = "read";
+    if (kind == KIND_WRITE)
+      name = "write";
+    return name;
   endfunction
 
   function automatic void expect_silent_ring(string where);
@@ -567,9 +570,9 @@ module tifb_tb;
       fail($sformatf("error response to %s %04h (last flit at %0.1f ns, rst_core_n low %0.1f to %0.1f ns)",
                      access_name(kind), address, last_flit_time, core_reset_fall, core_reset_rise));
     if (!error && required)
-      fail($sformatf("no error bit on %s %04h (%s; last flit at %0.1f ns, rst_core_n low %0.1f to %0.1f ns)",
-                     access_name(kind), address, bad_address ? "bad address" : "core in reset",
-                     last_flit_time, core_reset_fall, core_reset_rise));
+      fail($sformatf("no error bit on %s %04h (bad address %0d, last flit at %0.1f ns, rst_core_n low %0.1f to %0.1f ns)",
+                     access_name(kind), address, bad_address, last_flit_time, core_reset_fall,
+                     core_reset_rise));
     if (error && read_data != 0)
       fail($sformatf("read %04h with error returned %08h", address, read_data));
     ring_busy = 1'b0;
@@ -890,25 +893,34 @@ module tifb_tb;
   endtask
 
   // RESET RUNS
+  function automatic bit mid_traffic(output int channel);
+    for (int c = 0; c < CHANNELS; c++)
+      if (frames_seen[c] >= 1 && out_index[c] >= out_count[c] / 8 && out_index[c] < out_count[c]
+          && !expected[c][out_index[c]][29]
+          && source_next[c] > 0 && source_next[c] < source_count[c]
+          && !source_cells[c][source_next[c] - 1][0]) begin
+        channel = c;
+        return 1'b1;
+      end
+    channel = 0;
+    return 1'b0;
+  endfunction
+
   task automatic run_reset_core();
     logic [31:0] data;
     bit error;
     bit answered;
     int fallback;
+    int point;
 
-    // Reset point in channel 0's traffic: inside a frame and an FEC block
+    // Reset point: some channel inside a frame and inside an FEC block
     load_case(first_case);
     fallback = out_count[0] * 3 / 4;
     fork
       play_script(1'b0);
       begin
-        forever begin
+        while (!mid_traffic(point)) begin
           @(posedge clk_core);
-          if (frames_seen[0] >= 1 && out_index[0] >= out_count[0] / 4
-              && out_index[0] < out_count[0] && !expected[0][out_index[0]][29]
-              && source_next[0] > 0 && source_next[0] < source_count[0]
-              && !source_cells[0][source_next[0] - 1][0])
-            break;
           if (out_index[0] >= fallback) begin
             $display("note: no reset point inside an FEC block, resetting mid-frame");
             break;
@@ -918,8 +930,8 @@ module tifb_tb;
       end
     join
     wait (!ring_busy);
-    $display("core reset after ch0 output cell %0d and input cell %0d", out_index[0],
-             source_next[0]);
+    $display("core reset after ch%0d output cell %0d and input cell %0d", point,
+             out_index[point], source_next[point]);
 
     // Cell inputs keep offering a cell through the reset, and L1 inputs stop
     @(negedge clk_core);
