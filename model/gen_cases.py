@@ -10,10 +10,9 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from tifb_model import (  # noqa: E402
-    ACTIVE, AUX_START, C_DATA, C_FC, C_P2, CELL_PERIOD, COMMON, CONTROL, DRAINING, DROPS,
-    FEC_ERRORS, FILLERS, FRAMES, ID, L1_ERRORS, L_DATA, N_AUX, N_FC, N_L1, P2_SHAPE,
-    PLP_CFG, PLP_DEPTH, PLP_STATE, QAM16, QAM256, QAM64, SHORT, STATUS, TYPE1, TYPE2,
-    ChannelRun, FrameParams, ModelError, PlpConfig, PlpPlan, flatten, fec_block,
+    ACTIVE, C_DATA, COMMON, CONTROL, DRAINING, DROPS, FEC_ERRORS, FILLERS, FRAMES, ID,
+    L1_ERRORS, L_DATA, PLP_CFG, PLP_DEPTH, PLP_STATE, QAM16, QAM256, QAM64, SHORT, STATUS,
+    TYPE1, TYPE2, ChannelRun, FrameParams, ModelError, PlpConfig, PlpPlan, flatten,
     l1_share, l1_stream, legal_order, register_address)
 
 CHANNELS = 4
@@ -163,7 +162,381 @@ def case_stalls():
     return Case("stalls", channels, structural_end=True)
 
 
-CASES = [case_workload, case_stalls]
+# ORDER
+
+def insert(cells, position, extra):
+    return cells[:position] + extra + cells[position:]
+
+
+def stray(rng, index, count):
+    return [(rng.getrandbits(28) << 4) | (index << 1) for _ in range(count)]
+
+
+def case_order():
+    channels = []
+    params = frame(l_data=4, c_data=990)
+    p_config = plp(COMMON, base=0)
+    q_config = plp(TYPE1, nfec_max=2, nfec=2, p_i=2, base=2025)
+
+    # deadlocking order before the first frame
+    rng = random.Random(300)
+    channel = ChannelPlan(params, {0: p_config, 1: q_config})
+    segments = legal_order([PlpPlan(0, nfec=[1, 1]), PlpPlan(1, p_i=2, nfec=[2])], 2, rng)
+    p0, q0, p1 = segments
+    channel.cells = p0.fec_blocks[0] + q0.fec_blocks[0] + p1.fec_blocks[0] + q0.fec_blocks[1]
+    channel.l1 = l1_stream(rng, shares_for(params, 1), lead=2)
+    channel.features += ["deadlocking order p0, q0 first half, p1, q0 second half",
+                         "order error before the first frame, p1 dropped"]
+    channels.append(channel)
+
+    # the same PLPs in the legal order
+    rng = random.Random(301)
+    channel = ChannelPlan(params, {0: p_config, 1: q_config})
+    segments = legal_order([PlpPlan(0, nfec=[1, 1]), PlpPlan(1, p_i=2, nfec=[2])], 2, rng)
+    cells = flatten(segments)
+    channel.cells = cells[:6075 + 1000]
+    channel.l1 = l1_stream(rng, shares_for(params, 1), lead=1)
+    channel.features += ["legal order of the same PLPs", "next TI-block left part-written"]
+    channels.append(channel)
+
+    # reversed slot order, P_I 1
+    rng = random.Random(302)
+    channel = ChannelPlan(params, {0: p_config, 1: plp(TYPE1, base=2025)})
+    segments = legal_order([PlpPlan(0, nfec=[1] * 3), PlpPlan(1, nfec=[1] * 3)], 3, rng)
+    ordered = []
+    for group in range(3):
+        ordered += sorted([s for s in segments if s.group == group], key=lambda s: -s.plp)
+    channel.cells = flatten(ordered[:5])
+    channel.l1 = l1_stream(rng, shares_for(params, 2), lead=1)
+    channel.features += ["reversed slot order with P_I 1: late frames, no order error"]
+    channels.append(channel)
+
+    # deadlocking order after two frames, with a P_I 2 PLP enabled in traffic
+    rng = random.Random(303)
+    small = frame(l_data=3, c_data=790)
+    large = frame(l_data=4, c_data=790)
+    channel = ChannelPlan(small, {0: p_config})
+    segments = legal_order([PlpPlan(0, nfec=[1] * 4),
+                            PlpPlan(1, p_i=2, first_frame=2, nfec=[1])], 4, rng)
+    p0, p1, p2, q0, p3 = segments
+    half = q0.fec_blocks[0][:1013], q0.fec_blocks[0][1013:]
+    channel.cells = flatten([p0, p1, p2]) + half[0] + flatten([p3]) + half[1]
+    channel.write_frame(0, large)
+    channel.write_plp(0, 1, plp(TYPE1, p_i=2, base=2025))
+    channel.commit(0)
+    channel.l1 = l1_stream(rng, shares_for(small, 1) + shares_for(large, 2), lead=1)
+    channel.features += ["same deadlock after two frames: p2, q0 first half, p3, q0 rest",
+                         "PLP enabled in traffic with P_I 2", "L_DATA change in traffic"]
+    channels.append(channel)
+    return Case("order", channels)
+
+
+# RESYNC
+
+def case_resync():
+    channels = []
+    params = frame(l_data=3, c_data=700)
+
+    # early and missing last-cell flags
+    rng = random.Random(400)
+    channel = ChannelPlan(params, {0: plp(COMMON, nfec_max=2, nfec=2, p_i=2)})
+    block = legal_order([PlpPlan(0, p_i=2, nfec=[2])], 1, rng)[0]
+    early = block.fec_blocks[0][:2000]
+    early[-1] |= 1
+    missing = list(block.fec_blocks[1])
+    missing[-1] &= ~1
+    channel.cells = early + missing
+    channel.l1 = l1_stream(rng, shares_for(params, 2), lead=1)
+    channel.features += ["early last-cell flag: 25 filler cells", "missing last-cell flag",
+                         "N_FEC 2 over P_I 2"]
+    channels.append(channel)
+
+    # L1 cells of the wrong kind and an early end of share
+    rng = random.Random(401)
+    aux = frame(l_data=3, c_data=700, n_aux=30)
+    channel = ChannelPlan(aux, {0: plp(COMMON)})
+    channel.cells = flatten(legal_order([PlpPlan(0, nfec=[1] * 3)], 3, rng))
+    shares = [l1_share(rng, 40, 30) for _ in range(3)]
+    shares[0][5] |= 2
+    shares[1][43] &= ~2
+    shares[2] = shares[2][:21]
+    shares[2][20] |= 1
+    channel.l1 = l1_stream(rng, [], lead=1) + shares[0] + shares[1] + shares[2]
+    channel.features += ["L1 cell with the auxiliary bit", "auxiliary cell without it",
+                         "bit 0 on L1 cell 20 of 70: rest of the share dummy",
+                         "auxiliary cells at T"]
+    channels.append(channel)
+
+    # missing end-of-share marks and realignment
+    rng = random.Random(402)
+    channel = ChannelPlan(params, {0: plp(COMMON)})
+    channel.cells = flatten(legal_order([PlpPlan(0, nfec=[1] * 3)], 3, rng))
+    first = l1_share(rng, 40, 0)
+    first[-1] &= ~1
+    dropped = l1_share(rng, 40, 0)
+    longer = l1_share(rng, 42, 0)
+    channel.l1 = l1_stream(rng, [], lead=1) + first + dropped + longer + l1_share(rng, 40, 0)
+    channel.features += ["share without bit 0: next share dropped",
+                         "share two cells too long: realigned on its bit 0"]
+    channels.append(channel)
+
+    # flags in the second and third TI-blocks, fillers behind the reader
+    rng = random.Random(403)
+    channel = ChannelPlan(params, {0: plp(COMMON)})
+    segments = legal_order([PlpPlan(0, nfec=[1] * 3)], 3, rng)
+    segments[0].fec_blocks[0][-1] &= ~1
+    short = segments[1].fec_blocks[0][:2020]
+    short[-1] |= 1
+    segments[1].fec_blocks[0] = short
+    segments[2].fec_blocks[0][-1] &= ~1
+    channel.cells = flatten(segments)
+    channel.l1 = l1_stream(rng, shares_for(params, 3), lead=4)
+    channel.features += ["five filler cells closing a TI-block written in place",
+                         "two missing flags"]
+    channels.append(channel)
+    return Case("resync", channels)
+
+
+# RECONFIG
+
+def case_reconfig():
+    channels = []
+
+    # N_FEC 1, 1, 0, 1 with skipped columns
+    rng = random.Random(500)
+    params = frame(l_data=3, c_data=700)
+    channel = ChannelPlan(params, {0: plp(COMMON, nfec_max=2, nfec=1)})
+    channel.cells = flatten(legal_order([PlpPlan(0, nfec=[1, 1, 0, 1, 1])], 5, rng))
+    channel.write_plp(0, 0, plp(COMMON, nfec_max=2, nfec=0))
+    channel.commit(0)
+    channel.write_plp(1, 0, plp(COMMON, nfec_max=2, nfec=1))
+    channel.commit(1)
+    channel.read(1, PLP_CFG)
+    channel.read(1, C_DATA)
+    enable_at_end(channel, 2, 1, plp(TYPE1, base=4050))
+    channel.l1 = l1_stream(rng, shares_for(params, 4), lead=1)
+    channel.features += ["N_FEC 1, 1, 0, 1: frame 2 carries no PLP",
+                         "N_FEC,max 2 with N_FEC 1", "shadow read-back"]
+    channels.append(channel)
+
+    # disable, drain, re-enable with a new geometry, L_DATA changes
+    rng = random.Random(501)
+    large = frame(l_data=3, c_data=820)
+    small = frame(l_data=1, c_data=600)
+    plps = {0: plp(COMMON, p_i=4), 1: plp(TYPE1, base=2025)}
+    channel = ChannelPlan(large, plps)
+    plans = [PlpPlan(0, p_i=4, nfec=[1, 1]), PlpPlan(1, nfec=[1, 1]),
+             PlpPlan(1, first_frame=4, nfec=[1, 1])]
+    segments = legal_order(plans, 6, rng)
+    cells = []
+    for segment in segments:
+        cells += flatten([segment])
+        if segment.plp == 1 and segment.group == 1:
+            cells += stray(rng, 1, 3)
+    channel.cells = cells
+    channel.write_plp(0, 1, plp(TYPE1, base=2025, enable=False))
+    channel.commit(0)
+    channel.write(1, L_DATA, small.l_data)
+    channel.write(1, C_DATA, small.c_data)
+    channel.commit(1)
+    channel.write_plp(2, 1, plp(TYPE1, nfec_max=2, base=2025))
+    channel.commit(2)
+    channel.write(3, L_DATA, large.l_data)
+    channel.write(3, C_DATA, large.c_data)
+    enable_at_end(channel, 3, 2, plp(TYPE1, base=6075))
+    channel.l1 = l1_stream(rng, shares_for(large, 2) + shares_for(small, 2)
+                           + shares_for(large, 1), lead=1)
+    channel.features += ["disable at frame 1, draining, off at frame 2",
+                         "cells of a draining PLP with no open TI-block dropped",
+                         "re-enable with N_FEC,max 2 at frame 3, carried from frame 4",
+                         "L_DATA 3 to 1 and back", "P_I 4 beside P_I 1"]
+    channels.append(channel)
+
+    # new PLP in traffic, 64-QAM over P_I 3
+    rng = random.Random(502)
+    params = frame(l_data=3, c_data=950)
+    channel = ChannelPlan(params, {0: plp(COMMON)})
+    plans = [PlpPlan(0, nfec=[1] * 4), PlpPlan(1, QAM64, p_i=3, first_frame=2, nfec=[1])]
+    channel.cells = flatten(legal_order(plans, 4, rng))
+    channel.write_plp(0, 1, plp(TYPE1, QAM64, p_i=3, base=2025))
+    channel.commit(0)
+    enable_at_end(channel, 1, 2, plp(TYPE1, base=4725))
+    channel.l1 = l1_stream(rng, shares_for(params, 3), lead=2)
+    channel.features += ["64-QAM PLP enabled at frame 1, first carried in frame 2",
+                         "P_I 3", "R 405 and 540 in one frame"]
+    channels.append(channel)
+
+    # N_FEC 1 to 2 with a new frame shape
+    rng = random.Random(503)
+    first = frame(l_data=3, c_data=700)
+    second = frame(l_data=5, c_data=800, c_p2=150, n_l1=60, n_p2_log2=1)
+    channel = ChannelPlan(first, {0: plp(COMMON, nfec_max=2, nfec=1)})
+    channel.cells = flatten(legal_order([PlpPlan(0, nfec=[1, 1, 2, 2])], 4, rng))
+    channel.write_frame(0, second)
+    channel.write_plp(0, 0, plp(COMMON, nfec_max=2, nfec=2))
+    channel.commit(0)
+    enable_at_end(channel, 1, 1, plp(TYPE1, base=4050))
+    channel.l1 = l1_stream(rng, shares_for(first, 1) + shares_for(second, 2), lead=1)
+    channel.features += ["N_FEC 1 to 2", "N_P2 1 to 2 and N_L1 40 to 60 in traffic"]
+    channels.append(channel)
+    return Case("reconfig", channels)
+
+
+# SHAPES
+
+def case_shapes():
+    channels = []
+
+    rng = random.Random(600)
+    params = frame(l_data=3, c_data=700, c_p2=300, n_l1=120, n_p2_log2=1, n_aux=10)
+    channel = ChannelPlan(params, {0: plp(COMMON)})
+    channel.cells = flatten(legal_order([PlpPlan(0, nfec=[1, 1])], 2, rng))
+    channel.l1 = l1_stream(rng, shares_for(params, 2), lead=1)
+    channel.features += ["N_P2 2 with 60 L1 cells each", "auxiliary cells at T"]
+    channels.append(channel)
+
+    rng = random.Random(601)
+    params = frame(l_data=2, c_data=750, c_p2=60, n_l1=320, n_p2_log2=4)
+    channel = ChannelPlan(params, {0: plp(COMMON)})
+    channel.cells = flatten(legal_order([PlpPlan(0, nfec=[1, 1])], 2, rng))
+    channel.l1 = l1_stream(rng, shares_for(params, 2), lead=3)
+    channel.features += ["N_P2 16 with 20 L1 cells each"]
+    channels.append(channel)
+
+    rng = random.Random(602)
+    params = frame(l_data=3, c_data=900, n_fc=800, c_fc=700, aux_start=2300, n_aux=50)
+    channel = ChannelPlan(params, {0: plp(COMMON)})
+    channel.cells = flatten(legal_order([PlpPlan(0, nfec=[1, 1])], 2, rng))
+    channel.l1 = l1_stream(rng, shares_for(params, 2), lead=1)
+    channel.features += ["frame closing symbol, N_FC 800 and C_FC 700",
+                         "AUX_START 2,300 above T, auxiliary cells in the closing symbol"]
+    channels.append(channel)
+
+    rng = random.Random(603)
+    params = frame(l_data=2, c_data=700, aux_start=100, n_aux=40)
+    channel = ChannelPlan(params, {0: plp(COMMON, p_i=2)})
+    channel.cells = flatten(legal_order([PlpPlan(0, p_i=2, nfec=[1])], 2, rng))
+    channel.l1 = l1_stream(rng, shares_for(params, 2), lead=2)
+    channel.features += ["AUX_START 100 below T, which is 1,013 then 1,012"]
+    channels.append(channel)
+    return Case("shapes", channels)
+
+
+# DROPS
+
+def case_drops():
+    channels = []
+    params = frame(l_data=3, c_data=700)
+
+    # absent and disabled PLPs, type-2 entry, common after type 1
+    rng = random.Random(700)
+    channel = ChannelPlan(params, {0: plp(TYPE1)})
+    segments = legal_order([PlpPlan(0, nfec=[1] * 5)], 5, rng)
+    cells = insert(flatten(segments[:1]), 100, stray(rng, 7, 5))
+    cells = insert(cells, 1000, stray(rng, 6, 3))
+    cells = insert(cells, 1500, stray(rng, 3, 4))
+    cells += insert(flatten(segments[1:2]), 700, stray(rng, 1, 2))
+    channel.cells = cells + flatten(segments[2:])
+    channel.write_plp(0, 2, plp(TYPE2, base=4050))
+    channel.commit(0)
+    channel.write_plp(1, 2, plp(TYPE1, base=4050, enable=False))
+    channel.write_plp(1, 1, plp(COMMON, base=2025))
+    channel.commit(1)
+    channel.read(1, STATUS)
+    channel.write_plp(2, 1, plp(TYPE1, base=2025, enable=False))
+    enable_at_end(channel, 2, 3, plp(TYPE1, base=6075))
+    channel.l1 = l1_stream(rng, shares_for(params, 4), lead=1)
+    channel.features += ["cells of PLP 7, 6 (absent) and 3, 1 (off) dropped",
+                         "commit refused: type-2 entry", "commit refused: common after type 1"]
+    channels.append(channel)
+
+    # frame overflow, N_FEC above N_FEC,max
+    rng = random.Random(701)
+    overflow = frame(l_data=2, c_data=900, n_aux=10)
+    channel = ChannelPlan(overflow, {0: plp(COMMON)})
+    channel.cells = flatten(legal_order([PlpPlan(0, nfec=[1] * 4)], 4, rng))
+    channel.write_plp(0, 0, plp(COMMON, nfec=2))
+    channel.commit(0)
+    channel.write_plp(1, 0, plp(COMMON))
+    enable_at_end(channel, 1, 1, plp(TYPE1, base=2025))
+    channel.l1 = l1_stream(rng, shares_for(overflow, 3), lead=1)
+    channel.features += ["frame overflow: 65 PLP and 10 auxiliary cells dropped a frame",
+                         "commit refused: N_FEC above N_FEC,max"]
+    channels.append(channel)
+
+    # CONTROL.clear in traffic
+    rng = random.Random(702)
+    channel = ChannelPlan(params, {0: plp(COMMON)})
+    segments = legal_order([PlpPlan(0, nfec=[1] * 4)], 4, rng)
+    channel.cells = (insert(flatten(segments[:1]), 500, stray(rng, 7, 4))
+                     + insert(flatten(segments[1:2]), 1200, stray(rng, 7, 6))
+                     + flatten(segments[2:3])
+                     + insert(flatten(segments[3:]), 1000, stray(rng, 6, 3)))
+    for offset in (DROPS, FRAMES, STATUS):
+        channel.read(1, offset)
+    channel.write(1, CONTROL, 5)
+    for offset in (DROPS, L1_ERRORS, FRAMES, STATUS, CONTROL):
+        channel.read(1, offset)
+    enable_at_end(channel, 1, 1, plp(TYPE1, base=2025))
+    channel.l1 = l1_stream(rng, shares_for(params, 3), lead=5)
+    channel.features += ["CONTROL.clear at frame 1 with reads before and after",
+                         "drops before and after the clear"]
+    channels.append(channel)
+
+    # geometry change on an active PLP
+    rng = random.Random(703)
+    channel = ChannelPlan(params, {0: plp(COMMON)})
+    channel.cells = flatten(legal_order([PlpPlan(0, nfec=[1] * 4)], 4, rng))
+    channel.write_plp(0, 0, plp(COMMON, base=100))
+    channel.commit(0)
+    channel.read(0, STATUS)
+    channel.write_plp(1, 0, plp(COMMON))
+    enable_at_end(channel, 1, 1, plp(TYPE1, QAM64, base=2025))
+    channel.read(1, PLP_CFG)
+    channel.l1 = l1_stream(rng, shares_for(params, 3), lead=1)
+    channel.features += ["commit refused: base change on an active PLP"]
+    channels.append(channel)
+    return Case("drops", channels)
+
+
+# RESETS
+
+def simple_channel(seed, config, plan, params, groups, frames, lead):
+    rng = random.Random(seed)
+    channel = ChannelPlan(params, {0: config})
+    channel.cells = flatten(legal_order([plan], groups, rng))
+    channel.l1 = l1_stream(rng, shares_for(params, frames), lead=lead)
+    return channel
+
+
+def case_reset_a():
+    channels = [
+        simple_channel(800, plp(COMMON), PlpPlan(0, nfec=[1] * 3),
+                       frame(l_data=3, c_data=700), 3, 3, 1),
+        simple_channel(801, plp(COMMON, p_i=2), PlpPlan(0, p_i=2, nfec=[1, 1]),
+                       frame(l_data=2, c_data=600), 4, 4, 2),
+        simple_channel(802, plp(COMMON, QAM64), PlpPlan(0, QAM64, nfec=[1] * 3),
+                       frame(l_data=3, c_data=950), 3, 3, 1),
+        simple_channel(803, plp(COMMON, nfec_max=2, p_i=3), PlpPlan(0, p_i=3, nfec=[1, 1]),
+                       frame(l_data=2, c_data=400), 6, 6, 3),
+    ]
+    for channel in channels:
+        channel.features.append("plain traffic for a reset in mid-frame")
+    return Case("reset_a", channels)
+
+
+def case_reset_b():
+    channels = []
+    for c in range(CHANNELS):
+        channel = simple_channel(900 + c, plp(COMMON, base=1000 * c), PlpPlan(0, nfec=[1, 1]),
+                                 frame(l_data=3, c_data=700 + 50 * c), 2, 2, 5 + c)
+        channel.features.append("L1 stream starting with a partial share of %d cells" % (5 + c))
+        channels.append(channel)
+    return Case("reset_b", channels)
+
+
+CASES = [case_workload, case_order, case_resync, case_reconfig, case_shapes, case_drops,
+         case_stalls, case_reset_a, case_reset_b]
 
 
 # MODEL RUNS

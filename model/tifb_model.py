@@ -1,4 +1,3 @@
-import random
 from dataclasses import dataclass, field
 
 PLP_DEPTH = 6
@@ -595,6 +594,7 @@ class Channel:
         while self.l1_dropping:
             cell = self.pop_l1()
             self.count(L1_ERRORS)
+            self.flags |= 32
             if cell & 1:
                 self.l1_dropping = False
         cell = self.pop_l1()
@@ -786,6 +786,8 @@ class ChannelRun:
         return self
 
     def run_untimed(self):
+        # The lazy schedule writes a cell only when the next frame needs it, but
+        # drops a cell as soon as it is at the head, as the input does.
         channel = self.channel
         greedy = self.schedule == "greedy"
         epoch_done = True
@@ -793,6 +795,9 @@ class ChannelRun:
             if greedy:
                 while self.progress():
                     pass
+            else:
+                while channel.head_status()[0] == "drop":
+                    self.progress()
             if not epoch_done:
                 self.ring(channel.frame - 1)
                 epoch_done = True
