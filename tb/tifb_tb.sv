@@ -124,6 +124,8 @@ module tifb_tb;
 
   // RESULTS
   int errors = 0;
+  bit core_armed = 1'b0;                           // the first core reset has been asserted
+  bit ring_armed = 1'b0;
 
   function automatic void fail(string reason);
     $display("BENCH FAIL %s (at %0.1f ns)", reason, $realtime);
@@ -323,8 +325,6 @@ module tifb_tb;
   end
 
   // PROTOCOL CHECKS
-  bit core_armed = 1'b0;                           // the first core reset has been asserted
-  bit ring_armed = 1'b0;
   int quiet_cycles = 0;                            // clk_core edges since rst_core_n rose
   bit held [CHANNELS];
   logic [29:0] held_cell [CHANNELS];
@@ -656,14 +656,12 @@ module tifb_tb;
   string test = "workload";
   string first_case = "";
   string second_case = "";
-  bit traffic_on = 1'b0;
   bit script_stop = 1'b0;
   int script_pc = 0;
 
   task automatic load_case(string name);
     string folder = {case_root, "/", name, "/"};
 
-    traffic_on = 1'b0;
     for (int s = 0; s < STREAMS; s++)
       source_active[s] = 1'b0;
     @(posedge clk_core);
@@ -706,7 +704,6 @@ module tifb_tb;
   endtask
 
   task automatic start_traffic();
-    traffic_on = 1'b1;
     for (int s = 0; s < STREAMS; s++)
       source_active[s] = 1'b1;
   endtask
@@ -763,12 +760,17 @@ module tifb_tb;
     repeat (END_QUIET_CYCLES) begin
       @(posedge clk_core);
       for (int c = 0; c < CHANNELS; c++)
-        if (out_valid[c] && out_index[c] >= out_count[c]) begin
+        if (out_valid[c]) begin
           fail($sformatf("ch%0d output continues after the expected cells", c));
-          break;
+          sinks_open = 1'b0;
+          return;
         end
     end
     sinks_open = 1'b0;
+    for (int s = 0; s < STREAMS; s++)
+      if (source_next[s] < source_count[s])
+        $display("note: %s input of ch%0d holds %0d cells that were not taken",
+                 s < CHANNELS ? "cell" : "L1  ", s % CHANNELS, source_count[s] - source_next[s]);
   endtask
 
   task automatic run_case(string name);
