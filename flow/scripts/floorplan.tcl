@@ -1,0 +1,294 @@
+set stage_input $::env(FLOW_BUILD)/1_synth.odb
+source [file dirname [info script]]/load.tcl
+
+# NETLIST CLEAN-UP
+# Strip every buffer that ABC left, on purpose with no argument: timing repair
+# after placement buffers what needs it, and the outline is sized without them.
+remove_buffers
+set tie_lo [get_lib_pins */sg13g2_tielo/L_LO]
+set tie_hi [get_lib_pins */sg13g2_tiehi/L_HI]
+repair_tie_fanout -separation 5 $tie_lo
+repair_tie_fanout -separation 5 $tie_hi
+
+# CELL AREA
+set cell_area 0.0
+set cell_count 0
+set flop_count 0
+set scan_extra 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] eq $sram_master} {
+        lappend macros $inst
+        continue
+    }
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set cell_area [expr {$cell_area + $area}]
+    incr cell_count
+    set scan_twin [$db findMaster [regsub {^sg13g2_df} [$master getName] sg13g2_sdf]]
+    if {[string match sg13g2_df* [$master getName]] && $scan_twin ne "NULL"} {
+        incr flop_count
+        set twin_area [expr {[$scan_twin getWidth] * [$scan_twin getHeight] / double($dbu * $dbu)}]
+        set scan_extra [expr {$scan_extra + $twin_area - $area}]
+    }
+}
+if {[llength $macros] != 16} {
+    error "expected 16 instances of $sram_master, found [llength $macros]"
+}
+
+# OUTLINE
+# The free area (L less SRAMs) holds the cells with scan, 20% for the clock
+# tree and repair and 8% for the final revision at 52%. The L is 82% of its
+# 3:2 box, whose northeast corner (45% by 40%) is cut away.
+set site_width 0.48
+set row_height 3.78
+set sram_master_db [$db findMaster $sram_master]
+set sram_width [expr {[$sram_master_db getWidth] / double($dbu)}]
+set sram_height [expr {[$sram_master_db getHeight] / double($dbu)}]
+set sram_area [expr {$sram_width * $sram_height}]
+set free_area [expr {($cell_area + $scan_extra) * 1.20 * 1.08 / 0.52}]
+set box_area [expr {($free_area + 16 * $sram_area) / 0.82}]
+set width [expr {sqrt(1.5 * $box_area)}]
+set height [expr {$width / 1.5}]
+
+# The four banks of row A, with their pin gap, must span the bottom arm.
+set row_a_gap 100.0
+set band_min 60.0
+set width_min [expr {max(4 * $sram_width + $row_a_gap, (2 * $sram_width + $band_min) / 0.55)}]
+set height_min [expr {max((3 * $sram_height + 2 * $band_min) / 0.6, (2 * $sram_height + $band_min) / 0.4)}]
+set widened 0
+if {$width < $width_min || $height < $height_min} {
+    set width [expr {max($width_min, 1.5 * $height_min)}]
+    set height [expr {$width / 1.5}]
+    set widened 1
+}
+set width [expr {ceil($width / $site_width) * $site_width}]
+set height [expr {ceil($height / $row_height) * $row_height}]
+set notch_x [expr {round(0.55 * $width / $site_width) * $site_width}]
+set notch_y [expr {round(0.60 * $height / $row_height) * $row_height}]
+
+# Core is the L; the die keeps a margin of 10 sites and one row around it.
+set margin_x [expr {10 * $site_width}]
+set margin_y $row_height
+set x0 $margin_x
+set y0 $margin_y
+set x1 [expr {$x0 + $width}]
+set y1 [expr {$y0 + $height}]
+set nx [expr {$x0 + $notch_x}]
+set ny [expr {$y0 + $notch_y}]
+set die_x1 [expr {$x1 + $margin_x}]
+set die_y1 [expr {$y1 + $margin_y}]
+set die_nx [expr {$nx + $margin_x}]
+set die_ny [expr {$ny + $margin_y}]
+
+# Die and core are drawn as L polygons, so rows stop at the notch. The notch
+# also gets a placement blockage and routing obstructions on Metal1 to
+# TopMetal1, because the router works on the die's bounding box.
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_x1 0 $die_x1 $die_ny $die_nx $die_ny $die_nx $die_y1 0 $die_y1] \
+    -core_area [list $x0 $y0 $x1 $y0 $x1 $ny $nx $ny $nx $y1 $x0 $y1]
+
+set l_area [expr {$width * $height - ($x1 - $nx) * ($y1 - $ny)}]
+set report [open $build/reports/outline.txt w]
+puts $report [format "standard cells after synthesis    %8d" $cell_count]
+puts $report [format "standard-cell area                %12.1f um2 (buffers removed)" $cell_area]
+puts $report [format "flip-flops with a scan twin       %8d" $flop_count]
+puts $report [format "scan flops' extra area            %12.1f um2" $scan_extra]
+puts $report [format "free area target                  %12.1f um2 = (%.1f + %.1f) x 1.20 x 1.08 / 0.52" $free_area $cell_area $scan_extra]
+puts $report [format "SRAM footprints                   %12.1f um2 = 16 x %.2f x %.2f" [expr {16 * $sram_area}] $sram_width $sram_height]
+puts $report [format "bounding box area                 %12.1f um2 = (free + SRAMs) / 0.82" $box_area]
+puts $report [format "minimum box from the macro rows   %8.2f x %.2f um" $width_min $height_min]
+puts $report [format "widened to fit the macro rows     %8s" [expr {$widened ? "yes" : "no"}]]
+puts $report [format "core box (rounded to sites, rows) %8.2f x %.2f um" $width $height]
+puts $report [format "notch (northeast, cut away)       %8.2f x %.2f um" [expr {$x1 - $nx}] [expr {$y1 - $ny}]]
+puts $report [format "L-shaped core                     %12.1f um2" $l_area]
+puts $report [format "L less SRAMs                      %12.1f um2" [expr {$l_area - 16 * $sram_area}]]
+puts $report [format "die                               %8.2f x %.2f um" $die_x1 $die_y1]
+puts $report [format "synthesized cells over free area  %8.1f %%" [expr {100.0 * $cell_area / ($l_area - 16 * $sram_area)}]]
+close $report
+
+# TRACKS
+# One pitch of 0.48 um across and 0.42 um up on Metal1 to Metal5 keeps the
+# tracks on the cells' grid.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+
+# MACRO ROWS
+# Bank K is the SRAM whose hierarchical name carries bank[K] (g_bank[K] in the hub).
+foreach inst $macros {
+    if {![regexp {bank\\?\[([0-9]+)\\?\]} [$inst getName] -> bank]} {
+        error "no bank index in [$inst getName]"
+    }
+    set bank_inst($bank) $inst
+}
+
+# Band S and band N share the bottom arm's height above rows A, B and C.
+set band_height [expr {floor(($notch_y - 3 * $sram_height) / 2.0 / $row_height) * $row_height}]
+set spare [expr {$width - 4 * $sram_width}]
+set row_a_end [expr {floor(($spare - $row_a_gap) / 2.0 / $site_width) * $site_width}]
+set row_bc_end [expr {floor($spare / 2.0 / $site_width) * $site_width}]
+set row_b_y [expr {$y0 + $sram_height + $band_height}]
+set row_c_y [expr {$row_b_y + $sram_height}]
+set row_e_y [expr {$y1 - $sram_height}]
+
+# {bank x y orientation}: MX turns the pin edge north.
+set row_a_x [expr {$x0 + $row_a_end}]
+set row_a_right [expr {$x1 - $row_a_end - 2 * $sram_width}]
+set placements [list \
+    [list 0 $row_a_x $y0 MX] \
+    [list 1 [expr {$row_a_x + $sram_width}] $y0 MX] \
+    [list 2 $row_a_right $y0 MX] \
+    [list 3 [expr {$row_a_right + $sram_width}] $y0 MX]]
+for {set column 0} {$column < 4} {incr column} {
+    set x [expr {$x0 + $row_bc_end + $column * $sram_width}]
+    lappend placements [list [expr {4 + $column}] $x $row_b_y R0]
+    lappend placements [list [expr {8 + $column}] $x $row_c_y MX]
+}
+for {set column 0} {$column < 2} {incr column} {
+    set x [expr {$x0 + $column * $sram_width}]
+    lappend placements [list [expr {12 + $column}] $x $ny R0]
+    lappend placements [list [expr {14 + $column}] $x $row_e_y R0]
+}
+foreach placement $placements {
+    lassign $placement bank x y orientation
+    set inst $bank_inst($bank)
+    $inst setOrient $orientation
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+}
+
+# KEEP-OUTS
+# A 15 um halo around every SRAM keeps cells off its pin edge and its sides.
+set halo 15.0
+foreach inst $macros {
+    set box [$inst getBBox]
+    set blockage [odb::dbBlockage_create $block \
+        [expr {[$box xMin] - round($halo * $dbu)}] [expr {[$box yMin] - round($halo * $dbu)}] \
+        [expr {[$box xMax] + round($halo * $dbu)}] [expr {[$box yMax] + round($halo * $dbu)}]]
+}
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+set notch_box [list [expr {round($die_nx * $dbu)}] [expr {round($die_ny * $dbu)}] \
+    [expr {round($die_x1 * $dbu)}] [expr {round($die_y1 * $dbu)}]]
+odb::dbBlockage_create $block {*}$notch_box
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] {*}$notch_box
+}
+
+# PINS
+# Pins go on tracks, evenly along one stretch of an edge: Metal2 on
+# horizontal edges, Metal3 on upright ones.
+proc place_pin_row {names layer edge_x edge_y along_from along_to} {
+    set count [llength $names]
+    if {$count == 0} {
+        error "no pins for the stretch at $edge_x $edge_y"
+    }
+    set pitch [expr {$layer eq "Metal2" ? 0.48 : 0.42}]
+    set step [expr {($along_to - $along_from) / double($count + 1)}]
+    if {$step < 2 * $pitch} {
+        error "[llength $names] pins do not fit between $along_from and $along_to"
+    }
+    set index 1
+    foreach name $names {
+        set along [expr {round(($along_from + $index * $step) / $pitch) * $pitch}]
+        if {$layer eq "Metal2"} {
+            place_pin -pin_name $name -layer $layer -location [list $along $edge_y] -pin_size {0.2 0.8}
+        } else {
+            place_pin -pin_name $name -layer $layer -location [list $edge_x $along] -pin_size {0.8 0.2}
+        }
+        incr index
+    }
+}
+
+proc port_names {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        set found {}
+        foreach port [get_ports $pattern] {
+            lappend found [get_full_name $port]
+        }
+        if {[llength $found] == 0} {
+            error "no port matches $pattern"
+        }
+        lappend names {*}[lsort -dictionary $found]
+    }
+    return $names
+}
+
+# Cell and L1 inputs on the west edge, each channel level with its band:
+# channels 0 and 1 in band W, channel 2 in band N, channel 3 in band S.
+set band_s_from [expr {$y0 + $sram_height + $halo}]
+set band_s_to [expr {$row_b_y - $halo}]
+set band_n_from [expr {$row_c_y + $sram_height + $halo}]
+set band_n_to [expr {$ny - $halo}]
+set band_w_from [expr {$ny + $sram_height + $halo}]
+set band_w_to [expr {$row_e_y - $halo}]
+set band_w_middle [expr {($band_w_from + $band_w_to) / 2.0}]
+set input_patterns {chC_cell_valid chC_cell_data[*] chC_cell_ready chC_l1_valid chC_l1_data[*] chC_l1_ready}
+set input_stretch [dict create \
+    0 [list [expr {$band_w_middle}] $band_w_to] \
+    1 [list $band_w_from $band_w_middle] \
+    2 [list $band_n_from $band_n_to] \
+    3 [list $band_s_from $band_s_to]]
+dict for {channel stretch} $input_stretch {
+    set names [port_names [string map [list C $channel] $input_patterns]]
+    place_pin_row $names Metal3 0 0 {*}$stretch
+}
+
+# Cell outputs on the notch edges: channels 0 and 1 on its west edge, 2 and 3
+# on its south edge.
+set output_patterns {chC_out_valid chC_out_data[*] chC_out_frame_start chC_out_symbol_start chC_out_ready}
+set notch_west_middle [expr {($die_ny + $die_y1) / 2.0}]
+place_pin_row [port_names [string map {C 0} $output_patterns]] Metal3 $die_nx 0 $notch_west_middle [expr {$die_y1 - 20.0}]
+place_pin_row [port_names [string map {C 1} $output_patterns]] Metal3 $die_nx 0 [expr {$die_ny + 20.0}] $notch_west_middle
+set notch_south_middle [expr {($die_nx + $die_x1) / 2.0}]
+place_pin_row [port_names [string map {C 2} $output_patterns]] Metal2 0 $die_ny [expr {$die_nx + 20.0}] $notch_south_middle
+place_pin_row [port_names [string map {C 3} $output_patterns]] Metal2 0 $die_ny $notch_south_middle [expr {$die_x1 - 20.0}]
+
+# Ring, clocks, resets and test ports on the south edge, in the row A gap.
+set gap_from [expr {$row_a_x + 2 * $sram_width + $halo}]
+set gap_to [expr {$row_a_right - $halo}]
+set south_names [port_names {ring_in_valid ring_in_data[*] ring_in_ready clk_ring rst_ring_n \
+    scan_en test_mode scan_in[*] scan_out[*] clk_core rst_core_n \
+    ring_out_valid ring_out_data[*] ring_out_ready}]
+place_pin_row $south_names Metal2 0 0 $gap_from $gap_to
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+    if {[llength [$bterm getBPins]] == 0} {
+        lappend unplaced [$bterm getName]
+    }
+}
+if {[llength $unplaced] > 0} {
+    error "ports without a pin: $unplaced"
+}
+
+# MACRO LEGALITY
+# Every SRAM inside the L core, off the notch, and clear of every other SRAM.
+set core_box [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+set notch_core [list [expr {round($nx * $dbu)}] [expr {round($ny * $dbu)}]]
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] < [lindex $core_box 0] || [$box yMin] < [lindex $core_box 1]
+        || [$box xMax] > [lindex $core_box 2] || [$box yMax] > [lindex $core_box 3]} {
+        error "[$inst getName] lies outside the core"
+    }
+    if {[$box xMax] > [lindex $notch_core 0] && [$box yMax] > [lindex $notch_core 1]} {
+        error "[$inst getName] reaches into the notch"
+    }
+    foreach other $macros {
+        if {$other eq $inst} continue
+        set other_box [$other getBBox]
+        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+            && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            error "[$inst getName] overlaps [$other getName]"
+        }
+    }
+}
+
+write_db $build/2_floorplan.odb.tmp
+file rename -force $build/2_floorplan.odb.tmp $build/2_floorplan.odb
