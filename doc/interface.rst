@@ -269,10 +269,13 @@ follows the reads of frame f.
 Order errors
 ------------
 
-When the channel has issued every cell of frame f and frame f + 1 cannot start
-because a PLP that it carries has an incomplete TI-block, and the cell at the
-head of the input cannot be written (its PLP has no open TI-block, or its place
-is not yet free), the channel can never proceed. This is an order error. The
+When the channel has issued every cell of the frames that have started (or
+no frame has started yet), the next frame cannot start because a PLP that it
+carries has an incomplete TI-block, and the cell at the head of the input
+cannot be written (its PLP has no open TI-block, or its place is not yet
+free), the channel can never proceed. The condition is taken only on settled
+state: no write of the channel is waiting for its grant, and every TI-block
+close and every read grant has reached the frame sequencer and the writer. This is an order error. The
 channel sets ``STATUS`` bit 2 and drops the head cell (counted in ``DROPS``).
 It goes on dropping head cells while the condition holds, and writes the
 first head cell that can be written. The frame then starts as soon as the
@@ -296,7 +299,8 @@ FEC block:
 - The ``N_cells``-th cell without the flag is written and closes the FEC block.
   The mismatch is counted in ``FEC_ERRORS``.
 
-A TI-block closes after ``N_FEC`` FEC blocks and is then complete.
+A TI-block closes after ``N_FEC`` FEC blocks. It is complete when the write
+of its last cell has been granted.
 
 Frames
 ------
