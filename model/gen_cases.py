@@ -10,7 +10,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from tifb_model import (  # noqa: E402
-    ACTIVE, C_DATA, COMMON, CONTROL, DRAINING, DROPS, FEC_ERRORS, FILLERS, FRAMES, ID,
+    C_DATA, COMMON, CONTROL, DROPS, FEC_ERRORS, FILLERS, FRAMES, ID,
     L1_ERRORS, L_DATA, PLP_CFG, PLP_DEPTH, PLP_STATE, QAM16, QAM256, QAM64, SHORT, STATUS,
     TYPE1, TYPE2, ChannelRun, FrameParams, ModelError, PlpConfig, PlpPlan, flatten,
     l1_share, l1_stream, legal_order, register_address)
@@ -74,6 +74,7 @@ class Case:
     name: str
     channels: list
     structural_end: bool = False
+    paced: bool = False
 
 
 def frame(l_data, c_data, c_p2=200, n_l1=40, n_p2_log2=0, n_fc=0, c_fc=0, aux_start=0,
@@ -112,7 +113,7 @@ def case_workload():
         enable_at_end(channel, 4, 2, plp(TYPE1, base=4050))
         channel.features += ["two PLPs of 2,025 cells, P_I 1", "six frames"]
         channels.append(channel)
-    return Case("workload", channels)
+    return Case("workload", channels, paced=True)
 
 
 # STALLS
@@ -302,82 +303,56 @@ def case_resync():
 def case_reconfig():
     channels = []
 
-    # N_FEC 1, 1, 0, 1 with skipped columns
+    # N_FEC 1, 1, 0, 2 with a 64-QAM PLP enabled in traffic and a new frame shape
     rng = random.Random(500)
-    params = frame(l_data=3, c_data=700)
-    channel = ChannelPlan(params, {0: plp(COMMON, nfec_max=2, nfec=1)})
-    channel.cells = flatten(legal_order([PlpPlan(0, nfec=[1, 1, 0, 1, 1])], 5, rng))
+    first = frame(l_data=3, c_data=700)
+    second = frame(l_data=5, c_data=1000, c_p2=150, n_l1=60, n_p2_log2=1)
+    channel = ChannelPlan(first, {0: plp(COMMON, nfec_max=2, nfec=1)})
+    plans = [PlpPlan(0, nfec=[1, 1, 0, 2]), PlpPlan(1, QAM64, p_i=3, first_frame=3, nfec=[1])]
+    channel.cells = flatten(legal_order(plans, 4, rng))
     channel.write_plp(0, 0, plp(COMMON, nfec_max=2, nfec=0))
     channel.commit(0)
-    channel.write_plp(1, 0, plp(COMMON, nfec_max=2, nfec=1))
+    channel.write_plp(1, 0, plp(COMMON, nfec_max=2, nfec=2))
+    channel.write_plp(1, 1, plp(TYPE1, QAM64, p_i=3, base=4050))
     channel.commit(1)
     channel.read(1, PLP_CFG)
     channel.read(1, C_DATA)
-    enable_at_end(channel, 2, 1, plp(TYPE1, base=4050))
-    channel.l1 = l1_stream(rng, shares_for(params, 4), lead=1)
-    channel.features += ["N_FEC 1, 1, 0, 1: frame 2 carries no PLP",
-                         "N_FEC,max 2 with N_FEC 1", "shadow read-back"]
-    channels.append(channel)
-
-    # disable, drain, re-enable with a new geometry, L_DATA changes
-    rng = random.Random(501)
-    large = frame(l_data=3, c_data=820)
-    small = frame(l_data=1, c_data=600)
-    plps = {0: plp(COMMON, p_i=4), 1: plp(TYPE1, base=2025)}
-    channel = ChannelPlan(large, plps)
-    plans = [PlpPlan(0, p_i=4, nfec=[1, 1]), PlpPlan(1, nfec=[1, 1]),
-             PlpPlan(1, first_frame=4, nfec=[1, 1])]
-    segments = legal_order(plans, 6, rng)
-    cells = []
-    for segment in segments:
-        cells += flatten([segment])
-        if segment.plp == 1 and segment.group == 1:
-            cells += stray(rng, 1, 3)
-    channel.cells = cells
-    channel.write_plp(0, 1, plp(TYPE1, base=2025, enable=False))
-    channel.commit(0)
-    channel.write(1, L_DATA, small.l_data)
-    channel.write(1, C_DATA, small.c_data)
-    channel.commit(1)
-    channel.write_plp(2, 1, plp(TYPE1, nfec_max=2, base=2025))
+    channel.write_frame(2, second)
     channel.commit(2)
-    channel.write(3, L_DATA, large.l_data)
-    channel.write(3, C_DATA, large.c_data)
-    enable_at_end(channel, 3, 2, plp(TYPE1, base=6075))
-    channel.l1 = l1_stream(rng, shares_for(large, 2) + shares_for(small, 2)
-                           + shares_for(large, 1), lead=1)
-    channel.features += ["disable at frame 1, draining, off at frame 2",
-                         "cells of a draining PLP with no open TI-block dropped",
-                         "re-enable with N_FEC,max 2 at frame 3, carried from frame 4",
-                         "L_DATA 3 to 1 and back", "P_I 4 beside P_I 1"]
+    channel.l1 = l1_stream(rng, shares_for(first, 3) + shares_for(second, 1), lead=1)
+    channel.features += ["N_FEC 1, 1, 0, 2: frame 2 carries no TI-block of PLP 0",
+                         "N_FEC,max 2 with N_FEC 1", "64-QAM PLP enabled at frame 2, first "
+                         "carried in frame 3, P_I 3", "N_P2 1 to 2, N_L1 40 to 60, L_DATA 3 to 5",
+                         "shadow read-back"]
     channels.append(channel)
 
-    # new PLP in traffic, 64-QAM over P_I 3
-    rng = random.Random(502)
+    # no ring events on the other channels, so their timing does not matter
+    rng = random.Random(501)
     params = frame(l_data=3, c_data=950)
-    channel = ChannelPlan(params, {0: plp(COMMON)})
-    plans = [PlpPlan(0, nfec=[1] * 4), PlpPlan(1, QAM64, p_i=3, first_frame=2, nfec=[1])]
-    channel.cells = flatten(legal_order(plans, 4, rng))
-    channel.write_plp(0, 1, plp(TYPE1, QAM64, p_i=3, base=2025))
-    channel.commit(0)
-    enable_at_end(channel, 1, 2, plp(TYPE1, base=4725))
+    plps = {0: plp(COMMON), 1: plp(TYPE1, QAM64, nfec_max=2, p_i=3, base=2025)}
+    channel = ChannelPlan(params, plps)
+    plans = [PlpPlan(0, nfec=[1] * 3), PlpPlan(1, QAM64, p_i=3, nfec=[1])]
+    channel.cells = flatten(legal_order(plans, 3, rng))
     channel.l1 = l1_stream(rng, shares_for(params, 3), lead=2)
-    channel.features += ["64-QAM PLP enabled at frame 1, first carried in frame 2",
-                         "P_I 3", "R 405 and 540 in one frame"]
+    channel.features += ["R 405 and 540 in one frame", "64-QAM N_FEC,max 2 over P_I 3"]
     channels.append(channel)
 
-    # N_FEC 1 to 2 with a new frame shape
+    rng = random.Random(502)
+    params = frame(l_data=2, c_data=1000)
+    plps = {0: plp(COMMON, nfec_max=3, nfec=2, p_i=4), 1: plp(TYPE1, p_i=2, base=6075)}
+    channel = ChannelPlan(params, plps)
+    plans = [PlpPlan(0, p_i=4, nfec=[2]), PlpPlan(1, p_i=2, nfec=[1, 1])]
+    channel.cells = flatten(legal_order(plans, 3, rng))
+    channel.l1 = l1_stream(rng, shares_for(params, 4), lead=1)
+    channel.features += ["N_FEC 2 of 3 over P_I 4", "P_I 2 beside P_I 4"]
+    channels.append(channel)
+
     rng = random.Random(503)
-    first = frame(l_data=3, c_data=700)
-    second = frame(l_data=5, c_data=800, c_p2=150, n_l1=60, n_p2_log2=1)
-    channel = ChannelPlan(first, {0: plp(COMMON, nfec_max=2, nfec=1)})
-    channel.cells = flatten(legal_order([PlpPlan(0, nfec=[1, 1, 2, 2])], 4, rng))
-    channel.write_frame(0, second)
-    channel.write_plp(0, 0, plp(COMMON, nfec_max=2, nfec=2))
-    channel.commit(0)
-    enable_at_end(channel, 1, 1, plp(TYPE1, base=4050))
-    channel.l1 = l1_stream(rng, shares_for(first, 1) + shares_for(second, 2), lead=1)
-    channel.features += ["N_FEC 1 to 2", "N_P2 1 to 2 and N_L1 40 to 60 in traffic"]
+    params = frame(l_data=3, c_data=700)
+    channel = ChannelPlan(params, {0: plp(COMMON, nfec_max=2, nfec=2, p_i=2)})
+    channel.cells = flatten(legal_order([PlpPlan(0, p_i=2, nfec=[2, 2])], 3, rng))
+    channel.l1 = l1_stream(rng, shares_for(params, 4), lead=1)
+    channel.features += ["N_FEC 2 over P_I 2, second TI-block in place"]
     channels.append(channel)
     return Case("reconfig", channels)
 
@@ -412,12 +387,37 @@ def case_shapes():
                          "AUX_START 2,300 above T, auxiliary cells in the closing symbol"]
     channels.append(channel)
 
+    # disable, drain, re-enable with a new geometry, L_DATA changes, AUX_START below T
     rng = random.Random(603)
-    params = frame(l_data=2, c_data=700, aux_start=100, n_aux=40)
-    channel = ChannelPlan(params, {0: plp(COMMON, p_i=2)})
-    channel.cells = flatten(legal_order([PlpPlan(0, p_i=2, nfec=[1])], 2, rng))
-    channel.l1 = l1_stream(rng, shares_for(params, 2), lead=2)
-    channel.features += ["AUX_START 100 below T, which is 1,013 then 1,012"]
+    large = frame(l_data=3, c_data=840, aux_start=100, n_aux=20)
+    small = frame(l_data=1, c_data=600, aux_start=100, n_aux=20)
+    plps = {0: plp(COMMON, p_i=4), 1: plp(TYPE1, base=2025)}
+    channel = ChannelPlan(large, plps)
+    plans = [PlpPlan(0, p_i=4, nfec=[1, 1]), PlpPlan(1, nfec=[1, 1]),
+             PlpPlan(1, first_frame=4, nfec=[1, 1])]
+    cells = []
+    for segment in legal_order(plans, 6, rng):
+        cells += flatten([segment])
+        if segment.plp == 1 and segment.group == 1:
+            cells += stray(rng, 1, 3)
+    channel.cells = cells
+    channel.write_plp(0, 1, plp(TYPE1, base=2025, enable=False))
+    channel.commit(0)
+    channel.write(1, L_DATA, small.l_data)
+    channel.write(1, C_DATA, small.c_data)
+    channel.commit(1)
+    channel.write_plp(2, 1, plp(TYPE1, nfec_max=2, base=2025))
+    channel.commit(2)
+    channel.write(3, L_DATA, large.l_data)
+    channel.write(3, C_DATA, large.c_data)
+    enable_at_end(channel, 3, 2, plp(TYPE1, base=6075))
+    channel.l1 = l1_stream(rng, shares_for(large, 2) + shares_for(small, 2)
+                           + shares_for(large, 1), lead=2)
+    channel.features += ["disable at frame 1, draining, off at frame 2",
+                         "cells of a draining PLP with no open TI-block dropped",
+                         "re-enable with N_FEC,max 2 at frame 3, carried from frame 4",
+                         "L_DATA 3 to 1 and back", "P_I 4 beside P_I 1",
+                         "AUX_START 100 below T, T from 506 to 2,532"]
     channels.append(channel)
     return Case("shapes", channels)
 
@@ -428,7 +428,7 @@ def case_drops():
     channels = []
     params = frame(l_data=3, c_data=700)
 
-    # absent and disabled PLPs, type-2 entry, common after type 1
+    # absent and disabled PLPs, refused commits, CONTROL.clear
     rng = random.Random(700)
     channel = ChannelPlan(params, {0: plp(TYPE1)})
     segments = legal_order([PlpPlan(0, nfec=[1] * 5)], 5, rng)
@@ -436,65 +436,60 @@ def case_drops():
     cells = insert(cells, 1000, stray(rng, 6, 3))
     cells = insert(cells, 1500, stray(rng, 3, 4))
     cells += insert(flatten(segments[1:2]), 700, stray(rng, 1, 2))
-    channel.cells = cells + flatten(segments[2:])
+    cells += flatten(segments[2:3]) + insert(flatten(segments[3:4]), 900, stray(rng, 7, 6))
+    channel.cells = cells + flatten(segments[4:])
     channel.write_plp(0, 2, plp(TYPE2, base=4050))
     channel.commit(0)
+    for offset in (STATUS, DROPS, FRAMES):
+        channel.read(1, offset)
+    channel.write(1, CONTROL, 5)
+    for offset in (STATUS, DROPS, L1_ERRORS):
+        channel.read(1, offset)
     channel.write_plp(1, 2, plp(TYPE1, base=4050, enable=False))
     channel.write_plp(1, 1, plp(COMMON, base=2025))
     channel.commit(1)
-    channel.read(1, STATUS)
-    channel.write_plp(2, 1, plp(TYPE1, base=2025, enable=False))
-    enable_at_end(channel, 2, 3, plp(TYPE1, base=6075))
-    channel.l1 = l1_stream(rng, shares_for(params, 4), lead=1)
+    channel.write_plp(2, 1, plp(COMMON, base=2025, enable=False))
+    channel.write_plp(2, 0, plp(TYPE1, nfec=2))
+    channel.commit(2)
+    channel.write_plp(3, 0, plp(TYPE1, base=100))
+    channel.commit(3)
+    channel.write_plp(4, 0, plp(TYPE1))
+    channel.read(4, PLP_CFG)
+    channel.read(4, PLP_CFG + 1)
+    channel.l1 = l1_stream(rng, shares_for(params, 5), lead=1)
     channel.features += ["cells of PLP 7, 6 (absent) and 3, 1 (off) dropped",
-                         "commit refused: type-2 entry", "commit refused: common after type 1"]
+                         "commits refused: type-2 entry, common after type 1, "
+                         "N_FEC above N_FEC,max, base change on an active PLP",
+                         "CONTROL.clear at frame 1 with reads before and after"]
     channels.append(channel)
 
-    # frame overflow, N_FEC above N_FEC,max
+    # frame overflow
     rng = random.Random(701)
     overflow = frame(l_data=2, c_data=900, n_aux=10)
     channel = ChannelPlan(overflow, {0: plp(COMMON)})
-    channel.cells = flatten(legal_order([PlpPlan(0, nfec=[1] * 4)], 4, rng))
-    channel.write_plp(0, 0, plp(COMMON, nfec=2))
-    channel.commit(0)
-    channel.write_plp(1, 0, plp(COMMON))
-    enable_at_end(channel, 1, 1, plp(TYPE1, base=2025))
+    channel.cells = flatten(legal_order([PlpPlan(0, nfec=[1] * 3)], 3, rng))
     channel.l1 = l1_stream(rng, shares_for(overflow, 3), lead=1)
-    channel.features += ["frame overflow: 65 PLP and 10 auxiliary cells dropped a frame",
-                         "commit refused: N_FEC above N_FEC,max"]
+    channel.features += ["frame overflow: 65 PLP and 10 auxiliary cells dropped a frame"]
     channels.append(channel)
 
-    # CONTROL.clear in traffic
+    # auxiliary cells past the frame end
     rng = random.Random(702)
-    channel = ChannelPlan(params, {0: plp(COMMON)})
-    segments = legal_order([PlpPlan(0, nfec=[1] * 4)], 4, rng)
-    channel.cells = (insert(flatten(segments[:1]), 500, stray(rng, 7, 4))
-                     + insert(flatten(segments[1:2]), 1200, stray(rng, 7, 6))
-                     + flatten(segments[2:3])
-                     + insert(flatten(segments[3:]), 1000, stray(rng, 6, 3)))
-    for offset in (DROPS, FRAMES, STATUS):
-        channel.read(1, offset)
-    channel.write(1, CONTROL, 5)
-    for offset in (DROPS, L1_ERRORS, FRAMES, STATUS, CONTROL):
-        channel.read(1, offset)
-    enable_at_end(channel, 1, 1, plp(TYPE1, base=2025))
-    channel.l1 = l1_stream(rng, shares_for(params, 3), lead=5)
-    channel.features += ["CONTROL.clear at frame 1 with reads before and after",
-                         "drops before and after the clear"]
+    params_aux = frame(l_data=3, c_data=700, aux_start=2240, n_aux=30)
+    channel = ChannelPlan(params_aux, {0: plp(COMMON)})
+    channel.cells = flatten(legal_order([PlpPlan(0, nfec=[1] * 2)], 2, rng))
+    channel.l1 = l1_stream(rng, shares_for(params_aux, 2), lead=3)
+    channel.features += ["20 of 30 auxiliary cells fit, 10 dropped a frame"]
     channels.append(channel)
 
-    # geometry change on an active PLP
+    # a flood of absent-PLP cells between TI-blocks
     rng = random.Random(703)
-    channel = ChannelPlan(params, {0: plp(COMMON)})
-    channel.cells = flatten(legal_order([PlpPlan(0, nfec=[1] * 4)], 4, rng))
-    channel.write_plp(0, 0, plp(COMMON, base=100))
-    channel.commit(0)
-    channel.read(0, STATUS)
-    channel.write_plp(1, 0, plp(COMMON))
-    enable_at_end(channel, 1, 1, plp(TYPE1, QAM64, base=2025))
-    channel.read(1, PLP_CFG)
-    channel.l1 = l1_stream(rng, shares_for(params, 3), lead=1)
-    channel.features += ["commit refused: base change on an active PLP"]
+    params = frame(l_data=4, c_data=800)
+    channel = ChannelPlan(params, {0: plp(COMMON, p_i=2), 1: plp(TYPE1, base=2025)})
+    segments = legal_order([PlpPlan(0, p_i=2, nfec=[1]), PlpPlan(1, nfec=[1] * 2)], 2, rng)
+    channel.cells = (flatten(segments[:1]) + stray(rng, 7, 300) + flatten(segments[1:2])
+                     + stray(rng, 6, 200) + stray(rng, 4, 100) + flatten(segments[2:]))
+    channel.l1 = l1_stream(rng, shares_for(params, 2), lead=1)
+    channel.features += ["600 cells of absent and disabled PLPs between TI-blocks"]
     channels.append(channel)
     return Case("drops", channels)
 
@@ -558,13 +553,6 @@ def run_model(channel):
     return script, reference, runs[("timed", "passed")], runs[("lazy", "passed")]
 
 
-def ambiguous_state(run, index):
-    """PLP whose last block was read to its end with nothing waiting behind it."""
-    plp = run.channel.plps[index]
-    return (plp.state in (ACTIVE, DRAINING) and plp.reading is not None
-            and plp.reading.fully_read and plp.next_block is None)
-
-
 # RING SCRIPT
 
 def ring_word(op, channel=0, frame_number=0, address=0, data=0):
@@ -574,7 +562,6 @@ def ring_word(op, channel=0, frame_number=0, address=0, data=0):
 
 def build_ring(case, results):
     ops = []
-    skipped = []
     read_values = []
     for c, (script, reference, timed, lazy) in enumerate(results):
         read_values.append(iter(reference.reads))
@@ -603,6 +590,11 @@ def build_ring(case, results):
         for epoch in epochs:
             events = [event for event in script if event[0] == epoch]
             groups.append((starts[epoch], c, epoch, events, starts))
+    event_channels = {group[1] for group in groups}
+    if len(event_channels) > 1 and not case.paced:
+        raise ModelError("%s: ring events in traffic on channels %s; the bench's random "
+                         "pace lets channels drift, so only one may have them"
+                         % (case.name, sorted(event_channels)))
     groups.sort(key=lambda group: group[0])
     script_time = 0
     for start, c, epoch, events, starts in groups:
@@ -631,13 +623,9 @@ def build_ring(case, results):
             if epoch is not None:
                 continue
             value = next(read_values[c])
-            if PLP_STATE <= offset < PLP_STATE + PLP_DEPTH \
-                    and ambiguous_state(reference, offset - PLP_STATE):
-                skipped.append((c, offset - PLP_STATE))
-                continue
             ops.append(ring_word(OP_READ, c, 0, register_address(c, offset), value))
     ops.append(ring_word(OP_END))
-    return ops, skipped
+    return ops
 
 
 # FILES
@@ -648,7 +636,7 @@ def write_hex(path, words, digits):
 
 def generate(case, root):
     results = [run_model(channel) for channel in case.channels]
-    ops, skipped = build_ring(case, results)
+    ops = build_ring(case, results)
     folder = root / case.name
     folder.mkdir(parents=True, exist_ok=True)
     meta = [len(ch.cells) for ch in case.channels] + [len(ch.l1) for ch in case.channels]
@@ -659,10 +647,10 @@ def generate(case, root):
         write_hex(folder / ("in_ch%d.hex" % c), channel.cells, 8)
         write_hex(folder / ("l1_ch%d.hex" % c), channel.l1, 8)
         write_hex(folder / ("out_ch%d.hex" % c), results[c][1].channel.output, 8)
-    return results, ops, skipped
+    return results, ops
 
 
-def summary(case, results, ops, skipped):
+def summary(case, results, ops):
     lines = ["%s: %d ring operations" % (case.name, len(ops))]
     worst = 0
     for c, (_, reference, timed, _) in enumerate(results):
@@ -680,8 +668,6 @@ def summary(case, results, ops, skipped):
             if event[0] == "refused":
                 lines.append("       commit refused at frame %d: %s"
                              % (event[1], "; ".join(event[2])))
-    for c, index in skipped:
-        lines.append("  ch%d: PLP_STATE[%d] not read (last block read to its end)" % (c, index))
     lines.append("  longest channel about %d cycles" % worst)
     return "\n".join(lines)
 
@@ -697,8 +683,8 @@ def main():
         case = builder()
         if arguments.cases and case.name not in arguments.cases:
             continue
-        results, ops, skipped = generate(case, root)
-        print(summary(case, results, ops, skipped))
+        results, ops = generate(case, root)
+        print(summary(case, results, ops))
 
 
 if __name__ == "__main__":
