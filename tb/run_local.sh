@@ -15,19 +15,28 @@ verilator --binary --timing -Wno-fatal -j 4 --threads 1 --timescale 1ns/1ps \
   $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $rtl tb/tifb_tb.sv > $build/verilator.log 2>&1 || { grep -A3 '%Error' $build/verilator.log | head -40; exit 1; }
 
-tests=("$@")
-if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload order resync reconfig shapes drops stalls reset_core reset_ring reset_both)
+# Each argument is one run's plusargs
+runs=("$@")
+if [ ${#runs[@]} -eq 0 ]; then
+  runs=("+test=workload" "+test=order" "+test=resync" "+test=reconfig" "+test=shapes"
+        "+test=drops" "+test=stalls" "+test=reset_core" "+test=reset_ring"
+        "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5"
+        "+test=stalls +seed=2 +verilator+rand+reset+2 +verilator+seed+3"
+        "+test=drops +seed=3 +pace=random")
 fi
 
 status=0
-for test in "${tests[@]}"; do
-  log=$build/${test//[ +=]/_}.log
+total=0
+for run in "${runs[@]}"; do
+  name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
+  log=$build/$(echo "$name" | tr ',=+' '___').log
   start=$(date +%s.%N)
-  $build/obj/Vtifb_tb +test=$test ${EXTRA:-} +period_ns=9.943 > $log 2>&1 || true
+  $build/obj/Vtifb_tb $run ${EXTRA:-} +period_ns=9.943 > $log 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  total=$(echo "$total + $seconds" | bc)
   verdict=$(grep -E '^BENCH (PASS|FAIL)' $log | tail -1 || true)
-  printf '%-12s %6.2f s  %s\n' "$test" "$seconds" "${verdict:-no verdict}"
+  printf '%-58s %6.2f s  %s\n' "$name" "$seconds" "${verdict:-no verdict}"
   grep -q '^BENCH PASS$' <(grep -v '^- ' $log | tail -1) || status=1
 done
+printf 'total %.2f s\n' "$total"
 exit $status

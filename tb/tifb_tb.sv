@@ -124,7 +124,7 @@ module tifb_tb;
 
   // RESULTS
   int errors = 0;
-  bit core_armed = 1'b0;                           // the first core reset has been asserted
+  bit core_armed = 1'b0;                           // a clock edge has passed in reset
   bit ring_armed = 1'b0;
 
   function automatic void fail(string reason);
@@ -331,17 +331,14 @@ module tifb_tb;
   real core_reset_fall = 0.0;
   real core_reset_rise = 0.0;
 
-  always @(negedge rst_core_n) begin
-    core_armed = 1'b1;
+  always @(negedge rst_core_n)
     core_reset_fall = $realtime;
-  end
 
   always @(posedge rst_core_n)
     core_reset_rise = $realtime;
 
-  always @(negedge rst_ring_n)
-    ring_armed = 1'b1;
-
+  // Checks start after the first edge in reset. From a random start a flop
+  // whose reset input was already low sees no reset event before that edge.
   always @(posedge clk_core) begin
     if (!rst_core_n)
       quiet_cycles = 0;
@@ -363,6 +360,8 @@ module tifb_tb;
     end
     if (rst_core_n && quiet_cycles < 3)
       quiet_cycles++;
+    if (!rst_core_n)
+      core_armed = 1'b1;
   end
 
   always @(posedge clk_ring) begin
@@ -372,6 +371,8 @@ module tifb_tb;
     if (ring_armed && rst_ring_n
         && ($isunknown({ring_in_ready, ring_out_valid}) || (ring_out_valid && $isunknown(ring_out_data))))
       fail("unknown ring output");
+    if (!rst_ring_n)
+      ring_armed = 1'b1;
   end
 
   // WATCHDOG
@@ -379,8 +380,13 @@ module tifb_tb;
 
   always @(posedge clk_core) begin
     idle_cycles++;
-    if (idle_cycles > WATCHDOG_CYCLES)
+    if (idle_cycles > WATCHDOG_CYCLES) begin
+      for (int c = 0; c < CHANNELS; c++)
+        $display("ch%0d: output %0d of %0d, frame %0d, input %0d of %0d, L1 %0d of %0d", c,
+                 out_index[c], out_count[c], frames_seen[c], source_next[c], source_count[c],
+                 source_next[c + CHANNELS], source_count[c + CHANNELS]);
       fatal($sformatf("watchdog: no transfer on any port for %0d cycles", WATCHDOG_CYCLES));
+    end
     if (core_cycle > max_core_cycles)
       fatal($sformatf("watchdog: run longer than %0d cycles", max_core_cycles));
   end
@@ -1080,8 +1086,8 @@ module tifb_tb;
     end
     $display("test %s, seed %0d, clk_core %.3f ns", test, seed, period_ns);
 
-    // Both resets together; reset_both starts from whatever state the simulator gave
-    #(test == "reset_both" ? 60.0 : 1.0);
+    // Both resets together, from whatever state the simulator gave
+    #1.0;
     rst_core_n = 1'b0;
     rst_ring_n = 1'b0;
     #(RESET_NS);
