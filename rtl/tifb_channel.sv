@@ -94,9 +94,9 @@ module tifb_channel
   logic [PLP_DEPTH-1:0][2:0]  plp_fec_blocks;
   logic [PLP_DEPTH-1:0][1:0]  plp_frames_m1;
   logic [PLP_DEPTH-1:0][12:0] plp_base;
-  logic [PLP_DEPTH-1:0][14:0] plp_fec_cells;
-  logic [PLP_DEPTH-1:0][12:0] plp_rows;
-  logic [PLP_DEPTH-1:0][12:0] plp_last;
+  logic [PLP_DEPTH-1:0][1:0]  plp_modulation;
+  logic [PLP_DEPTH-1:0]       plp_long;
+  logic [PLP_DEPTH-1:0][1:0]  plp_fec_max_m1;
   logic [PLP_DEPTH-1:0]       plp_enabled;
   logic [PLP_DEPTH-1:0]       plp_activate;
   logic [PLP_DEPTH-1:0]       plp_retire;
@@ -144,9 +144,9 @@ module tifb_channel
     .plp_fec_blocks     (plp_fec_blocks),
     .plp_frames_m1      (plp_frames_m1),
     .plp_base           (plp_base),
-    .plp_fec_cells      (plp_fec_cells),
-    .plp_rows           (plp_rows),
-    .plp_last           (plp_last),
+    .plp_modulation     (plp_modulation),
+    .plp_long           (plp_long),
+    .plp_fec_max_m1     (plp_fec_max_m1),
     .plp_enabled        (plp_enabled),
     .plp_activate       (plp_activate),
     .plp_retire         (plp_retire),
@@ -179,6 +179,7 @@ module tifb_channel
   logic [12:0]                take_share;
   logic [1:0]                 take_extra;
   logic [PLP_DEPTH-1:0][12:0] read_rank;
+  logic [PLP_DEPTH-1:0][12:0] read_stride;
   logic [PLP_DEPTH-1:0]       read_done;
   logic                       frame_blocked;
   logic [PLP_DEPTH-1:0][1:0]  block_state;
@@ -196,9 +197,9 @@ module tifb_channel
     .plp_fec_blocks  (plp_fec_blocks),
     .plp_frames_m1   (plp_frames_m1),
     .plp_base        (plp_base),
-    .plp_fec_cells   (plp_fec_cells),
-    .plp_rows        (plp_rows),
-    .plp_last        (plp_last),
+    .plp_modulation  (plp_modulation),
+    .plp_long        (plp_long),
+    .plp_fec_max_m1  (plp_fec_max_m1),
     .plp_enabled     (plp_enabled),
     .cmd_valid       (cmd_valid),
     .cmd_plp         (cmd_plp),
@@ -214,6 +215,7 @@ module tifb_channel
     .take_share      (take_share),
     .take_extra      (take_extra),
     .read_rank       (read_rank),
+    .read_stride     (read_stride),
     .read_done       (read_done),
     .frame_blocked   (frame_blocked),
     .block_state     (block_state),
@@ -251,8 +253,10 @@ module tifb_channel
     .clk             (clk),
     .rst_n           (rst_n),
     .plp_base        (plp_base),
-    .plp_rows        (plp_rows),
-    .plp_last        (plp_last),
+    .plp_modulation  (plp_modulation),
+    .plp_long        (plp_long),
+    .plp_fec_max_m1  (plp_fec_max_m1),
+    .plp_frames_m1   (plp_frames_m1),
     .take_valid      (take_valid),
     .take_plp        (take_plp),
     .take_stride     (take_stride),
@@ -270,6 +274,7 @@ module tifb_channel
     .rd_addr         (rd_addr),
     .rd_gnt          (rd_gnt),
     .read_rank       (read_rank),
+    .read_stride     (read_stride),
     .read_done       (read_done)
   );
 

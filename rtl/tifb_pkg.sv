@@ -47,6 +47,25 @@ package tifb_pkg;
     endcase
   endfunction
 
+  // Last region address N - 1 for the geometries that fit the store, zero for the others
+  function automatic logic [12:0] region_last(input logic [1:0] modulation, input logic fec_long,
+                                              input logic [1:0] fec_max_m1);
+    case ({fec_long, modulation, fec_max_m1})
+      5'b000_00: region_last = 13'd8099;
+      5'b001_00: region_last = 13'd4049;
+      5'b001_01: region_last = 13'd8099;
+      5'b010_00: region_last = 13'd2699;
+      5'b010_01: region_last = 13'd5399;
+      5'b010_10: region_last = 13'd8099;
+      5'b011_00: region_last = 13'd2024;
+      5'b011_01: region_last = 13'd4049;
+      5'b011_10: region_last = 13'd6074;
+      5'b011_11: region_last = 13'd8099;
+      5'b111_00: region_last = 13'd8099;
+      default:   region_last = 13'd0;
+    endcase
+  endfunction
+
   // Region size N in cells, a table rather than a multiplier
   function automatic logic [16:0] region_cells(input logic [1:0] modulation, input logic fec_long,
                                                input logic [1:0] fec_max_m1);

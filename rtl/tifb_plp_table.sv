@@ -40,9 +40,9 @@ module tifb_plp_table
   output logic [PLP_DEPTH-1:0][2:0]     plp_fec_blocks,
   output logic [PLP_DEPTH-1:0][1:0]     plp_frames_m1,
   output logic [PLP_DEPTH-1:0][12:0]    plp_base,
-  output logic [PLP_DEPTH-1:0][14:0]    plp_fec_cells,
-  output logic [PLP_DEPTH-1:0][12:0]    plp_rows,
-  output logic [PLP_DEPTH-1:0][12:0]    plp_last,
+  output logic [PLP_DEPTH-1:0][1:0]     plp_modulation,
+  output logic [PLP_DEPTH-1:0]          plp_long,
+  output logic [PLP_DEPTH-1:0][1:0]     plp_fec_max_m1,
   output logic [PLP_DEPTH-1:0]          plp_enabled,      // pulse, off to new
   input  logic [PLP_DEPTH-1:0]          plp_activate,
   input  logic [PLP_DEPTH-1:0]          plp_retire,
@@ -173,9 +173,6 @@ module tifb_plp_table
   logic                    commit_ok_q;
   logic                    check_current_q;
 
-  logic [1:0]              active_modulation [PLP_DEPTH];
-  logic                    active_long [PLP_DEPTH];
-  logic [1:0]              active_fec_max_m1 [PLP_DEPTH];
   logic [1:0]              state [PLP_DEPTH];
 
   assign p2_mask   = (15'd1 << p2_log2_shadow) - 15'd1;
@@ -214,9 +211,9 @@ module tifb_plp_table
 
       change_bad[p] = (state[p] != PLP_OFF)
                    && ((base != plp_base[p])
-                    || (modulation != active_modulation[p])
-                    || (fec_long != active_long[p])
-                    || (fec_max_m1 != active_fec_max_m1[p])
+                    || (modulation != plp_modulation[p])
+                    || (fec_long != plp_long[p])
+                    || (fec_max_m1 != plp_fec_max_m1[p])
                     || (plp_shadow[p][12:11] != plp_frames_m1[p]));
     end
 
@@ -298,29 +295,23 @@ module tifb_plp_table
       plp_enabled <= '0;
       for (int p = 0; p < PLP_DEPTH; p++) begin
         state[p]             <= PLP_OFF;
-        active_modulation[p] <= '0;
-        active_long[p]       <= 1'b0;
-        active_fec_max_m1[p] <= '0;
+        plp_modulation[p]    <= '0;
+        plp_long[p]          <= 1'b0;
+        plp_fec_max_m1[p]    <= '0;
         plp_fec_blocks[p]    <= '0;
         plp_frames_m1[p]     <= '0;
         plp_base[p]          <= '0;
-        plp_fec_cells[p]     <= '0;
-        plp_rows[p]          <= '0;
-        plp_last[p]          <= '0;
       end
     end else begin
       plp_enabled <= '0;
       for (int p = 0; p < PLP_DEPTH; p++) begin
         if (load_accept) begin
-          active_modulation[p] <= plp_shadow[p][4:3];
-          active_long[p]       <= plp_shadow[p][5];
-          active_fec_max_m1[p] <= plp_shadow[p][7:6];
+          plp_modulation[p]    <= plp_shadow[p][4:3];
+          plp_long[p]          <= plp_shadow[p][5];
+          plp_fec_max_m1[p]    <= plp_shadow[p][7:6];
           plp_fec_blocks[p]    <= plp_shadow[p][10:8];
           plp_frames_m1[p]     <= plp_shadow[p][12:11];
           plp_base[p]          <= plp_shadow[p][28:16];
-          plp_fec_cells[p]     <= fec_cells(plp_shadow[p][4:3], plp_shadow[p][5]);
-          plp_rows[p]          <= ti_rows(plp_shadow[p][4:3], plp_shadow[p][5]);
-          plp_last[p]          <= 13'(region_cells(plp_shadow[p][4:3], plp_shadow[p][5], plp_shadow[p][7:6]) - 17'd1);
           if (plp_shadow[p][0] && (state[p] == PLP_OFF)) begin
             state[p]       <= PLP_NEW;
             plp_enabled[p] <= 1'b1;

@@ -9,8 +9,10 @@ module tifb_ti_rd_agen
 
   // active table
   input  logic [PLP_DEPTH-1:0][12:0]    plp_base,
-  input  logic [PLP_DEPTH-1:0][12:0]    plp_rows,
-  input  logic [PLP_DEPTH-1:0][12:0]    plp_last,
+  input  logic [PLP_DEPTH-1:0][1:0]     plp_modulation,
+  input  logic [PLP_DEPTH-1:0]          plp_long,
+  input  logic [PLP_DEPTH-1:0][1:0]     plp_fec_max_m1,
+  input  logic [PLP_DEPTH-1:0][1:0]     plp_frames_m1,
 
   // stored block taken at an interleaving-frame start
   input  logic                          take_valid,
@@ -36,10 +38,9 @@ module tifb_ti_rd_agen
 
   // position for the writer
   output logic [PLP_DEPTH-1:0][12:0]    read_rank,
+  output logic [PLP_DEPTH-1:0][12:0]    read_stride,
   output logic [PLP_DEPTH-1:0]          read_done
 );
-
-  localparam int INDEX_BITS = $clog2(PLP_DEPTH);
 
   // READER CONTEXTS
 
@@ -51,12 +52,11 @@ module tifb_ti_rd_agen
   logic [12:0] ctx_cells [PLP_DEPTH];      // W of the block
   logic [12:0] ctx_share [PLP_DEPTH];      // W div P_I
   logic [1:0]  ctx_extra [PLP_DEPTH];      // W mod P_I
-  logic [12:0] ctx_remaining [PLP_DEPTH];
-  logic [12:0] ctx_frame_left [PLP_DEPTH];
 
   always_comb begin
     for (int p = 0; p < PLP_DEPTH; p++) begin
-      read_rank[p] = ctx_rank[p];
+      read_rank[p]   = ctx_rank[p];
+      read_stride[p] = ctx_stride[p];
       read_done[p] = ctx_done[p];
     end
   end
@@ -77,6 +77,28 @@ module tifb_ti_rd_agen
 
   assign cur_last = {29'd0, cur} == PLP_DEPTH - 1;
 
+  // Share of the current PLP in this frame. Frame k of an interleaving frame carries one
+  // cell more while k < W mod P_I.
+  logic [12:0] cur_share;
+  logic        cur_final;
+
+  always_comb begin
+    cur_share = '0;
+    cur_final = 1'b0;
+    for (int p = 0; p < PLP_DEPTH; p++) begin
+      if (cur == p[2:0]) begin
+        cur_final = frame_phase[p] == plp_frames_m1[p];
+        if (ctx_done[p]) begin
+          cur_share = '0;
+        end else if (frame_phase[p] < ctx_extra[p]) begin
+          cur_share = ctx_share[p] + 13'd1;
+        end else begin
+          cur_share = ctx_share[p];
+        end
+      end
+    end
+  end
+
   // WORKING CONTEXT
 
   logic [12:0] work_rank;
@@ -84,7 +106,7 @@ module tifb_ti_rd_agen
   logic [12:0] work_addr;
   logic [12:0] work_stride;
   logic [12:0] work_cells;
-  logic [12:0] work_remaining;
+  logic        work_final;                 // last frame of the interleaving frame
   logic [12:0] work_frame_left;
   logic [12:0] work_base;
   logic [12:0] work_rows;
@@ -141,7 +163,7 @@ module tifb_ti_rd_agen
           end
         end
         READER_SUM: begin
-          frame_plp_cells <= frame_plp_cells + {1'b0, ctx_frame_left[cur[INDEX_BITS-1:0]]};
+          frame_plp_cells <= frame_plp_cells + {1'b0, cur_share};
           if (cur_last) begin
             reader_state <= READER_NEXT;
             cur          <= '0;
@@ -151,7 +173,7 @@ module tifb_ti_rd_agen
           end
         end
         READER_NEXT: begin
-          if (ctx_frame_left[cur[INDEX_BITS-1:0]] != 13'd0) begin
+          if (cur_share != 13'd0) begin
             reader_state <= READER_LOAD;
           end else if (cur_last) begin
             reader_state <= READER_IDLE;
@@ -203,7 +225,7 @@ module tifb_ti_rd_agen
       work_addr       <= '0;
       work_stride     <= '0;
       work_cells      <= '0;
-      work_remaining  <= '0;
+      work_final      <= 1'b0;
       work_frame_left <= '0;
       work_base       <= '0;
       work_rows       <= '0;
@@ -217,8 +239,6 @@ module tifb_ti_rd_agen
         ctx_cells[p]      <= '0;
         ctx_share[p]      <= '0;
         ctx_extra[p]      <= '0;
-        ctx_remaining[p]  <= '0;
-        ctx_frame_left[p] <= '0;
       end
     end else begin
       if (take_valid) begin
@@ -232,20 +252,6 @@ module tifb_ti_rd_agen
             ctx_cells[p]     <= take_cells;
             ctx_share[p]     <= take_share;
             ctx_extra[p]     <= take_extra;
-            ctx_remaining[p] <= take_cells;
-          end
-        end
-      end
-
-      // frame k of an interleaving frame carries one cell more while k < W mod P_I
-      if (frame_begin) begin
-        for (int p = 0; p < PLP_DEPTH; p++) begin
-          if (ctx_done[p]) begin
-            ctx_frame_left[p] <= '0;
-          end else if (frame_phase[p] < ctx_extra[p]) begin
-            ctx_frame_left[p] <= ctx_share[p] + 13'd1;
-          end else begin
-            ctx_frame_left[p] <= ctx_share[p];
           end
         end
       end
@@ -258,11 +264,11 @@ module tifb_ti_rd_agen
             work_addr       <= ctx_addr[p];
             work_stride     <= ctx_stride[p];
             work_cells      <= ctx_cells[p];
-            work_remaining  <= ctx_remaining[p];
-            work_frame_left <= ctx_frame_left[p];
+            work_frame_left <= cur_share;
+            work_final      <= cur_final;
             work_base       <= plp_base[p];
-            work_rows       <= plp_rows[p];
-            work_last       <= plp_last[p];
+            work_rows       <= ti_rows(plp_modulation[p], plp_long[p]);
+            work_last       <= region_last(plp_modulation[p], plp_long[p], plp_fec_max_m1[p]);
           end
         end
       end
@@ -280,14 +286,12 @@ module tifb_ti_rd_agen
         end
       end
 
+      // the block is read out with the last cell of its last frame
       if (granted) begin
-        work_remaining  <= work_remaining - 13'd1;
         work_frame_left <= work_frame_left - 13'd1;
         for (int p = 0; p < PLP_DEPTH; p++) begin
           if (cur == p[2:0]) begin
-            ctx_remaining[p]  <= work_remaining - 13'd1;
-            ctx_frame_left[p] <= work_frame_left - 13'd1;
-            ctx_done[p]       <= work_remaining == 13'd1;
+            ctx_done[p] <= work_final && (work_frame_left == 13'd1);
           end
         end
       end

@@ -17,9 +17,9 @@ module tifb_ti_wr_agen
   input  logic [PLP_DEPTH-1:0][2:0]     plp_fec_blocks,
   input  logic [PLP_DEPTH-1:0][1:0]     plp_frames_m1,
   input  logic [PLP_DEPTH-1:0][12:0]    plp_base,
-  input  logic [PLP_DEPTH-1:0][14:0]    plp_fec_cells,
-  input  logic [PLP_DEPTH-1:0][12:0]    plp_rows,
-  input  logic [PLP_DEPTH-1:0][12:0]    plp_last,
+  input  logic [PLP_DEPTH-1:0][1:0]     plp_modulation,
+  input  logic [PLP_DEPTH-1:0]          plp_long,
+  input  logic [PLP_DEPTH-1:0][1:0]     plp_fec_max_m1,
   input  logic [PLP_DEPTH-1:0]          plp_enabled,
 
   // frame-start commands
@@ -41,6 +41,7 @@ module tifb_ti_wr_agen
 
   // reader position of the block being replaced
   input  logic [PLP_DEPTH-1:0][12:0]    read_rank,
+  input  logic [PLP_DEPTH-1:0][12:0]    read_stride,
   input  logic [PLP_DEPTH-1:0]          read_done,
   input  logic                          frame_blocked,
 
@@ -70,10 +71,8 @@ module tifb_ti_wr_agen
   logic [2:0]  ctx_done_blocks [PLP_DEPTH];
   logic [12:0] ctx_index [PLP_DEPTH];
   logic [12:0] ctx_addr [PLP_DEPTH];
-  logic [12:0] ctx_stride [PLP_DEPTH];
   logic [12:0] next_stride [PLP_DEPTH];    // stride of the next TI-block to open
   logic        stride_stale [PLP_DEPTH];
-  logic [12:0] stored_cells [PLP_DEPTH];
   logic [12:0] stored_share [PLP_DEPTH];
   logic [1:0]  stored_extra [PLP_DEPTH];
 
@@ -175,10 +174,10 @@ module tifb_ti_wr_agen
           sel_done_blocks <= ctx_done_blocks[p];
           sel_index       <= ctx_index[p];
           sel_addr        <= ctx_addr[p];
-          sel_stride      <= ctx_stride[p];
+          sel_stride      <= read_stride[p];
           sel_base        <= plp_base[p];
-          sel_fec_cells   <= plp_fec_cells[p];
-          sel_last        <= plp_last[p];
+          sel_fec_cells   <= fec_cells(plp_modulation[p], plp_long[p]);
+          sel_last        <= region_last(plp_modulation[p], plp_long[p], plp_fec_max_m1[p]);
           sel_frames_m1   <= plp_frames_m1[p];
           sel_rank        <= read_rank[p];
           sel_read_done   <= read_done[p];
@@ -423,8 +422,9 @@ module tifb_ti_wr_agen
         mul_add_phase <= 1'b0;
         mul_acc       <= '0;
         mul_factor    <= next_stride[mul_next_plp];
-        mul_rows      <= plp_rows[mul_next_plp];
-        mul_modulus   <= plp_last[mul_next_plp];
+        mul_rows      <= ti_rows(plp_modulation[mul_next_plp], plp_long[mul_next_plp]);
+        mul_modulus   <= region_last(plp_modulation[mul_next_plp], plp_long[mul_next_plp],
+                                     plp_fec_max_m1[mul_next_plp]);
       end
     end else begin
       mul_add_phase <= !mul_add_phase;
@@ -465,10 +465,8 @@ module tifb_ti_wr_agen
         ctx_done_blocks[p] <= '0;
         ctx_index[p]       <= '0;
         ctx_addr[p]        <= '0;
-        ctx_stride[p]      <= '0;
         next_stride[p]     <= 13'd1;
         stride_stale[p]    <= 1'b0;
-        stored_cells[p]    <= '0;
         stored_share[p]    <= '0;
         stored_extra[p]    <= '0;
       end
@@ -496,19 +494,24 @@ module tifb_ti_wr_agen
           ctx_done_blocks[sel_plp[INDEX_BITS-1:0]] <= step_done_blocks;
         end
         if (step_block_end) begin
-          ctx_state[sel_plp[INDEX_BITS-1:0]]    <= BLOCK_CLOSING;
-          stored_cells[sel_plp[INDEX_BITS-1:0]] <= step_index;
+          ctx_state[sel_plp[INDEX_BITS-1:0]] <= BLOCK_CLOSING;
         end
       end
 
-      // enable of an off PLP opens its first TI-block at once
+      // Enable of an off PLP opens its first TI-block at once. An empty take sets the
+      // reader's stride, which is also the writer's, to one.
       if ((writer_state == WRITER_IDLE) && enable_found) begin
+        take_valid                  <= 1'b1;
+        take_plp                    <= 3'(enable_plp);
+        take_stride                 <= 13'd1;
+        take_cells                  <= '0;
+        take_share                  <= '0;
+        take_extra                  <= '0;
         enable_queue[enable_plp]    <= 1'b0;
         ctx_fill[enable_plp]        <= '0;
         ctx_done_blocks[enable_plp] <= '0;
         ctx_index[enable_plp]       <= '0;
         ctx_addr[enable_plp]        <= '0;
-        ctx_stride[enable_plp]      <= 13'd1;
         ctx_blocks[enable_plp]      <= plp_fec_blocks[enable_plp];
         if (plp_fec_blocks[enable_plp] != 3'd0) begin
           ctx_state[enable_plp]    <= BLOCK_OPEN;
@@ -527,7 +530,7 @@ module tifb_ti_wr_agen
           take_valid                <= 1'b1;
           take_plp                  <= cmd_plp;
           take_stride               <= next_stride[cmd_plp[INDEX_BITS-1:0]];
-          take_cells                <= stored_cells[cmd_plp[INDEX_BITS-1:0]];
+          take_cells                <= ctx_index[cmd_plp[INDEX_BITS-1:0]];
           take_share                <= stored_share[cmd_plp[INDEX_BITS-1:0]];
           take_extra                <= stored_extra[cmd_plp[INDEX_BITS-1:0]];
           ctx_state[cmd_plp[INDEX_BITS-1:0]]        <= BLOCK_NONE;
@@ -539,7 +542,6 @@ module tifb_ti_wr_agen
           ctx_done_blocks[cmd_plp[INDEX_BITS-1:0]] <= '0;
           ctx_index[cmd_plp[INDEX_BITS-1:0]]       <= '0;
           ctx_addr[cmd_plp[INDEX_BITS-1:0]]        <= '0;
-          ctx_stride[cmd_plp[INDEX_BITS-1:0]]      <= next_stride[cmd_plp[INDEX_BITS-1:0]];
           stride_stale[cmd_plp[INDEX_BITS-1:0]]    <= 1'b1;
         end
       end
