@@ -533,31 +533,32 @@ module tifb_frame_builder
 
   // OUTPUT FIFO
 
-  localparam int FIFO_DEPTH = 8;
+  localparam int FIFO_DEPTH = 4;
+  localparam int SLOT_BITS  = $clog2(FIFO_DEPTH);
 
   logic [27:0] fifo_data [FIFO_DEPTH];
   logic [1:0]  fifo_flags [FIFO_DEPTH];
   logic        fifo_filled [FIFO_DEPTH];
-  logic [2:0]  alloc_ptr;
-  logic [2:0]  head_ptr;
-  logic [3:0]  fifo_count;
+  logic [SLOT_BITS-1:0] alloc_ptr;
+  logic [SLOT_BITS-1:0] head_ptr;
+  logic [SLOT_BITS:0]   fifo_count;
   logic        allocate;
   logic        advance;
   logic        bypass;
 
   // read tags, in grant order
   logic        tag_keep;
-  logic [2:0]  tag_slot;
+  logic [SLOT_BITS-1:0] tag_slot;
   logic [3:0]  track_valid;
   logic [3:0]  track_keep;
-  logic [2:0]  track_slot [4];
+  logic [SLOT_BITS-1:0] track_slot [4];
   logic        return_keep;
 
-  assign fifo_space  = !fifo_count[3];
+  assign fifo_space  = !fifo_count[SLOT_BITS];
   assign allocate    = emit;
   assign return_keep = track_valid[3] && track_keep[3];
   assign bypass      = return_keep && (track_slot[3] == head_ptr);
-  assign advance     = (fifo_count != 4'd0) && (fifo_filled[head_ptr] || bypass) && (!out_valid || out_ready);
+  assign advance     = (fifo_count != '0) && (fifo_filled[head_ptr] || bypass) && (!out_valid || out_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -595,7 +596,7 @@ module tifb_frame_builder
         fifo_filled[s] <= 1'b0;
       end
     end else begin
-      fifo_count <= fifo_count + {3'd0, allocate} - {3'd0, advance};
+      fifo_count <= fifo_count + (SLOT_BITS+1)'(allocate) - (SLOT_BITS+1)'(advance);
       if (return_keep) begin
         fifo_data[track_slot[3]]   <= rd_ret_data;
         fifo_filled[track_slot[3]] <= 1'b1;
@@ -604,10 +605,10 @@ module tifb_frame_builder
         fifo_data[alloc_ptr]   <= generated_data;
         fifo_flags[alloc_ptr]  <= {seq_first_frame, seq_first_symbol};
         fifo_filled[alloc_ptr] <= !kind_plp;
-        alloc_ptr              <= alloc_ptr + 3'd1;
+        alloc_ptr              <= alloc_ptr + 1'b1;
       end
       if (advance) begin
-        head_ptr <= head_ptr + 3'd1;
+        head_ptr <= head_ptr + 1'b1;
       end
     end
   end
