@@ -71,10 +71,11 @@ run                  covers
 ``test=order``       review R1: the deadlocking order is flagged as an order error and
                      does not hang; the legal order of the same PLPs; reversed slot order
 ``test=resync``      review R2: a missing and an early last-cell flag, L1 stream errors
-``test=reconfig``    review R3, R4: enable, disable with draining, ``N_FEC`` changes
-                     including zero, frame parameter change, all in mid-traffic
+``test=reconfig``    review R3, R4: enable of a new PLP, ``N_FEC`` changes including
+                     zero, ``P_I`` of 3 and 4, frame parameter changes in mid-traffic
 ``test=shapes``      review R5, R6: ``N_P2`` of 2 and 16, a frame closing symbol,
-                     auxiliary cells
+                     auxiliary cells; disable with draining and re-enable with a new
+                     geometry
 ``test=drops``       review R11: cells of absent and disabled PLPs, refused commits
 ``test=stalls``      random source and sink stalls, ``P_I`` up to 4, skipped columns,
                      mixed modulations
