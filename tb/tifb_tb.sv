@@ -562,9 +562,9 @@ module tifb_tb;
         || response.length != (kind == KIND_WRITE ? 1 : 3))
       fail($sformatf("response %016h (%0d flits) to header %04h", response.flits,
                      response.length, header));
-    if (response.stamp - last_flit_stamp > RESPONSE_CYCLES)
+    if (longint'(response.stamp) - last_flit_stamp > RESPONSE_CYCLES)
       fail($sformatf("response to %04h after %0d ring cycles", address,
-                     response.stamp - last_flit_stamp));
+                     longint'(response.stamp) - last_flit_stamp));
     error = response.flits[52];
     read_data = kind == KIND_READ ? response.flits[47:16] : 32'h0;
     answered = 1'b1;
