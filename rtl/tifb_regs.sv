@@ -71,6 +71,19 @@ module tifb_regs (
     end
   end
 
+  // RESPONSE
+  // No reset here. The ring side can be sampling the response of a finished access
+  // just as rst_core_n is asserted, and a cleared word would reach it as a valid answer.
+  always_ff @(posedge clk) begin
+    if (state == DECODE && page[7:2] != 6'd0) begin
+      reg_rdata <= '0;
+      reg_error <= 1'b1;
+    end else if (state == ANSWER) begin
+      reg_rdata <= select_error ? 32'd0 : select_rdata;
+      reg_error <= select_error;
+    end
+  end
+
   // ACCESS SEQUENCE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -79,8 +92,6 @@ module tifb_regs (
       cfg_write <= 1'b0;
       cfg_read <= 1'b0;
       reg_ack <= 1'b0;
-      reg_rdata <= '0;
-      reg_error <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -91,8 +102,6 @@ module tifb_regs (
 
         DECODE: begin
           if (page[7:2] != 6'd0) begin
-            reg_rdata <= '0;
-            reg_error <= 1'b1;
             reg_ack <= 1'b1;
             state <= HOLD;
           end else begin
@@ -110,8 +119,6 @@ module tifb_regs (
         end
 
         ANSWER: begin
-          reg_rdata <= select_error ? 32'd0 : select_rdata;
-          reg_error <= select_error;
           reg_ack <= 1'b1;
           cfg_select <= '0;
           state <= HOLD;

@@ -50,6 +50,7 @@ module tifb_ring_node #(
   logic [31:0]      response_data;
   logic             response_error;
 
+  logic             core_released;
   logic             core_ready;
   logic             ack;
   logic             accept;
@@ -80,8 +81,18 @@ module tifb_ring_node #(
     .clk        (clk),
     .rst_n      (rst_core_n),
     .test_mode  (test_mode),
-    .rst_sync_n (core_ready)
+    .rst_sync_n (core_released)
   );
+
+  // The copy falls asynchronously. It is registered once more so that every
+  // state register sees the same value.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_ready <= 1'b0;
+    end else begin
+      core_ready <= core_released;
+    end
+  end
 
   tifb_sync u_ack_sync (
     .clk   (clk),
