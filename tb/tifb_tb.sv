@@ -21,7 +21,8 @@ module tifb_tb;
   localparam logic [7:0] REG_C_P2 = 8'h02;
   localparam logic [7:0] REG_DROPS = 8'h11;
   localparam logic [7:0] REG_ID = 8'hFF;
-  localparam logic [31:0] ID_VALUE = 32'h7F1B_0006;
+  localparam int PLP_DEPTH = 6;
+  localparam logic [31:0] ID_VALUE = {16'h7F1B, 8'h00, 8'(PLP_DEPTH)};
 
   localparam real RESET_NS = 200.0;
   localparam real RING_PHASE_NS = 13.7;
@@ -650,12 +651,26 @@ module tifb_tb;
     ring_read_expect(register_address(0, REG_ID), ID_VALUE);
     ring_read_expect(register_address(3, REG_ID), ID_VALUE);
     ring_bad_access(KIND_WRITE, register_address(0, REG_ID));
-    ring_bad_access(KIND_READ, register_address(1, 8'h26));
-    ring_bad_access(KIND_WRITE, register_address(2, 8'h36));
+    ring_bad_access(KIND_READ, register_address(1, 8'h20 + PLP_DEPTH));
+    ring_bad_access(KIND_WRITE, register_address(2, 8'h30 + PLP_DEPTH));
     ring_bad_access(KIND_READ, register_address(0, 8'h0A));
     ring_bad_access(KIND_READ, 16'h0400 | register_address(0, REG_ID));
     ring_idle(4);
     expect_silent_ring("after the ring checks");
+  endtask
+
+  // Every register but ID reads zero after rst_core_n.
+  task automatic check_reset_values();
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int offset = 8'h00; offset <= 8'h09; offset++)
+        ring_read_expect(register_address(c, offset), 32'h0);
+      for (int offset = 8'h10; offset <= 8'h15; offset++)
+        ring_read_expect(register_address(c, offset), 32'h0);
+      for (int p = 0; p < PLP_DEPTH; p++) begin
+        ring_read_expect(register_address(c, 8'h20 + p), 32'h0);
+        ring_read_expect(register_address(c, 8'h30 + p), 32'h0);
+      end
+    end
   endtask
 
   // CASE PLAYER
@@ -1039,6 +1054,7 @@ module tifb_tb;
 
     pulse_core_reset();
     settle_after_core_reset();
+    check_reset_values();
     run_case(first_case);
   endtask
 
@@ -1095,6 +1111,7 @@ module tifb_tb;
     rst_ring_n = 1'b1;
     settle_after_core_reset();
     ring_checks();
+    check_reset_values();
 
     case (test)
       "reset_core": run_reset_core();
