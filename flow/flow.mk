@@ -42,7 +42,7 @@ endef
 
 # SYNTHESIS
 $(eval $(call content_stamp,synth,$(RTL_FILES) $(DESIGN_JSON) $(FLOW_ROOT)/flow/config.mk \
-	$(FLOW_SCRIPTS)/design_files.py $(FLOW_SCRIPTS)/synth_report.py $(FLOW_ROOT)/flow/constraints/tifb.sdc $(FLOW_LIBS)))
+	$(FLOW_SCRIPTS)/design_files.py $(FLOW_SCRIPTS)/synth_report.py $(FLOW_LIBS)))
 $(FLOW_BUILD)/1_synth.odb: $(FLOW_BUILD)/stamps/synth.stamp
 	rm -rf $(FLOW_BUILD)/orfs
 	@start=$$(date +%s); \

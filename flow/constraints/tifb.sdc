@@ -79,8 +79,10 @@ set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 
 # TEST MODE
 if {$mode eq "flow"} {
-    # test_mode is static in every mode and held by case analysis at sign-off.
-    # While the flow leaves it free, bound it like the resets that it bypasses.
-    set_max_delay 9.943 -ignore_clock_latency -from [get_ports test_mode]
-    set_false_path -hold -from [get_ports test_mode]
+    # test_mode is static and held by case analysis at sign-off. While the
+    # flow leaves it free, time it as a clk_core input like scan_en, so that
+    # its fanout to resets and clock-gate test enables is buffered. A
+    # set_max_delay here left the clock-gate test enables unconstrained.
+    set_input_delay {*}$core_edge -max [expr {0.4 * $core_period}] [get_ports test_mode]
+    set_input_delay {*}$core_edge -min 0.0 [get_ports test_mode]
 }
