@@ -433,7 +433,7 @@ def case_drops():
     channel = ChannelPlan(params, {0: plp(TYPE1)})
     segments = legal_order([PlpPlan(0, nfec=[1] * 5)], 5, rng)
     cells = insert(flatten(segments[:1]), 100, stray(rng, 7, 5))
-    cells = insert(cells, 1000, stray(rng, 6, 3))
+    cells = insert(cells, 1000, stray(rng, 4, 3))
     cells = insert(cells, 1500, stray(rng, 3, 4))
     cells += insert(flatten(segments[1:2]), 700, stray(rng, 1, 2))
     cells += flatten(segments[2:3]) + insert(flatten(segments[3:4]), 900, stray(rng, 7, 6))
@@ -457,7 +457,7 @@ def case_drops():
     channel.read(4, PLP_CFG)
     channel.read(4, PLP_CFG + 1)
     channel.l1 = l1_stream(rng, shares_for(params, 5), lead=1)
-    channel.features += ["cells of PLP 7, 6 (absent) and 3, 1 (off) dropped",
+    channel.features += ["cells of PLP 7, 4 (absent) and 3, 1 (off) dropped",
                          "commits refused: type-2 entry, common after type 1, "
                          "N_FEC above N_FEC,max, base change on an active PLP",
                          "CONTROL.clear at frame 1 with reads before and after"]
@@ -487,7 +487,7 @@ def case_drops():
     channel = ChannelPlan(params, {0: plp(COMMON, p_i=2), 1: plp(TYPE1, base=2025)})
     segments = legal_order([PlpPlan(0, p_i=2, nfec=[1]), PlpPlan(1, nfec=[1] * 2)], 2, rng)
     channel.cells = (flatten(segments[:1]) + stray(rng, 7, 300) + flatten(segments[1:2])
-                     + stray(rng, 6, 200) + stray(rng, 4, 100) + flatten(segments[2:]))
+                     + stray(rng, 4, 200) + stray(rng, 3, 100) + flatten(segments[2:]))
     channel.l1 = l1_stream(rng, shares_for(params, 2), lead=1)
     channel.features += ["600 cells of absent and disabled PLPs between TI-blocks"]
     channels.append(channel)

@@ -1,6 +1,6 @@
 from dataclasses import dataclass, field
 
-PLP_DEPTH = 6
+PLP_DEPTH = 4
 STORE_CELLS = 8192
 ID_VALUE = 0x7F1B0000
 DUMMY = 0x2000000
