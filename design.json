@@ -64,7 +64,9 @@
       "+test=stalls",
       "+test=reset_core",
       "+test=reset_ring",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=stalls +seed=2",
+      "+test=drops +seed=3 +pace=random"
     ]
   },
   "spec": "doc/interface.rst",

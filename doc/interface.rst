@@ -5,7 +5,7 @@ This document gives everything that can be seen at the ports and registers of
 ``tifb``, the four-channel DVB-T2 time interleaver and frame builder. It is
 written so that the block can be verified from it. Channel ``C`` is 0 to 3, and
 ``PLP_DEPTH`` is the number of PLP table entries per channel (parameter, 4 to 8,
-set to 6 in this revision).
+set to 4 in this revision).
 
 Ports
 -----

@@ -1,6 +1,6 @@
 // Four-channel DVB-T2 time interleaver and frame builder.
 module tifb #(
-  parameter int PLP_DEPTH = 6,
+  parameter int PLP_DEPTH = 4,
   parameter int RING_NODE_ID = 1
 ) (
   input  logic        clk_core,

@@ -21,7 +21,7 @@ module tifb_tb;
   localparam logic [7:0] REG_C_P2 = 8'h02;
   localparam logic [7:0] REG_DROPS = 8'h11;
   localparam logic [7:0] REG_ID = 8'hFF;
-  localparam int PLP_DEPTH = 6;
+  localparam int PLP_DEPTH = 4;
   localparam logic [31:0] ID_VALUE = {16'h7F1B, 8'h00, 8'(PLP_DEPTH)};
 
   localparam real RESET_NS = 200.0;
