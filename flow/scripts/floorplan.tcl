@@ -181,24 +181,28 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
 
 # PINS
 # Pins go on tracks, evenly along one stretch of an edge: Metal2 on
-# horizontal edges, Metal3 on upright ones.
-proc place_pin_row {names layer edge_x edge_y along_from along_to} {
+# horizontal edges, Metal3 on upright ones. Each pin is drawn 0.8 um deep,
+# fully inside the die; inward is +1 where the die lies above or east of
+# the edge and -1 on the notch edges.
+proc place_pin_row {names layer edge along_from along_to inward} {
     set count [llength $names]
     if {$count == 0} {
-        error "no pins for the stretch at $edge_x $edge_y"
+        error "no pins for the stretch at $edge"
     }
     set pitch [expr {$layer eq "Metal2" ? 0.48 : 0.42}]
     set step [expr {($along_to - $along_from) / double($count + 1)}]
     if {$step < 2 * $pitch} {
-        error "[llength $names] pins do not fit between $along_from and $along_to"
+        error "$count pins do not fit between $along_from and $along_to"
     }
+    set depth 0.8
+    set across [expr {$edge + $inward * $depth / 2.0}]
     set index 1
     foreach name $names {
         set along [expr {round(($along_from + $index * $step) / $pitch) * $pitch}]
         if {$layer eq "Metal2"} {
-            place_pin -pin_name $name -layer $layer -location [list $along $edge_y] -pin_size {0.2 0.8}
+            place_pin -pin_name $name -layer $layer -location [list $along $across] -pin_size [list 0.2 $depth]
         } else {
-            place_pin -pin_name $name -layer $layer -location [list $edge_x $along] -pin_size {0.8 0.2}
+            place_pin -pin_name $name -layer $layer -location [list $across $along] -pin_size [list $depth 0.2]
         }
         incr index
     }
@@ -236,18 +240,18 @@ set input_stretch [dict create \
     3 [list $band_s_from $band_s_to]]
 dict for {channel stretch} $input_stretch {
     set names [port_names [string map [list C $channel] $input_patterns]]
-    place_pin_row $names Metal3 0 0 {*}$stretch
+    place_pin_row $names Metal3 0 {*}$stretch 1
 }
 
 # Cell outputs on the notch edges: channels 0 and 1 on its west edge, 2 and 3
 # on its south edge.
 set output_patterns {chC_out_valid chC_out_data[*] chC_out_frame_start chC_out_symbol_start chC_out_ready}
 set notch_west_middle [expr {($die_ny + $die_y1) / 2.0}]
-place_pin_row [port_names [string map {C 0} $output_patterns]] Metal3 $die_nx 0 $notch_west_middle [expr {$die_y1 - 20.0}]
-place_pin_row [port_names [string map {C 1} $output_patterns]] Metal3 $die_nx 0 [expr {$die_ny + 20.0}] $notch_west_middle
+place_pin_row [port_names [string map {C 0} $output_patterns]] Metal3 $die_nx $notch_west_middle [expr {$die_y1 - 20.0}] -1
+place_pin_row [port_names [string map {C 1} $output_patterns]] Metal3 $die_nx [expr {$die_ny + 20.0}] $notch_west_middle -1
 set notch_south_middle [expr {($die_nx + $die_x1) / 2.0}]
-place_pin_row [port_names [string map {C 2} $output_patterns]] Metal2 0 $die_ny [expr {$die_nx + 20.0}] $notch_south_middle
-place_pin_row [port_names [string map {C 3} $output_patterns]] Metal2 0 $die_ny $notch_south_middle [expr {$die_x1 - 20.0}]
+place_pin_row [port_names [string map {C 2} $output_patterns]] Metal2 $die_ny [expr {$die_nx + 20.0}] $notch_south_middle -1
+place_pin_row [port_names [string map {C 3} $output_patterns]] Metal2 $die_ny $notch_south_middle [expr {$die_x1 - 20.0}] -1
 
 # Ring, clocks, resets and test ports on the south edge, in the row A gap.
 set gap_from [expr {$row_a_x + 2 * $sram_width + $halo}]
@@ -255,7 +259,7 @@ set gap_to [expr {$row_a_right - $halo}]
 set south_names [port_names {ring_in_valid ring_in_data[*] ring_in_ready clk_ring rst_ring_n \
     scan_en test_mode scan_in[*] scan_out[*] clk_core rst_core_n \
     ring_out_valid ring_out_data[*] ring_out_ready}]
-place_pin_row $south_names Metal2 0 0 $gap_from $gap_to
+place_pin_row $south_names Metal2 0 $gap_from $gap_to 1
 
 set unplaced {}
 foreach bterm [$block getBTerms] {
