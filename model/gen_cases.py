@@ -104,14 +104,16 @@ def case_workload():
     channels = []
     for c in range(CHANNELS):
         rng = random.Random(100 + c)
-        params = frame(l_data=4, c_data=990 + 10 * c)
+        params = frame(l_data=4, c_data=990)
         plps = {0: plp(COMMON, base=0), 1: plp(TYPE1, base=2025)}
         channel = ChannelPlan(params, plps)
         plans = [PlpPlan(0, nfec=[1] * 7), PlpPlan(1, nfec=[1] * 7)]
         channel.cells = flatten(legal_order(plans, 7, rng))
-        channel.l1 = l1_stream(rng, shares_for(params, 6), lead=1 + c)
+        channel.l1 = l1_stream(rng, shares_for(params, 6), lead=1)
         enable_at_end(channel, 4, 2, plp(TYPE1, base=4050))
-        channel.features += ["two PLPs of 2,025 cells, P_I 1", "six frames"]
+        channel.features += ["two PLPs of 2,025 cells, P_I 1", "six frames",
+                             "same geometry and pace on every channel, so all eight "
+                             "ports meet on each bank"]
         channels.append(channel)
     return Case("workload", channels, paced=True)
 

@@ -2,7 +2,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-build=build/tb
+build=${BUILD:-build/tb}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 rtl=${RTL:-$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')}
 
@@ -18,11 +18,12 @@ verilator --binary --timing -Wno-fatal -j 4 --threads 1 --timescale 1ns/1ps \
 # Each argument is one run's plusargs
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-  runs=("+test=workload" "+test=order" "+test=resync" "+test=reconfig" "+test=shapes"
-        "+test=drops" "+test=stalls" "+test=reset_core" "+test=reset_ring"
-        "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5"
-        "+test=stalls +seed=2 +verilator+rand+reset+2 +verilator+seed+3"
-        "+test=drops +seed=3 +pace=random")
+  runs=("+test=workload" "+test=order +rotate=0123" "+test=resync +rotate=0123"
+        "+test=reconfig +rotate=0123" "+test=shapes +rotate=0123" "+test=drops +rotate=0123"
+        "+test=stalls +rotate=02" "+test=reset_core" "+test=reset_ring"
+        "+test=reset_both +registers=1 +verilator+rand+reset+1"
+        "+test=stalls +seed=2 +rotate=13 +verilator+rand+reset+1"
+        "+test=drops +seed=3 +pace=random +rotate=2")
 fi
 
 status=0

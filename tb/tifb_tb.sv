@@ -273,7 +273,7 @@ module tifb_tb;
         out_ready[c] <= 1'b1;
       else
         case (pace)
-          PACE_WORKLOAD: out_ready[c] <= (core_cycle + 3 * c) % 11 == 10;
+          PACE_WORKLOAD: out_ready[c] <= core_cycle % 11 == 10;
           PACE_RANDOM:
             case (stall_mode[STREAMS + c])
               0: out_ready[c] <= 1'b1;
@@ -290,6 +290,7 @@ module tifb_tb;
   int frames_seen [CHANNELS];
   longint first_out_cycle [CHANNELS];
   longint last_out_cycle [CHANNELS];
+  int missed_slots [CHANNELS];                     // sink ready, no cell, inside the case
 
   function automatic logic [29:0] out_cell(int c);
     return {out_frame_start[c], out_symbol_start[c], out_data[c]};
@@ -322,6 +323,9 @@ module tifb_tb;
         out_index[c]++;
         idle_cycles = 0;
       end
+      else if (core_armed && out_ready[c] && rst_core_n && out_index[c] > 0
+               && out_index[c] < out_count[c])
+        missed_slots[c]++;
     end
   end
 
@@ -673,7 +677,70 @@ module tifb_tb;
     end
   endtask
 
+  // SHADOW REGISTERS
+  // Every RW register of every channel takes a pattern and then its inverse,
+  // all written before any is read back, so that stuck data bits and aliased
+  // addresses both show. CONTROL gets run alone because commit and clear act
+  // on the write. Every register is written back to zero at the end.
+  int register_test = 0;
+
+  function automatic logic [31:0] shadow_mask(logic [7:0] offset);
+    case (offset)
+      8'h00: return 32'h0000_0001;
+      8'h01: return 32'h0000_0007;
+      8'h03: return 32'h0000_0FFF;
+      8'h08: return 32'h003F_FFFF;
+      default: return offset >= 8'h20 ? 32'h1FFF_1FFF : 32'h0000_7FFF;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] shadow_pattern(int channel, logic [7:0] offset, bit inverse);
+    logic [31:0] pattern = 32'hA5C3_96E1 ^ {4{offset}} ^ (32'h1111_1111 << channel);
+    if (inverse)
+      pattern = ~pattern;
+    if (offset == 8'h00)
+      pattern &= 32'hFFFF_FFF9;
+    return pattern;
+  endfunction
+
+  task automatic check_shadow_registers();
+    logic [7:0] offsets [10 + PLP_DEPTH];
+    for (int i = 0; i < 10; i++)
+      offsets[i] = 8'(i);
+    for (int p = 0; p < PLP_DEPTH; p++)
+      offsets[10 + p] = 8'h20 + 8'(p);
+
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int c = 0; c < CHANNELS; c++)
+        foreach (offsets[i])
+          ring_write(register_address(c, offsets[i]), shadow_pattern(c, offsets[i], pass[0]));
+      for (int c = 0; c < CHANNELS; c++)
+        foreach (offsets[i])
+          ring_read_expect(register_address(c, offsets[i]),
+                           shadow_pattern(c, offsets[i], pass[0]) & shadow_mask(offsets[i]));
+    end
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      foreach (offsets[i])
+        ring_write(register_address(c, offsets[i]), 32'h0);
+      ring_read_expect(register_address(c, 8'h10), 32'h0);
+    end
+  endtask
+
   // CASE PLAYER
+  // A rotation r plays the case's channel k on channel (k + r) mod 4, so that
+  // every channel meets every scenario over the rotations of a run.
+  int rotation = 0;
+  string rotations = "0";
+
+  function automatic int case_channel(int channel);
+    return (channel - rotation + CHANNELS) % CHANNELS;
+  endfunction
+
+  function automatic int dut_channel(int channel);
+    return (channel + rotation) % CHANNELS;
+  endfunction
+
   string test = "workload";
   string first_case = "";
   string second_case = "";
@@ -696,20 +763,23 @@ module tifb_tb;
     end
 
     for (int s = 0; s < STREAMS; s++) begin
-      source_count[s] = meta[s];
+      int scenario = case_channel(s % CHANNELS);
+      int first = s < CHANNELS ? 0 : CHANNELS;
+      source_count[s] = meta[first + scenario];
       source_next[s] = 0;
       source_gap[s] = 0;
-      read_words($sformatf("%s%s_ch%0d.hex", folder, s < CHANNELS ? "in" : "l1", s % CHANNELS),
+      read_words($sformatf("%s%s_ch%0d.hex", folder, s < CHANNELS ? "in" : "l1", scenario),
                  source_count[s]);
       for (int i = 0; i < source_count[s]; i++)
         source_cells[s][i] = load_buffer[i];
     end
 
     for (int c = 0; c < CHANNELS; c++) begin
-      out_count[c] = meta[STREAMS + c];
+      out_count[c] = meta[STREAMS + case_channel(c)];
       out_index[c] = 0;
       frames_seen[c] = 0;
-      read_words($sformatf("%sout_ch%0d.hex", folder, c), out_count[c]);
+      missed_slots[c] = 0;
+      read_words($sformatf("%sout_ch%0d.hex", folder, case_channel(c)), out_count[c]);
       for (int i = 0; i < out_count[c]; i++)
         expected[c][i] = load_buffer[i];
     end
@@ -720,8 +790,9 @@ module tifb_tb;
     $readmemh({folder, "ring.hex"}, script);
     script_pc = 0;
     script_stop = 1'b0;
-    $display("case %s: %0d %0d %0d %0d input cells, %0d %0d %0d %0d output cells", name,
-             meta[0], meta[1], meta[2], meta[3], meta[8], meta[9], meta[10], meta[11]);
+    $display("case %s, rotation %0d: %0d %0d %0d %0d input cells, %0d %0d %0d %0d output cells",
+             name, rotation, source_count[0], source_count[1], source_count[2], source_count[3],
+             out_count[0], out_count[1], out_count[2], out_count[3]);
   endtask
 
   task automatic start_traffic();
@@ -741,9 +812,9 @@ module tifb_tb;
   task automatic play_script(bit pause_at_done);
     while (!script_stop) begin
       logic [71:0] op = script[script_pc];
-      int channel = op[67:64];
+      int channel = dut_channel(op[67:64]);
       int frame = op[63:48];
-      logic [15:0] address = op[47:32];
+      logic [15:0] address = {op[47:42], 2'(dut_channel(op[41:40])), op[39:32]};
       logic [31:0] data = op[31:0];
 
       if (script_pc >= MAX_OPS - 1)
@@ -759,8 +830,8 @@ module tifb_tb;
         1: ring_write(address, data);
         2: ring_read_expect(address, data);
         3: begin
-          if (channel >= CHANNELS)
-            fatal($sformatf("ring script waits on channel %0d", channel));
+          if (op[67:64] >= CHANNELS)
+            fatal($sformatf("ring script waits on channel %0d", op[67:64]));
           while (frames_seen[channel] <= frame && !script_stop)
             @(posedge clk_core);
         end
@@ -800,6 +871,25 @@ module tifb_tb;
     finish_case();
   endtask
 
+  // Plays the case once for each rotation in the list, with a core reset in
+  // between.
+  task automatic run_rotations(string name);
+    for (int i = 0; i < rotations.len(); i++) begin
+      rotation = rotations[i] - "0";
+      if (rotation < 0 || rotation >= CHANNELS)
+        fatal({"rotation list ", rotations});
+      if (i > 0) begin
+        for (int s = 0; s < STREAMS; s++)
+          source_active[s] = 1'b0;
+        @(posedge clk_core);
+        pulse_core_reset();
+        settle_after_core_reset();
+        check_reset_values();
+      end
+      run_case(name);
+    end
+  endtask
+
   // WORKLOAD FIGURE
   task automatic report_throughput();
     real worst = 0.0;
@@ -808,8 +898,12 @@ module tifb_tb;
       if (out_count[c] < 2)
         continue;
       mean = real'(last_out_cycle[c] - first_out_cycle[c]) / real'(out_count[c] - 1);
-      $display("ch%0d: %0d cells in %0d cycles, %.3f cycles per cell", c, out_count[c],
-               last_out_cycle[c] - first_out_cycle[c], mean);
+      $display("ch%0d: %0d cells in %0d cycles, %.3f cycles per cell, %0d sink slots missed", c,
+               out_count[c], last_out_cycle[c] - first_out_cycle[c], mean, missed_slots[c]);
+      // The sink is ready once in 11 cycles, so every missed slot is a cell late.
+      if (pace == PACE_WORKLOAD && missed_slots[c] != 0)
+        fail($sformatf("ch%0d missed %0d sink slots at one cell per 11 cycles", c,
+                       missed_slots[c]));
       if (mean > worst)
         worst = mean;
     end
@@ -1085,6 +1179,8 @@ module tifb_tb;
     if (!select_test())
       fatal({"unknown test ", test});
     void'($value$plusargs("case=%s", first_case));
+    void'($value$plusargs("rotate=%s", rotations));
+    void'($value$plusargs("registers=%d", register_test));
     if ($value$plusargs("pace=%s", pace_name))
       pace = pace_name == "full" ? PACE_FULL : pace_name == "workload" ? PACE_WORKLOAD : PACE_RANDOM;
     seed_streams();
@@ -1112,12 +1208,14 @@ module tifb_tb;
     settle_after_core_reset();
     ring_checks();
     check_reset_values();
+    if (register_test)
+      check_shadow_registers();
 
     case (test)
       "reset_core": run_reset_core();
       "reset_ring": run_reset_ring();
       "reset_both": run_reset_both();
-      default: run_case(first_case);
+      default: run_rotations(first_case);
     endcase
     if (test == "workload")
       report_throughput();
