@@ -56,17 +56,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=order",
-      "+test=resync",
-      "+test=reconfig",
-      "+test=shapes",
-      "+test=drops",
-      "+test=stalls",
+      "+test=order +rotate=0123",
+      "+test=resync +rotate=0123",
+      "+test=reconfig +rotate=0123",
+      "+test=shapes +rotate=0123",
+      "+test=drops +rotate=0123",
+      "+test=stalls +rotate=02",
       "+test=reset_core",
       "+test=reset_ring",
-      "+test=reset_both",
-      "+test=stalls +seed=2",
-      "+test=drops +seed=3 +pace=random"
+      "+test=reset_both +registers=1",
+      "+test=stalls +seed=2 +rotate=13",
+      "+test=drops +seed=3 +pace=random +rotate=2"
     ]
   },
   "spec": "doc/interface.rst",
