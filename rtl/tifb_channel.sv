@@ -175,7 +175,7 @@ module tifb_channel
   logic                       take_valid;
   logic [2:0]                 take_plp;
   logic [12:0]                take_stride;
-  logic [12:0]                take_cells;
+  logic [2:0]                 take_blocks;
   logic [12:0]                take_share;
   logic [1:0]                 take_extra;
   logic [PLP_DEPTH-1:0][12:0] read_rank;
@@ -211,7 +211,7 @@ module tifb_channel
     .take_valid      (take_valid),
     .take_plp        (take_plp),
     .take_stride     (take_stride),
-    .take_cells      (take_cells),
+    .take_blocks     (take_blocks),
     .take_share      (take_share),
     .take_extra      (take_extra),
     .read_rank       (read_rank),
@@ -260,7 +260,7 @@ module tifb_channel
     .take_valid      (take_valid),
     .take_plp        (take_plp),
     .take_stride     (take_stride),
-    .take_cells      (take_cells),
+    .take_blocks     (take_blocks),
     .take_share      (take_share),
     .take_extra      (take_extra),
     .frame_phase     (frame_phase),

@@ -105,4 +105,75 @@ package tifb_pkg;
     endcase
   endfunction
 
+  // Cells of a TI-block of n FEC blocks, for the geometries that fit the store
+  function automatic logic [12:0] block_cells(input logic [1:0] modulation, input logic fec_long,
+                                              input logic [2:0] blocks);
+    case ({fec_long, modulation, blocks})
+      6'b000_001: block_cells = 13'd8100;
+      6'b001_001: block_cells = 13'd4050;
+      6'b001_010: block_cells = 13'd8100;
+      6'b010_001: block_cells = 13'd2700;
+      6'b010_010: block_cells = 13'd5400;
+      6'b010_011: block_cells = 13'd8100;
+      6'b011_001: block_cells = 13'd2025;
+      6'b011_010: block_cells = 13'd4050;
+      6'b011_011: block_cells = 13'd6075;
+      6'b011_100: block_cells = 13'd8100;
+      6'b111_001: block_cells = 13'd8100;
+      default:    block_cells = 13'd0;
+    endcase
+  endfunction
+
+  // TI-block cells per frame, W div P_I and W mod P_I, for the geometries that fit the store
+  function automatic logic [14:0] block_share(input logic [1:0] modulation, input logic fec_long,
+                                              input logic [2:0] blocks, input logic [1:0] frames_m1);
+    case ({fec_long, modulation, blocks, frames_m1})
+      8'b000_001_00: block_share = {13'd8100, 2'd0};
+      8'b000_001_01: block_share = {13'd4050, 2'd0};
+      8'b000_001_10: block_share = {13'd2700, 2'd0};
+      8'b000_001_11: block_share = {13'd2025, 2'd0};
+      8'b001_001_00: block_share = {13'd4050, 2'd0};
+      8'b001_001_01: block_share = {13'd2025, 2'd0};
+      8'b001_001_10: block_share = {13'd1350, 2'd0};
+      8'b001_001_11: block_share = {13'd1012, 2'd2};
+      8'b001_010_00: block_share = {13'd8100, 2'd0};
+      8'b001_010_01: block_share = {13'd4050, 2'd0};
+      8'b001_010_10: block_share = {13'd2700, 2'd0};
+      8'b001_010_11: block_share = {13'd2025, 2'd0};
+      8'b010_001_00: block_share = {13'd2700, 2'd0};
+      8'b010_001_01: block_share = {13'd1350, 2'd0};
+      8'b010_001_10: block_share = {13'd900, 2'd0};
+      8'b010_001_11: block_share = {13'd675, 2'd0};
+      8'b010_010_00: block_share = {13'd5400, 2'd0};
+      8'b010_010_01: block_share = {13'd2700, 2'd0};
+      8'b010_010_10: block_share = {13'd1800, 2'd0};
+      8'b010_010_11: block_share = {13'd1350, 2'd0};
+      8'b010_011_00: block_share = {13'd8100, 2'd0};
+      8'b010_011_01: block_share = {13'd4050, 2'd0};
+      8'b010_011_10: block_share = {13'd2700, 2'd0};
+      8'b010_011_11: block_share = {13'd2025, 2'd0};
+      8'b011_001_00: block_share = {13'd2025, 2'd0};
+      8'b011_001_01: block_share = {13'd1012, 2'd1};
+      8'b011_001_10: block_share = {13'd675, 2'd0};
+      8'b011_001_11: block_share = {13'd506, 2'd1};
+      8'b011_010_00: block_share = {13'd4050, 2'd0};
+      8'b011_010_01: block_share = {13'd2025, 2'd0};
+      8'b011_010_10: block_share = {13'd1350, 2'd0};
+      8'b011_010_11: block_share = {13'd1012, 2'd2};
+      8'b011_011_00: block_share = {13'd6075, 2'd0};
+      8'b011_011_01: block_share = {13'd3037, 2'd1};
+      8'b011_011_10: block_share = {13'd2025, 2'd0};
+      8'b011_011_11: block_share = {13'd1518, 2'd3};
+      8'b011_100_00: block_share = {13'd8100, 2'd0};
+      8'b011_100_01: block_share = {13'd4050, 2'd0};
+      8'b011_100_10: block_share = {13'd2700, 2'd0};
+      8'b011_100_11: block_share = {13'd2025, 2'd0};
+      8'b111_001_00: block_share = {13'd8100, 2'd0};
+      8'b111_001_01: block_share = {13'd4050, 2'd0};
+      8'b111_001_10: block_share = {13'd2700, 2'd0};
+      8'b111_001_11: block_share = {13'd2025, 2'd0};
+      default:          block_share = 15'd0;
+    endcase
+  endfunction
+
 endpackage

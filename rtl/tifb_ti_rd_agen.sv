@@ -18,7 +18,7 @@ module tifb_ti_rd_agen
   input  logic                          take_valid,
   input  logic [2:0]                    take_plp,
   input  logic [12:0]                   take_stride,
-  input  logic [12:0]                   take_cells,
+  input  logic [2:0]                    take_blocks,
   input  logic [12:0]                   take_share,
   input  logic [1:0]                    take_extra,
 
@@ -49,7 +49,7 @@ module tifb_ti_rd_agen
   logic [12:0] ctx_cell [PLP_DEPTH];       // cell index at the rank
   logic [12:0] ctx_addr [PLP_DEPTH];
   logic [12:0] ctx_stride [PLP_DEPTH];
-  logic [12:0] ctx_cells [PLP_DEPTH];      // W of the block
+  logic [2:0]  ctx_blocks [PLP_DEPTH];     // FEC blocks of the block
   logic [12:0] ctx_share [PLP_DEPTH];      // W div P_I
   logic [1:0]  ctx_extra [PLP_DEPTH];      // W mod P_I
 
@@ -236,7 +236,7 @@ module tifb_ti_rd_agen
         ctx_cell[p]       <= '0;
         ctx_addr[p]       <= '0;
         ctx_stride[p]     <= '0;
-        ctx_cells[p]      <= '0;
+        ctx_blocks[p]     <= '0;
         ctx_share[p]      <= '0;
         ctx_extra[p]      <= '0;
       end
@@ -244,12 +244,12 @@ module tifb_ti_rd_agen
       if (take_valid) begin
         for (int p = 0; p < PLP_DEPTH; p++) begin
           if (take_plp == p[2:0]) begin
-            ctx_done[p]      <= take_cells == 13'd0;
+            ctx_done[p]      <= take_blocks == 3'd0;
             ctx_rank[p]      <= '0;
             ctx_cell[p]      <= '0;
             ctx_addr[p]      <= '0;
             ctx_stride[p]    <= take_stride;
-            ctx_cells[p]     <= take_cells;
+            ctx_blocks[p]    <= take_blocks;
             ctx_share[p]     <= take_share;
             ctx_extra[p]     <= take_extra;
           end
@@ -263,7 +263,7 @@ module tifb_ti_rd_agen
             work_cell       <= ctx_cell[p];
             work_addr       <= ctx_addr[p];
             work_stride     <= ctx_stride[p];
-            work_cells      <= ctx_cells[p];
+            work_cells      <= block_cells(plp_modulation[p], plp_long[p], ctx_blocks[p]);
             work_frame_left <= cur_share;
             work_final      <= cur_final;
             work_base       <= plp_base[p];

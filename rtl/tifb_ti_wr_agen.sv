@@ -35,7 +35,7 @@ module tifb_ti_wr_agen
   output logic                          take_valid,
   output logic [2:0]                    take_plp,
   output logic [12:0]                   take_stride,
-  output logic [12:0]                   take_cells,
+  output logic [2:0]                    take_blocks,
   output logic [12:0]                   take_share,
   output logic [1:0]                    take_extra,
 
@@ -67,14 +67,11 @@ module tifb_ti_wr_agen
 
   logic [1:0]  ctx_state [PLP_DEPTH];
   logic [2:0]  ctx_blocks [PLP_DEPTH];     // FEC blocks of the open TI-block
-  logic [14:0] ctx_fill [PLP_DEPTH];       // cells of the open FEC block
+  logic [12:0] ctx_fill [PLP_DEPTH];       // cells of the open FEC block
   logic [2:0]  ctx_done_blocks [PLP_DEPTH];
-  logic [12:0] ctx_index [PLP_DEPTH];
   logic [12:0] ctx_addr [PLP_DEPTH];
   logic [12:0] next_stride [PLP_DEPTH];    // stride of the next TI-block to open
   logic        stride_stale [PLP_DEPTH];
-  logic [12:0] stored_share [PLP_DEPTH];
-  logic [1:0]  stored_extra [PLP_DEPTH];
 
   always_comb begin
     for (int p = 0; p < PLP_DEPTH; p++) begin
@@ -124,15 +121,14 @@ module tifb_ti_wr_agen
   logic [1:0]  sel_plp_state;
   logic [1:0]  sel_state;
   logic [2:0]  sel_blocks;
-  logic [14:0] sel_fill;
+  logic [12:0] sel_fill;
   logic [2:0]  sel_done_blocks;
   logic [12:0] sel_index;
   logic [12:0] sel_addr;
   logic [12:0] sel_stride;
   logic [12:0] sel_base;
-  logic [14:0] sel_fec_cells;
+  logic [12:0] sel_fec_cells;
   logic [12:0] sel_last;
-  logic [1:0]  sel_frames_m1;
   logic [12:0] sel_rank;
   logic        sel_read_done;
   logic        sel_filling;
@@ -156,7 +152,6 @@ module tifb_ti_wr_agen
       sel_base        <= '0;
       sel_fec_cells   <= '0;
       sel_last        <= '0;
-      sel_frames_m1   <= '0;
       sel_rank        <= '0;
       sel_read_done   <= 1'b0;
       sel_filling     <= 1'b0;
@@ -172,13 +167,12 @@ module tifb_ti_wr_agen
           sel_blocks      <= ctx_blocks[p];
           sel_fill        <= ctx_fill[p];
           sel_done_blocks <= ctx_done_blocks[p];
-          sel_index       <= ctx_index[p];
+          sel_index       <= block_cells(plp_modulation[p], plp_long[p], ctx_done_blocks[p]) + ctx_fill[p];
           sel_addr        <= ctx_addr[p];
           sel_stride      <= read_stride[p];
           sel_base        <= plp_base[p];
-          sel_fec_cells   <= fec_cells(plp_modulation[p], plp_long[p]);
+          sel_fec_cells   <= block_cells(plp_modulation[p], plp_long[p], 3'd1);
           sel_last        <= region_last(plp_modulation[p], plp_long[p], plp_fec_max_m1[p]);
-          sel_frames_m1   <= plp_frames_m1[p];
           sel_rank        <= read_rank[p];
           sel_read_done   <= read_done[p];
         end
@@ -192,7 +186,7 @@ module tifb_ti_wr_agen
   logic [13:0] step_sum;
   logic [13:0] step_wrap;
   logic [12:0] step_addr;
-  logic [14:0] step_fill;
+  logic [12:0] step_fill;
   logic        step_fec_end;
   logic [2:0]  step_done_blocks;
   logic        step_block_end;
@@ -202,14 +196,14 @@ module tifb_ti_wr_agen
   assign step_wrap        = step_sum - {1'b0, sel_last};
   assign step_addr        = (step_index == sel_last) ? sel_last
                           : step_wrap[13] ? step_sum[12:0] : step_wrap[12:0];
-  assign step_fill        = sel_fill + 15'd1;
+  assign step_fill        = sel_fill + 13'd1;
   assign step_fec_end     = step_fill == sel_fec_cells;
   assign step_done_blocks = sel_done_blocks + 3'd1;
   assign step_block_end   = step_fec_end && (step_done_blocks == sel_blocks);
 
   // DECISION
 
-  logic div_busy;
+  logic close_busy;
   logic place_free;
   logic can_write;
   logic plp_takes_cells;
@@ -220,7 +214,7 @@ module tifb_ti_wr_agen
 
   assign cell_last       = head_data[0];
   assign place_free      = sel_read_done || (sel_index < sel_rank);
-  assign can_write       = (sel_state == BLOCK_OPEN) && place_free && !(step_block_end && div_busy);
+  assign can_write       = (sel_state == BLOCK_OPEN) && place_free && !(step_block_end && close_busy);
   assign plp_takes_cells = sel_present && (sel_plp_state != PLP_OFF)
                         && !((sel_plp_state == PLP_DRAINING) && (sel_state != BLOCK_OPEN));
 
@@ -323,53 +317,42 @@ module tifb_ti_wr_agen
     end
   end
 
-  // SHARE DIVIDER
+  // CLOSING DELAY
 
-  // Restoring division of the TI-block size by P_I, one quotient bit per cycle.
-  logic [INDEX_BITS-1:0] div_plp;
-  logic [3:0]  div_count;
-  logic [12:0] div_numerator;
-  logic [12:0] div_quotient;
-  logic [2:0]  div_remainder;
-  logic [2:0]  div_divisor;
-  logic [3:0]  div_trial;
-  logic [3:0]  div_difference;
-  logic        div_finish;
+  // A closed TI-block counts as complete a fixed 14 cycles after its last write is issued.
+  // The hub grants every port within 8 cycles, so the last write has been granted by then.
+  logic [INDEX_BITS-1:0] close_plp;
+  logic [3:0]  close_count;
+  logic        close_finish;
 
-  assign div_trial      = {div_remainder, div_numerator[12]};
-  assign div_difference = div_trial - {1'b0, div_divisor};
-  assign div_finish     = div_busy && (div_count == 4'd0);
+  assign close_finish = close_busy && (close_count == 4'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      div_busy      <= 1'b0;
-      div_plp       <= '0;
-      div_count     <= '0;
-      div_numerator <= '0;
-      div_quotient  <= '0;
-      div_remainder <= '0;
-      div_divisor   <= '0;
+      close_busy  <= 1'b0;
+      close_plp   <= '0;
+      close_count <= '0;
     end else if (do_write && step_block_end) begin
-      div_busy      <= 1'b1;
-      div_plp       <= sel_plp[INDEX_BITS-1:0];
-      div_count     <= 4'd13;
-      div_numerator <= step_index;
-      div_quotient  <= '0;
-      div_remainder <= '0;
-      div_divisor   <= {1'b0, sel_frames_m1} + 3'd1;
-    end else if (div_busy) begin
-      if (div_count == 4'd0) begin
-        div_busy <= 1'b0;
+      close_busy  <= 1'b1;
+      close_plp   <= sel_plp[INDEX_BITS-1:0];
+      close_count <= 4'd13;
+    end else if (close_busy) begin
+      if (close_count == 4'd0) begin
+        close_busy <= 1'b0;
       end else begin
-        div_count     <= div_count - 4'd1;
-        div_numerator <= {div_numerator[11:0], 1'b0};
-        div_quotient  <= {div_quotient[11:0], !div_difference[3]};
-        div_remainder <= div_difference[3] ? div_trial[2:0] : div_difference[2:0];
+        close_count <= close_count - 4'd1;
       end
     end
   end
 
-  assign closing_busy = div_busy;
+  assign closing_busy = close_busy;
+
+  // SHARE OF A TAKEN BLOCK
+
+  logic [14:0] take_share_next;
+
+  assign take_share_next = block_share(plp_modulation[cmd_plp[INDEX_BITS-1:0]], plp_long[cmd_plp[INDEX_BITS-1:0]],
+                                       ctx_blocks[cmd_plp[INDEX_BITS-1:0]], plp_frames_m1[cmd_plp[INDEX_BITS-1:0]]);
 
   // STRIDE MULTIPLIER
 
@@ -455,7 +438,7 @@ module tifb_ti_wr_agen
       take_valid    <= 1'b0;
       take_plp      <= '0;
       take_stride   <= '0;
-      take_cells    <= '0;
+      take_blocks   <= '0;
       take_share    <= '0;
       take_extra    <= '0;
       for (int p = 0; p < PLP_DEPTH; p++) begin
@@ -463,12 +446,9 @@ module tifb_ti_wr_agen
         ctx_blocks[p]      <= '0;
         ctx_fill[p]        <= '0;
         ctx_done_blocks[p] <= '0;
-        ctx_index[p]       <= '0;
         ctx_addr[p]        <= '0;
         next_stride[p]     <= 13'd1;
         stride_stale[p]    <= 1'b0;
-        stored_share[p]    <= '0;
-        stored_extra[p]    <= '0;
       end
     end else begin
       take_valid    <= 1'b0;
@@ -479,17 +459,14 @@ module tifb_ti_wr_agen
         next_stride[mul_plp]  <= mul_final;
         stride_stale[mul_plp] <= 1'b0;
       end
-      if (div_finish) begin
-        ctx_state[div_plp]    <= BLOCK_COMPLETE;
-        stored_share[div_plp] <= div_quotient;
-        stored_extra[div_plp] <= div_remainder[1:0];
+      if (close_finish) begin
+        ctx_state[close_plp] <= BLOCK_COMPLETE;
       end
 
       // cell or filler written
       if (do_write) begin
-        ctx_index[sel_plp[INDEX_BITS-1:0]] <= step_index;
         ctx_addr[sel_plp[INDEX_BITS-1:0]]  <= step_addr;
-        ctx_fill[sel_plp[INDEX_BITS-1:0]]  <= step_fec_end ? 15'd0 : step_fill;
+        ctx_fill[sel_plp[INDEX_BITS-1:0]]  <= step_fec_end ? 13'd0 : step_fill;
         if (step_fec_end) begin
           ctx_done_blocks[sel_plp[INDEX_BITS-1:0]] <= step_done_blocks;
         end
@@ -504,13 +481,12 @@ module tifb_ti_wr_agen
         take_valid                  <= 1'b1;
         take_plp                    <= 3'(enable_plp);
         take_stride                 <= 13'd1;
-        take_cells                  <= '0;
+        take_blocks                 <= '0;
         take_share                  <= '0;
         take_extra                  <= '0;
         enable_queue[enable_plp]    <= 1'b0;
         ctx_fill[enable_plp]        <= '0;
         ctx_done_blocks[enable_plp] <= '0;
-        ctx_index[enable_plp]       <= '0;
         ctx_addr[enable_plp]        <= '0;
         ctx_blocks[enable_plp]      <= plp_fec_blocks[enable_plp];
         if (plp_fec_blocks[enable_plp] != 3'd0) begin
@@ -530,9 +506,9 @@ module tifb_ti_wr_agen
           take_valid                <= 1'b1;
           take_plp                  <= cmd_plp;
           take_stride               <= next_stride[cmd_plp[INDEX_BITS-1:0]];
-          take_cells                <= ctx_index[cmd_plp[INDEX_BITS-1:0]];
-          take_share                <= stored_share[cmd_plp[INDEX_BITS-1:0]];
-          take_extra                <= stored_extra[cmd_plp[INDEX_BITS-1:0]];
+          take_blocks               <= ctx_blocks[cmd_plp[INDEX_BITS-1:0]];
+          take_share                <= take_share_next[14:2];
+          take_extra                <= take_share_next[1:0];
           ctx_state[cmd_plp[INDEX_BITS-1:0]]        <= BLOCK_NONE;
         end
         if (cmd_latch && (cmd_fec_blocks != 3'd0)) begin
@@ -540,7 +516,6 @@ module tifb_ti_wr_agen
           ctx_blocks[cmd_plp[INDEX_BITS-1:0]]      <= cmd_fec_blocks;
           ctx_fill[cmd_plp[INDEX_BITS-1:0]]        <= '0;
           ctx_done_blocks[cmd_plp[INDEX_BITS-1:0]] <= '0;
-          ctx_index[cmd_plp[INDEX_BITS-1:0]]       <= '0;
           ctx_addr[cmd_plp[INDEX_BITS-1:0]]        <= '0;
           stride_stale[cmd_plp[INDEX_BITS-1:0]]    <= 1'b1;
         end
