@@ -82,19 +82,49 @@ module tifb_ti_rd_agen
   logic [12:0] cur_share;
   logic        cur_final;
 
+  logic        cur_done;
+  logic [1:0]  cur_phase;
+  logic [1:0]  cur_frames_m1;
+  logic [12:0] cur_base_share;
+  logic [1:0]  cur_extra;
+
   always_comb begin
-    cur_share = '0;
-    cur_final = 1'b0;
+    cur_done       = 1'b1;
+    cur_phase      = '0;
+    cur_frames_m1  = '0;
+    cur_base_share = '0;
+    cur_extra      = '0;
     for (int p = 0; p < PLP_DEPTH; p++) begin
       if (cur == p[2:0]) begin
-        cur_final = frame_phase[p] == plp_frames_m1[p];
-        if (ctx_done[p]) begin
-          cur_share = '0;
-        end else if (frame_phase[p] < ctx_extra[p]) begin
-          cur_share = ctx_share[p] + 13'd1;
-        end else begin
-          cur_share = ctx_share[p];
-        end
+        cur_done       = ctx_done[p];
+        cur_phase      = frame_phase[p];
+        cur_frames_m1  = plp_frames_m1[p];
+        cur_base_share = ctx_share[p];
+        cur_extra      = ctx_extra[p];
+      end
+    end
+  end
+
+  assign cur_final = cur_phase == cur_frames_m1;
+  assign cur_share = cur_done ? 13'd0 : cur_base_share + {12'd0, cur_phase < cur_extra};
+
+  // Geometry of the current PLP, selected first so that one table serves every entry
+  logic [1:0] cur_modulation;
+  logic       cur_long;
+  logic [1:0] cur_fec_max_m1;
+  logic [2:0] cur_blocks;
+
+  always_comb begin
+    cur_modulation = '0;
+    cur_long       = 1'b0;
+    cur_fec_max_m1 = '0;
+    cur_blocks     = '0;
+    for (int p = 0; p < PLP_DEPTH; p++) begin
+      if (cur == p[2:0]) begin
+        cur_modulation = plp_modulation[p];
+        cur_long       = plp_long[p];
+        cur_fec_max_m1 = plp_fec_max_m1[p];
+        cur_blocks     = ctx_blocks[p];
       end
     end
   end
@@ -257,18 +287,18 @@ module tifb_ti_rd_agen
       end
 
       if (reader_state == READER_LOAD) begin
+        work_cells <= block_cells(cur_modulation, cur_long, cur_blocks);
+        work_rows  <= ti_rows(cur_modulation, cur_long);
+        work_last  <= region_last(cur_modulation, cur_long, cur_fec_max_m1);
         for (int p = 0; p < PLP_DEPTH; p++) begin
           if (cur == p[2:0]) begin
             work_rank       <= ctx_rank[p];
             work_cell       <= ctx_cell[p];
             work_addr       <= ctx_addr[p];
             work_stride     <= ctx_stride[p];
-            work_cells      <= block_cells(plp_modulation[p], plp_long[p], ctx_blocks[p]);
             work_frame_left <= cur_share;
             work_final      <= cur_final;
             work_base       <= plp_base[p];
-            work_rows       <= ti_rows(plp_modulation[p], plp_long[p]);
-            work_last       <= region_last(plp_modulation[p], plp_long[p], plp_fec_max_m1[p]);
           end
         end
       end

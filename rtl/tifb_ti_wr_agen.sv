@@ -137,6 +137,30 @@ module tifb_ti_wr_agen
 
   assign load_plp = fill_active ? fill_plp : head_data[3:1];
 
+  // Geometry of the loaded PLP, selected first so that one table serves every entry
+  logic [1:0]  load_modulation;
+  logic        load_long;
+  logic [1:0]  load_fec_max_m1;
+  logic [2:0]  load_done_blocks;
+  logic [12:0] load_fill;
+
+  always_comb begin
+    load_modulation  = '0;
+    load_long        = 1'b0;
+    load_fec_max_m1  = '0;
+    load_done_blocks = '0;
+    load_fill        = '0;
+    for (int p = 0; p < PLP_DEPTH; p++) begin
+      if (load_plp == p[2:0]) begin
+        load_modulation  = plp_modulation[p];
+        load_long        = plp_long[p];
+        load_fec_max_m1  = plp_fec_max_m1[p];
+        load_done_blocks = ctx_done_blocks[p];
+        load_fill        = ctx_fill[p];
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sel_plp         <= '0;
@@ -160,19 +184,19 @@ module tifb_ti_wr_agen
       sel_present   <= {29'd0, load_plp} < PLP_DEPTH;
       sel_filling   <= fill_active;
       sel_plp_state <= PLP_OFF;
+      sel_fill        <= load_fill;
+      sel_done_blocks <= load_done_blocks;
+      sel_index       <= block_cells(load_modulation, load_long, load_done_blocks) + load_fill;
+      sel_fec_cells   <= block_cells(load_modulation, load_long, 3'd1);
+      sel_last        <= region_last(load_modulation, load_long, load_fec_max_m1);
       for (int p = 0; p < PLP_DEPTH; p++) begin
         if (load_plp == p[2:0]) begin
           sel_plp_state   <= plp_state[p];
           sel_state       <= ctx_state[p];
           sel_blocks      <= ctx_blocks[p];
-          sel_fill        <= ctx_fill[p];
-          sel_done_blocks <= ctx_done_blocks[p];
-          sel_index       <= block_cells(plp_modulation[p], plp_long[p], ctx_done_blocks[p]) + ctx_fill[p];
           sel_addr        <= ctx_addr[p];
           sel_stride      <= read_stride[p];
           sel_base        <= plp_base[p];
-          sel_fec_cells   <= block_cells(plp_modulation[p], plp_long[p], 3'd1);
-          sel_last        <= region_last(plp_modulation[p], plp_long[p], plp_fec_max_m1[p]);
           sel_rank        <= read_rank[p];
           sel_read_done   <= read_done[p];
         end
