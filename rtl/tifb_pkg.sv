@@ -19,20 +19,6 @@ package tifb_pkg;
 
   localparam logic [15:0] CHANNEL_ID = 16'h7F1B;
 
-  // Cells per FEC block
-  function automatic logic [14:0] fec_cells(input logic [1:0] modulation, input logic fec_long);
-    case ({fec_long, modulation})
-      3'b000:  fec_cells = 15'd8100;
-      3'b001:  fec_cells = 15'd4050;
-      3'b010:  fec_cells = 15'd2700;
-      3'b011:  fec_cells = 15'd2025;
-      3'b100:  fec_cells = 15'd32400;
-      3'b101:  fec_cells = 15'd16200;
-      3'b110:  fec_cells = 15'd10800;
-      default: fec_cells = 15'd8100;
-    endcase
-  endfunction
-
   // Rows of the TI-block, a fifth of the FEC block
   function automatic logic [12:0] ti_rows(input logic [1:0] modulation, input logic fec_long);
     case ({fec_long, modulation})
@@ -63,45 +49,6 @@ package tifb_pkg;
       5'b011_11: region_last = 13'd8099;
       5'b111_00: region_last = 13'd8099;
       default:   region_last = 13'd0;
-    endcase
-  endfunction
-
-  // Region size N in cells, a table rather than a multiplier
-  function automatic logic [16:0] region_cells(input logic [1:0] modulation, input logic fec_long,
-                                               input logic [1:0] fec_max_m1);
-    case ({fec_long, modulation, fec_max_m1})
-      5'b000_00: region_cells = 17'd8100;
-      5'b000_01: region_cells = 17'd16200;
-      5'b000_10: region_cells = 17'd24300;
-      5'b000_11: region_cells = 17'd32400;
-      5'b001_00: region_cells = 17'd4050;
-      5'b001_01: region_cells = 17'd8100;
-      5'b001_10: region_cells = 17'd12150;
-      5'b001_11: region_cells = 17'd16200;
-      5'b010_00: region_cells = 17'd2700;
-      5'b010_01: region_cells = 17'd5400;
-      5'b010_10: region_cells = 17'd8100;
-      5'b010_11: region_cells = 17'd10800;
-      5'b011_00: region_cells = 17'd2025;
-      5'b011_01: region_cells = 17'd4050;
-      5'b011_10: region_cells = 17'd6075;
-      5'b011_11: region_cells = 17'd8100;
-      5'b100_00: region_cells = 17'd32400;
-      5'b100_01: region_cells = 17'd64800;
-      5'b100_10: region_cells = 17'd97200;
-      5'b100_11: region_cells = 17'd129600;
-      5'b101_00: region_cells = 17'd16200;
-      5'b101_01: region_cells = 17'd32400;
-      5'b101_10: region_cells = 17'd48600;
-      5'b101_11: region_cells = 17'd64800;
-      5'b110_00: region_cells = 17'd10800;
-      5'b110_01: region_cells = 17'd21600;
-      5'b110_10: region_cells = 17'd32400;
-      5'b110_11: region_cells = 17'd43200;
-      5'b111_00: region_cells = 17'd8100;
-      5'b111_01: region_cells = 17'd16200;
-      5'b111_10: region_cells = 17'd24300;
-      default:   region_cells = 17'd32400;
     endcase
   endfunction
 

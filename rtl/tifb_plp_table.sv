@@ -192,7 +192,8 @@ module tifb_plp_table
       logic [1:0]  fec_max_m1;
       logic [2:0]  fec_blocks;
       logic [12:0] base;
-      logic [17:0] region_end;
+      logic [12:0] region_last_cell;
+      logic        region_bad;
 
       plp_type_high    = plp_shadow[p][2];
       modulation       = plp_shadow[p][4:3];
@@ -200,13 +201,17 @@ module tifb_plp_table
       fec_max_m1       = plp_shadow[p][7:6];
       fec_blocks       = plp_shadow[p][10:8];
       base             = plp_shadow[p][28:16];
-      region_end       = {5'd0, base} + {1'b0, region_cells(modulation, fec_long, fec_max_m1)};
+      region_last_cell = region_last(modulation, fec_long, fec_max_m1);
       shadow_enable[p] = plp_shadow[p][0];
+
+      // The region ends above 8,192 when base + N - 1 exceeds 8,191, that is base > ~(N - 1).
+      // A zero last cell marks a geometry that never fits.
+      region_bad = (region_last_cell == 13'd0) || (base > ~region_last_cell);
 
       entry_bad[p] = shadow_enable[p]
                   && (plp_type_high
                    || (fec_blocks > {1'b0, fec_max_m1} + 3'd1)
-                   || (region_end > 18'd8192)
+                   || region_bad
                    || (state[p] == PLP_DRAINING));
 
       change_bad[p] = (state[p] != PLP_OFF)
