@@ -176,8 +176,6 @@ module tifb_channel
   logic [2:0]                 take_plp;
   logic [12:0]                take_stride;
   logic [2:0]                 take_blocks;
-  logic [12:0]                take_share;
-  logic [1:0]                 take_extra;
   logic [PLP_DEPTH-1:0][12:0] read_rank;
   logic [PLP_DEPTH-1:0][12:0] read_stride;
   logic [PLP_DEPTH-1:0]       read_done;
@@ -195,7 +193,6 @@ module tifb_channel
     .head_pop        (cell_head_pop),
     .plp_state       (plp_state),
     .plp_fec_blocks  (plp_fec_blocks),
-    .plp_frames_m1   (plp_frames_m1),
     .plp_base        (plp_base),
     .plp_modulation  (plp_modulation),
     .plp_long        (plp_long),
@@ -212,8 +209,6 @@ module tifb_channel
     .take_plp        (take_plp),
     .take_stride     (take_stride),
     .take_blocks     (take_blocks),
-    .take_share      (take_share),
-    .take_extra      (take_extra),
     .read_rank       (read_rank),
     .read_stride     (read_stride),
     .read_done       (read_done),
@@ -261,8 +256,6 @@ module tifb_channel
     .take_plp        (take_plp),
     .take_stride     (take_stride),
     .take_blocks     (take_blocks),
-    .take_share      (take_share),
-    .take_extra      (take_extra),
     .frame_phase     (frame_phase),
     .frame_begin     (frame_begin),
     .sum_done        (sum_done),

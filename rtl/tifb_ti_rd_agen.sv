@@ -19,8 +19,6 @@ module tifb_ti_rd_agen
   input  logic [2:0]                    take_plp,
   input  logic [12:0]                   take_stride,
   input  logic [2:0]                    take_blocks,
-  input  logic [12:0]                   take_share,
-  input  logic [1:0]                    take_extra,
 
   // frame shares
   input  logic [PLP_DEPTH-1:0][1:0]     frame_phase,
@@ -50,8 +48,6 @@ module tifb_ti_rd_agen
   logic [12:0] ctx_addr [PLP_DEPTH];
   logic [12:0] ctx_stride [PLP_DEPTH];
   logic [2:0]  ctx_blocks [PLP_DEPTH];     // FEC blocks of the block
-  logic [12:0] ctx_share [PLP_DEPTH];      // W div P_I
-  logic [1:0]  ctx_extra [PLP_DEPTH];      // W mod P_I
 
   always_comb begin
     for (int p = 0; p < PLP_DEPTH; p++) begin
@@ -81,46 +77,30 @@ module tifb_ti_rd_agen
   // cell more while k < W mod P_I.
   logic [12:0] cur_share;
   logic        cur_final;
-
   logic        cur_done;
   logic [1:0]  cur_phase;
   logic [1:0]  cur_frames_m1;
-  logic [12:0] cur_base_share;
-  logic [1:0]  cur_extra;
+  logic [14:0] cur_division;
 
+  logic [1:0]  cur_modulation;
+  logic        cur_long;
+  logic [1:0]  cur_fec_max_m1;
+  logic [2:0]  cur_blocks;
+
+  // Entry selected first so that one table serves every PLP
   always_comb begin
     cur_done       = 1'b1;
     cur_phase      = '0;
     cur_frames_m1  = '0;
-    cur_base_share = '0;
-    cur_extra      = '0;
-    for (int p = 0; p < PLP_DEPTH; p++) begin
-      if (cur == p[2:0]) begin
-        cur_done       = ctx_done[p];
-        cur_phase      = frame_phase[p];
-        cur_frames_m1  = plp_frames_m1[p];
-        cur_base_share = ctx_share[p];
-        cur_extra      = ctx_extra[p];
-      end
-    end
-  end
-
-  assign cur_final = cur_phase == cur_frames_m1;
-  assign cur_share = cur_done ? 13'd0 : cur_base_share + {12'd0, cur_phase < cur_extra};
-
-  // Geometry of the current PLP, selected first so that one table serves every entry
-  logic [1:0] cur_modulation;
-  logic       cur_long;
-  logic [1:0] cur_fec_max_m1;
-  logic [2:0] cur_blocks;
-
-  always_comb begin
     cur_modulation = '0;
     cur_long       = 1'b0;
     cur_fec_max_m1 = '0;
     cur_blocks     = '0;
     for (int p = 0; p < PLP_DEPTH; p++) begin
       if (cur == p[2:0]) begin
+        cur_done       = ctx_done[p];
+        cur_phase      = frame_phase[p];
+        cur_frames_m1  = plp_frames_m1[p];
         cur_modulation = plp_modulation[p];
         cur_long       = plp_long[p];
         cur_fec_max_m1 = plp_fec_max_m1[p];
@@ -128,6 +108,10 @@ module tifb_ti_rd_agen
       end
     end
   end
+
+  assign cur_final    = cur_phase == cur_frames_m1;
+  assign cur_division = block_share(cur_modulation, cur_long, cur_blocks, cur_frames_m1);
+  assign cur_share    = cur_done ? 13'd0 : cur_division[14:2] + {12'd0, cur_phase < cur_division[1:0]};
 
   // WORKING CONTEXT
 
@@ -267,8 +251,6 @@ module tifb_ti_rd_agen
         ctx_addr[p]       <= '0;
         ctx_stride[p]     <= '0;
         ctx_blocks[p]     <= '0;
-        ctx_share[p]      <= '0;
-        ctx_extra[p]      <= '0;
       end
     end else begin
       if (take_valid) begin
@@ -280,8 +262,6 @@ module tifb_ti_rd_agen
             ctx_addr[p]      <= '0;
             ctx_stride[p]    <= take_stride;
             ctx_blocks[p]    <= take_blocks;
-            ctx_share[p]     <= take_share;
-            ctx_extra[p]     <= take_extra;
           end
         end
       end

@@ -15,7 +15,6 @@ module tifb_ti_wr_agen
   // active table
   input  logic [PLP_DEPTH-1:0][1:0]     plp_state,
   input  logic [PLP_DEPTH-1:0][2:0]     plp_fec_blocks,
-  input  logic [PLP_DEPTH-1:0][1:0]     plp_frames_m1,
   input  logic [PLP_DEPTH-1:0][12:0]    plp_base,
   input  logic [PLP_DEPTH-1:0][1:0]     plp_modulation,
   input  logic [PLP_DEPTH-1:0]          plp_long,
@@ -36,8 +35,6 @@ module tifb_ti_wr_agen
   output logic [2:0]                    take_plp,
   output logic [12:0]                   take_stride,
   output logic [2:0]                    take_blocks,
-  output logic [12:0]                   take_share,
-  output logic [1:0]                    take_extra,
 
   // reader position of the block being replaced
   input  logic [PLP_DEPTH-1:0][12:0]    read_rank,
@@ -371,13 +368,6 @@ module tifb_ti_wr_agen
 
   assign closing_busy = close_busy;
 
-  // SHARE OF A TAKEN BLOCK
-
-  logic [14:0] take_share_next;
-
-  assign take_share_next = block_share(plp_modulation[cmd_plp[INDEX_BITS-1:0]], plp_long[cmd_plp[INDEX_BITS-1:0]],
-                                       ctx_blocks[cmd_plp[INDEX_BITS-1:0]], plp_frames_m1[cmd_plp[INDEX_BITS-1:0]]);
-
   // STRIDE MULTIPLIER
 
   // next_stride * R mod (N - 1) by shift and add from the top bit of R, with a doubling
@@ -463,8 +453,6 @@ module tifb_ti_wr_agen
       take_plp      <= '0;
       take_stride   <= '0;
       take_blocks   <= '0;
-      take_share    <= '0;
-      take_extra    <= '0;
       for (int p = 0; p < PLP_DEPTH; p++) begin
         ctx_state[p]       <= BLOCK_NONE;
         ctx_blocks[p]      <= '0;
@@ -506,8 +494,6 @@ module tifb_ti_wr_agen
         take_plp                    <= 3'(enable_plp);
         take_stride                 <= 13'd1;
         take_blocks                 <= '0;
-        take_share                  <= '0;
-        take_extra                  <= '0;
         enable_queue[enable_plp]    <= 1'b0;
         ctx_fill[enable_plp]        <= '0;
         ctx_done_blocks[enable_plp] <= '0;
@@ -531,8 +517,6 @@ module tifb_ti_wr_agen
           take_plp                  <= cmd_plp;
           take_stride               <= next_stride[cmd_plp[INDEX_BITS-1:0]];
           take_blocks               <= ctx_blocks[cmd_plp[INDEX_BITS-1:0]];
-          take_share                <= take_share_next[14:2];
-          take_extra                <= take_share_next[1:0];
           ctx_state[cmd_plp[INDEX_BITS-1:0]]        <= BLOCK_NONE;
         end
         if (cmd_latch && (cmd_fec_blocks != 3'd0)) begin
