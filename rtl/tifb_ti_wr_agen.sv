@@ -386,6 +386,11 @@ module tifb_ti_wr_agen
   logic        mul_found;
   logic [INDEX_BITS-1:0] mul_next_plp;
 
+  // The geometry of a PLP cannot change while its stride is being computed, because it
+  // must be off first, so R and N - 1 are looked up rather than held.
+  assign mul_rows    = ti_rows(plp_modulation[mul_plp], plp_long[mul_plp]);
+  assign mul_modulus = region_last(plp_modulation[mul_plp], plp_long[mul_plp], plp_fec_max_m1[mul_plp]);
+
   assign mul_sum    = mul_add_phase ? {1'b0, mul_acc} + {1'b0, mul_factor} : {mul_acc, 1'b0};
   assign mul_wrap   = mul_sum - {1'b0, mul_modulus};
   assign mul_result = mul_wrap[13] ? mul_sum[12:0] : mul_wrap[12:0];
@@ -409,8 +414,6 @@ module tifb_ti_wr_agen
       mul_add_phase <= 1'b0;
       mul_acc       <= '0;
       mul_factor    <= '0;
-      mul_rows      <= '0;
-      mul_modulus   <= '0;
     end else if (!mul_busy) begin
       if (mul_found) begin
         mul_busy      <= 1'b1;
@@ -419,9 +422,6 @@ module tifb_ti_wr_agen
         mul_add_phase <= 1'b0;
         mul_acc       <= '0;
         mul_factor    <= next_stride[mul_next_plp];
-        mul_rows      <= ti_rows(plp_modulation[mul_next_plp], plp_long[mul_next_plp]);
-        mul_modulus   <= region_last(plp_modulation[mul_next_plp], plp_long[mul_next_plp],
-                                     plp_fec_max_m1[mul_next_plp]);
       end
     end else begin
       mul_add_phase <= !mul_add_phase;
