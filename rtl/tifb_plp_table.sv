@@ -110,10 +110,16 @@ module tifb_plp_table
   logic [28:0]             plp_shadow [PLP_DEPTH];
   logic                    shadow_clk;
 
-  // The shadow copy changes only on ring writes, so its clock is gated by the write.
+  // The shadow copy changes only on ring writes, so its clock is gated by the write. The gate
+  // is also open during reset, so that a reset that starts low at power-up still reaches
+  // these flops in simulation, where an asynchronous reset acts only on an edge.
+  logic shadow_enable_clock;
+
+  assign shadow_enable_clock = write_ok || !rst_n;
+
   tifb_clkgate u_shadow_gate (
     .clk         (clk),
-    .enable      (write_ok),
+    .enable      (shadow_enable_clock),
     .test_enable (test_mode),
     .gclk        (shadow_clk)
   );
