@@ -19,20 +19,6 @@ package tifb_pkg;
 
   localparam logic [15:0] CHANNEL_ID = 16'h7F1B;
 
-  // Cells per FEC block
-  function automatic logic [14:0] fec_cells(input logic [1:0] modulation, input logic fec_long);
-    case ({fec_long, modulation})
-      3'b000:  fec_cells = 15'd8100;
-      3'b001:  fec_cells = 15'd4050;
-      3'b010:  fec_cells = 15'd2700;
-      3'b011:  fec_cells = 15'd2025;
-      3'b100:  fec_cells = 15'd32400;
-      3'b101:  fec_cells = 15'd16200;
-      3'b110:  fec_cells = 15'd10800;
-      default: fec_cells = 15'd8100;
-    endcase
-  endfunction
-
   // Rows of the TI-block, a fifth of the FEC block
   function automatic logic [12:0] ti_rows(input logic [1:0] modulation, input logic fec_long);
     case ({fec_long, modulation})
@@ -66,42 +52,74 @@ package tifb_pkg;
     endcase
   endfunction
 
-  // Region size N in cells, a table rather than a multiplier
-  function automatic logic [16:0] region_cells(input logic [1:0] modulation, input logic fec_long,
-                                               input logic [1:0] fec_max_m1);
-    case ({fec_long, modulation, fec_max_m1})
-      5'b000_00: region_cells = 17'd8100;
-      5'b000_01: region_cells = 17'd16200;
-      5'b000_10: region_cells = 17'd24300;
-      5'b000_11: region_cells = 17'd32400;
-      5'b001_00: region_cells = 17'd4050;
-      5'b001_01: region_cells = 17'd8100;
-      5'b001_10: region_cells = 17'd12150;
-      5'b001_11: region_cells = 17'd16200;
-      5'b010_00: region_cells = 17'd2700;
-      5'b010_01: region_cells = 17'd5400;
-      5'b010_10: region_cells = 17'd8100;
-      5'b010_11: region_cells = 17'd10800;
-      5'b011_00: region_cells = 17'd2025;
-      5'b011_01: region_cells = 17'd4050;
-      5'b011_10: region_cells = 17'd6075;
-      5'b011_11: region_cells = 17'd8100;
-      5'b100_00: region_cells = 17'd32400;
-      5'b100_01: region_cells = 17'd64800;
-      5'b100_10: region_cells = 17'd97200;
-      5'b100_11: region_cells = 17'd129600;
-      5'b101_00: region_cells = 17'd16200;
-      5'b101_01: region_cells = 17'd32400;
-      5'b101_10: region_cells = 17'd48600;
-      5'b101_11: region_cells = 17'd64800;
-      5'b110_00: region_cells = 17'd10800;
-      5'b110_01: region_cells = 17'd21600;
-      5'b110_10: region_cells = 17'd32400;
-      5'b110_11: region_cells = 17'd43200;
-      5'b111_00: region_cells = 17'd8100;
-      5'b111_01: region_cells = 17'd16200;
-      5'b111_10: region_cells = 17'd24300;
-      default:   region_cells = 17'd32400;
+  // Cells of a TI-block of n FEC blocks, for the geometries that fit the store
+  function automatic logic [12:0] block_cells(input logic [1:0] modulation, input logic fec_long,
+                                              input logic [2:0] blocks);
+    case ({fec_long, modulation, blocks})
+      6'b000_001: block_cells = 13'd8100;
+      6'b001_001: block_cells = 13'd4050;
+      6'b001_010: block_cells = 13'd8100;
+      6'b010_001: block_cells = 13'd2700;
+      6'b010_010: block_cells = 13'd5400;
+      6'b010_011: block_cells = 13'd8100;
+      6'b011_001: block_cells = 13'd2025;
+      6'b011_010: block_cells = 13'd4050;
+      6'b011_011: block_cells = 13'd6075;
+      6'b011_100: block_cells = 13'd8100;
+      6'b111_001: block_cells = 13'd8100;
+      default:    block_cells = 13'd0;
+    endcase
+  endfunction
+
+  // TI-block cells per frame, W div P_I and W mod P_I, for the geometries that fit the store
+  function automatic logic [14:0] block_share(input logic [1:0] modulation, input logic fec_long,
+                                              input logic [2:0] blocks, input logic [1:0] frames_m1);
+    case ({fec_long, modulation, blocks, frames_m1})
+      8'b000_001_00: block_share = {13'd8100, 2'd0};
+      8'b000_001_01: block_share = {13'd4050, 2'd0};
+      8'b000_001_10: block_share = {13'd2700, 2'd0};
+      8'b000_001_11: block_share = {13'd2025, 2'd0};
+      8'b001_001_00: block_share = {13'd4050, 2'd0};
+      8'b001_001_01: block_share = {13'd2025, 2'd0};
+      8'b001_001_10: block_share = {13'd1350, 2'd0};
+      8'b001_001_11: block_share = {13'd1012, 2'd2};
+      8'b001_010_00: block_share = {13'd8100, 2'd0};
+      8'b001_010_01: block_share = {13'd4050, 2'd0};
+      8'b001_010_10: block_share = {13'd2700, 2'd0};
+      8'b001_010_11: block_share = {13'd2025, 2'd0};
+      8'b010_001_00: block_share = {13'd2700, 2'd0};
+      8'b010_001_01: block_share = {13'd1350, 2'd0};
+      8'b010_001_10: block_share = {13'd900, 2'd0};
+      8'b010_001_11: block_share = {13'd675, 2'd0};
+      8'b010_010_00: block_share = {13'd5400, 2'd0};
+      8'b010_010_01: block_share = {13'd2700, 2'd0};
+      8'b010_010_10: block_share = {13'd1800, 2'd0};
+      8'b010_010_11: block_share = {13'd1350, 2'd0};
+      8'b010_011_00: block_share = {13'd8100, 2'd0};
+      8'b010_011_01: block_share = {13'd4050, 2'd0};
+      8'b010_011_10: block_share = {13'd2700, 2'd0};
+      8'b010_011_11: block_share = {13'd2025, 2'd0};
+      8'b011_001_00: block_share = {13'd2025, 2'd0};
+      8'b011_001_01: block_share = {13'd1012, 2'd1};
+      8'b011_001_10: block_share = {13'd675, 2'd0};
+      8'b011_001_11: block_share = {13'd506, 2'd1};
+      8'b011_010_00: block_share = {13'd4050, 2'd0};
+      8'b011_010_01: block_share = {13'd2025, 2'd0};
+      8'b011_010_10: block_share = {13'd1350, 2'd0};
+      8'b011_010_11: block_share = {13'd1012, 2'd2};
+      8'b011_011_00: block_share = {13'd6075, 2'd0};
+      8'b011_011_01: block_share = {13'd3037, 2'd1};
+      8'b011_011_10: block_share = {13'd2025, 2'd0};
+      8'b011_011_11: block_share = {13'd1518, 2'd3};
+      8'b011_100_00: block_share = {13'd8100, 2'd0};
+      8'b011_100_01: block_share = {13'd4050, 2'd0};
+      8'b011_100_10: block_share = {13'd2700, 2'd0};
+      8'b011_100_11: block_share = {13'd2025, 2'd0};
+      8'b111_001_00: block_share = {13'd8100, 2'd0};
+      8'b111_001_01: block_share = {13'd4050, 2'd0};
+      8'b111_001_10: block_share = {13'd2700, 2'd0};
+      8'b111_001_11: block_share = {13'd2025, 2'd0};
+      default:          block_share = 15'd0;
     endcase
   endfunction
 

@@ -18,9 +18,7 @@ module tifb_ti_rd_agen
   input  logic                          take_valid,
   input  logic [2:0]                    take_plp,
   input  logic [12:0]                   take_stride,
-  input  logic [12:0]                   take_cells,
-  input  logic [12:0]                   take_share,
-  input  logic [1:0]                    take_extra,
+  input  logic [2:0]                    take_blocks,
 
   // frame shares
   input  logic [PLP_DEPTH-1:0][1:0]     frame_phase,
@@ -49,9 +47,7 @@ module tifb_ti_rd_agen
   logic [12:0] ctx_cell [PLP_DEPTH];       // cell index at the rank
   logic [12:0] ctx_addr [PLP_DEPTH];
   logic [12:0] ctx_stride [PLP_DEPTH];
-  logic [12:0] ctx_cells [PLP_DEPTH];      // W of the block
-  logic [12:0] ctx_share [PLP_DEPTH];      // W div P_I
-  logic [1:0]  ctx_extra [PLP_DEPTH];      // W mod P_I
+  logic [2:0]  ctx_blocks [PLP_DEPTH];     // FEC blocks of the block
 
   always_comb begin
     for (int p = 0; p < PLP_DEPTH; p++) begin
@@ -81,23 +77,41 @@ module tifb_ti_rd_agen
   // cell more while k < W mod P_I.
   logic [12:0] cur_share;
   logic        cur_final;
+  logic        cur_done;
+  logic [1:0]  cur_phase;
+  logic [1:0]  cur_frames_m1;
+  logic [14:0] cur_division;
 
+  logic [1:0]  cur_modulation;
+  logic        cur_long;
+  logic [1:0]  cur_fec_max_m1;
+  logic [2:0]  cur_blocks;
+
+  // Entry selected first so that one table serves every PLP
   always_comb begin
-    cur_share = '0;
-    cur_final = 1'b0;
+    cur_done       = 1'b1;
+    cur_phase      = '0;
+    cur_frames_m1  = '0;
+    cur_modulation = '0;
+    cur_long       = 1'b0;
+    cur_fec_max_m1 = '0;
+    cur_blocks     = '0;
     for (int p = 0; p < PLP_DEPTH; p++) begin
       if (cur == p[2:0]) begin
-        cur_final = frame_phase[p] == plp_frames_m1[p];
-        if (ctx_done[p]) begin
-          cur_share = '0;
-        end else if (frame_phase[p] < ctx_extra[p]) begin
-          cur_share = ctx_share[p] + 13'd1;
-        end else begin
-          cur_share = ctx_share[p];
-        end
+        cur_done       = ctx_done[p];
+        cur_phase      = frame_phase[p];
+        cur_frames_m1  = plp_frames_m1[p];
+        cur_modulation = plp_modulation[p];
+        cur_long       = plp_long[p];
+        cur_fec_max_m1 = plp_fec_max_m1[p];
+        cur_blocks     = ctx_blocks[p];
       end
     end
   end
+
+  assign cur_final    = cur_phase == cur_frames_m1;
+  assign cur_division = block_share(cur_modulation, cur_long, cur_blocks, cur_frames_m1);
+  assign cur_share    = cur_done ? 13'd0 : cur_division[14:2] + {12'd0, cur_phase < cur_division[1:0]};
 
   // WORKING CONTEXT
 
@@ -236,39 +250,35 @@ module tifb_ti_rd_agen
         ctx_cell[p]       <= '0;
         ctx_addr[p]       <= '0;
         ctx_stride[p]     <= '0;
-        ctx_cells[p]      <= '0;
-        ctx_share[p]      <= '0;
-        ctx_extra[p]      <= '0;
+        ctx_blocks[p]     <= '0;
       end
     end else begin
       if (take_valid) begin
         for (int p = 0; p < PLP_DEPTH; p++) begin
           if (take_plp == p[2:0]) begin
-            ctx_done[p]      <= take_cells == 13'd0;
+            ctx_done[p]      <= take_blocks == 3'd0;
             ctx_rank[p]      <= '0;
             ctx_cell[p]      <= '0;
             ctx_addr[p]      <= '0;
             ctx_stride[p]    <= take_stride;
-            ctx_cells[p]     <= take_cells;
-            ctx_share[p]     <= take_share;
-            ctx_extra[p]     <= take_extra;
+            ctx_blocks[p]    <= take_blocks;
           end
         end
       end
 
       if (reader_state == READER_LOAD) begin
+        work_cells <= block_cells(cur_modulation, cur_long, cur_blocks);
+        work_rows  <= ti_rows(cur_modulation, cur_long);
+        work_last  <= region_last(cur_modulation, cur_long, cur_fec_max_m1);
         for (int p = 0; p < PLP_DEPTH; p++) begin
           if (cur == p[2:0]) begin
             work_rank       <= ctx_rank[p];
             work_cell       <= ctx_cell[p];
             work_addr       <= ctx_addr[p];
             work_stride     <= ctx_stride[p];
-            work_cells      <= ctx_cells[p];
             work_frame_left <= cur_share;
             work_final      <= cur_final;
             work_base       <= plp_base[p];
-            work_rows       <= ti_rows(plp_modulation[p], plp_long[p]);
-            work_last       <= region_last(plp_modulation[p], plp_long[p], plp_fec_max_m1[p]);
           end
         end
       end

@@ -15,7 +15,6 @@ module tifb_ti_wr_agen
   // active table
   input  logic [PLP_DEPTH-1:0][1:0]     plp_state,
   input  logic [PLP_DEPTH-1:0][2:0]     plp_fec_blocks,
-  input  logic [PLP_DEPTH-1:0][1:0]     plp_frames_m1,
   input  logic [PLP_DEPTH-1:0][12:0]    plp_base,
   input  logic [PLP_DEPTH-1:0][1:0]     plp_modulation,
   input  logic [PLP_DEPTH-1:0]          plp_long,
@@ -35,9 +34,7 @@ module tifb_ti_wr_agen
   output logic                          take_valid,
   output logic [2:0]                    take_plp,
   output logic [12:0]                   take_stride,
-  output logic [12:0]                   take_cells,
-  output logic [12:0]                   take_share,
-  output logic [1:0]                    take_extra,
+  output logic [2:0]                    take_blocks,
 
   // reader position of the block being replaced
   input  logic [PLP_DEPTH-1:0][12:0]    read_rank,
@@ -67,14 +64,11 @@ module tifb_ti_wr_agen
 
   logic [1:0]  ctx_state [PLP_DEPTH];
   logic [2:0]  ctx_blocks [PLP_DEPTH];     // FEC blocks of the open TI-block
-  logic [14:0] ctx_fill [PLP_DEPTH];       // cells of the open FEC block
+  logic [12:0] ctx_fill [PLP_DEPTH];       // cells of the open FEC block
   logic [2:0]  ctx_done_blocks [PLP_DEPTH];
-  logic [12:0] ctx_index [PLP_DEPTH];
   logic [12:0] ctx_addr [PLP_DEPTH];
   logic [12:0] next_stride [PLP_DEPTH];    // stride of the next TI-block to open
   logic        stride_stale [PLP_DEPTH];
-  logic [12:0] stored_share [PLP_DEPTH];
-  logic [1:0]  stored_extra [PLP_DEPTH];
 
   always_comb begin
     for (int p = 0; p < PLP_DEPTH; p++) begin
@@ -124,15 +118,14 @@ module tifb_ti_wr_agen
   logic [1:0]  sel_plp_state;
   logic [1:0]  sel_state;
   logic [2:0]  sel_blocks;
-  logic [14:0] sel_fill;
+  logic [12:0] sel_fill;
   logic [2:0]  sel_done_blocks;
   logic [12:0] sel_index;
   logic [12:0] sel_addr;
   logic [12:0] sel_stride;
   logic [12:0] sel_base;
-  logic [14:0] sel_fec_cells;
+  logic [12:0] sel_fec_cells;
   logic [12:0] sel_last;
-  logic [1:0]  sel_frames_m1;
   logic [12:0] sel_rank;
   logic        sel_read_done;
   logic        sel_filling;
@@ -140,6 +133,30 @@ module tifb_ti_wr_agen
   logic [2:0]  load_plp;
 
   assign load_plp = fill_active ? fill_plp : head_data[3:1];
+
+  // Geometry of the loaded PLP, selected first so that one table serves every entry
+  logic [1:0]  load_modulation;
+  logic        load_long;
+  logic [1:0]  load_fec_max_m1;
+  logic [2:0]  load_done_blocks;
+  logic [12:0] load_fill;
+
+  always_comb begin
+    load_modulation  = '0;
+    load_long        = 1'b0;
+    load_fec_max_m1  = '0;
+    load_done_blocks = '0;
+    load_fill        = '0;
+    for (int p = 0; p < PLP_DEPTH; p++) begin
+      if (load_plp == p[2:0]) begin
+        load_modulation  = plp_modulation[p];
+        load_long        = plp_long[p];
+        load_fec_max_m1  = plp_fec_max_m1[p];
+        load_done_blocks = ctx_done_blocks[p];
+        load_fill        = ctx_fill[p];
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -156,7 +173,6 @@ module tifb_ti_wr_agen
       sel_base        <= '0;
       sel_fec_cells   <= '0;
       sel_last        <= '0;
-      sel_frames_m1   <= '0;
       sel_rank        <= '0;
       sel_read_done   <= 1'b0;
       sel_filling     <= 1'b0;
@@ -165,20 +181,19 @@ module tifb_ti_wr_agen
       sel_present   <= {29'd0, load_plp} < PLP_DEPTH;
       sel_filling   <= fill_active;
       sel_plp_state <= PLP_OFF;
+      sel_fill        <= load_fill;
+      sel_done_blocks <= load_done_blocks;
+      sel_index       <= block_cells(load_modulation, load_long, load_done_blocks) + load_fill;
+      sel_fec_cells   <= block_cells(load_modulation, load_long, 3'd1);
+      sel_last        <= region_last(load_modulation, load_long, load_fec_max_m1);
       for (int p = 0; p < PLP_DEPTH; p++) begin
         if (load_plp == p[2:0]) begin
           sel_plp_state   <= plp_state[p];
           sel_state       <= ctx_state[p];
           sel_blocks      <= ctx_blocks[p];
-          sel_fill        <= ctx_fill[p];
-          sel_done_blocks <= ctx_done_blocks[p];
-          sel_index       <= ctx_index[p];
           sel_addr        <= ctx_addr[p];
           sel_stride      <= read_stride[p];
           sel_base        <= plp_base[p];
-          sel_fec_cells   <= fec_cells(plp_modulation[p], plp_long[p]);
-          sel_last        <= region_last(plp_modulation[p], plp_long[p], plp_fec_max_m1[p]);
-          sel_frames_m1   <= plp_frames_m1[p];
           sel_rank        <= read_rank[p];
           sel_read_done   <= read_done[p];
         end
@@ -192,7 +207,7 @@ module tifb_ti_wr_agen
   logic [13:0] step_sum;
   logic [13:0] step_wrap;
   logic [12:0] step_addr;
-  logic [14:0] step_fill;
+  logic [12:0] step_fill;
   logic        step_fec_end;
   logic [2:0]  step_done_blocks;
   logic        step_block_end;
@@ -202,14 +217,14 @@ module tifb_ti_wr_agen
   assign step_wrap        = step_sum - {1'b0, sel_last};
   assign step_addr        = (step_index == sel_last) ? sel_last
                           : step_wrap[13] ? step_sum[12:0] : step_wrap[12:0];
-  assign step_fill        = sel_fill + 15'd1;
+  assign step_fill        = sel_fill + 13'd1;
   assign step_fec_end     = step_fill == sel_fec_cells;
   assign step_done_blocks = sel_done_blocks + 3'd1;
   assign step_block_end   = step_fec_end && (step_done_blocks == sel_blocks);
 
   // DECISION
 
-  logic div_busy;
+  logic close_busy;
   logic place_free;
   logic can_write;
   logic plp_takes_cells;
@@ -220,7 +235,7 @@ module tifb_ti_wr_agen
 
   assign cell_last       = head_data[0];
   assign place_free      = sel_read_done || (sel_index < sel_rank);
-  assign can_write       = (sel_state == BLOCK_OPEN) && place_free && !(step_block_end && div_busy);
+  assign can_write       = (sel_state == BLOCK_OPEN) && place_free && !(step_block_end && close_busy);
   assign plp_takes_cells = sel_present && (sel_plp_state != PLP_OFF)
                         && !((sel_plp_state == PLP_DRAINING) && (sel_state != BLOCK_OPEN));
 
@@ -323,53 +338,35 @@ module tifb_ti_wr_agen
     end
   end
 
-  // SHARE DIVIDER
+  // CLOSING DELAY
 
-  // Restoring division of the TI-block size by P_I, one quotient bit per cycle.
-  logic [INDEX_BITS-1:0] div_plp;
-  logic [3:0]  div_count;
-  logic [12:0] div_numerator;
-  logic [12:0] div_quotient;
-  logic [2:0]  div_remainder;
-  logic [2:0]  div_divisor;
-  logic [3:0]  div_trial;
-  logic [3:0]  div_difference;
-  logic        div_finish;
+  // A closed TI-block counts as complete a fixed 14 cycles after its last write is issued.
+  // The hub grants every port within 8 cycles, so the last write has been granted by then.
+  logic [INDEX_BITS-1:0] close_plp;
+  logic [3:0]  close_count;
+  logic        close_finish;
 
-  assign div_trial      = {div_remainder, div_numerator[12]};
-  assign div_difference = div_trial - {1'b0, div_divisor};
-  assign div_finish     = div_busy && (div_count == 4'd0);
+  assign close_finish = close_busy && (close_count == 4'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      div_busy      <= 1'b0;
-      div_plp       <= '0;
-      div_count     <= '0;
-      div_numerator <= '0;
-      div_quotient  <= '0;
-      div_remainder <= '0;
-      div_divisor   <= '0;
+      close_busy  <= 1'b0;
+      close_plp   <= '0;
+      close_count <= '0;
     end else if (do_write && step_block_end) begin
-      div_busy      <= 1'b1;
-      div_plp       <= sel_plp[INDEX_BITS-1:0];
-      div_count     <= 4'd13;
-      div_numerator <= step_index;
-      div_quotient  <= '0;
-      div_remainder <= '0;
-      div_divisor   <= {1'b0, sel_frames_m1} + 3'd1;
-    end else if (div_busy) begin
-      if (div_count == 4'd0) begin
-        div_busy <= 1'b0;
+      close_busy  <= 1'b1;
+      close_plp   <= sel_plp[INDEX_BITS-1:0];
+      close_count <= 4'd13;
+    end else if (close_busy) begin
+      if (close_count == 4'd0) begin
+        close_busy <= 1'b0;
       end else begin
-        div_count     <= div_count - 4'd1;
-        div_numerator <= {div_numerator[11:0], 1'b0};
-        div_quotient  <= {div_quotient[11:0], !div_difference[3]};
-        div_remainder <= div_difference[3] ? div_trial[2:0] : div_difference[2:0];
+        close_count <= close_count - 4'd1;
       end
     end
   end
 
-  assign closing_busy = div_busy;
+  assign closing_busy = close_busy;
 
   // STRIDE MULTIPLIER
 
@@ -388,6 +385,11 @@ module tifb_ti_wr_agen
   logic [12:0] mul_result;
   logic        mul_found;
   logic [INDEX_BITS-1:0] mul_next_plp;
+
+  // The geometry of a PLP cannot change while its stride is being computed, because it
+  // must be off first, so R and N - 1 are looked up rather than held.
+  assign mul_rows    = ti_rows(plp_modulation[mul_plp], plp_long[mul_plp]);
+  assign mul_modulus = region_last(plp_modulation[mul_plp], plp_long[mul_plp], plp_fec_max_m1[mul_plp]);
 
   assign mul_sum    = mul_add_phase ? {1'b0, mul_acc} + {1'b0, mul_factor} : {mul_acc, 1'b0};
   assign mul_wrap   = mul_sum - {1'b0, mul_modulus};
@@ -412,8 +414,6 @@ module tifb_ti_wr_agen
       mul_add_phase <= 1'b0;
       mul_acc       <= '0;
       mul_factor    <= '0;
-      mul_rows      <= '0;
-      mul_modulus   <= '0;
     end else if (!mul_busy) begin
       if (mul_found) begin
         mul_busy      <= 1'b1;
@@ -422,9 +422,6 @@ module tifb_ti_wr_agen
         mul_add_phase <= 1'b0;
         mul_acc       <= '0;
         mul_factor    <= next_stride[mul_next_plp];
-        mul_rows      <= ti_rows(plp_modulation[mul_next_plp], plp_long[mul_next_plp]);
-        mul_modulus   <= region_last(plp_modulation[mul_next_plp], plp_long[mul_next_plp],
-                                     plp_fec_max_m1[mul_next_plp]);
       end
     end else begin
       mul_add_phase <= !mul_add_phase;
@@ -455,20 +452,15 @@ module tifb_ti_wr_agen
       take_valid    <= 1'b0;
       take_plp      <= '0;
       take_stride   <= '0;
-      take_cells    <= '0;
-      take_share    <= '0;
-      take_extra    <= '0;
+      take_blocks   <= '0;
       for (int p = 0; p < PLP_DEPTH; p++) begin
         ctx_state[p]       <= BLOCK_NONE;
         ctx_blocks[p]      <= '0;
         ctx_fill[p]        <= '0;
         ctx_done_blocks[p] <= '0;
-        ctx_index[p]       <= '0;
         ctx_addr[p]        <= '0;
         next_stride[p]     <= 13'd1;
         stride_stale[p]    <= 1'b0;
-        stored_share[p]    <= '0;
-        stored_extra[p]    <= '0;
       end
     end else begin
       take_valid    <= 1'b0;
@@ -479,17 +471,14 @@ module tifb_ti_wr_agen
         next_stride[mul_plp]  <= mul_final;
         stride_stale[mul_plp] <= 1'b0;
       end
-      if (div_finish) begin
-        ctx_state[div_plp]    <= BLOCK_COMPLETE;
-        stored_share[div_plp] <= div_quotient;
-        stored_extra[div_plp] <= div_remainder[1:0];
+      if (close_finish) begin
+        ctx_state[close_plp] <= BLOCK_COMPLETE;
       end
 
       // cell or filler written
       if (do_write) begin
-        ctx_index[sel_plp[INDEX_BITS-1:0]] <= step_index;
         ctx_addr[sel_plp[INDEX_BITS-1:0]]  <= step_addr;
-        ctx_fill[sel_plp[INDEX_BITS-1:0]]  <= step_fec_end ? 15'd0 : step_fill;
+        ctx_fill[sel_plp[INDEX_BITS-1:0]]  <= step_fec_end ? 13'd0 : step_fill;
         if (step_fec_end) begin
           ctx_done_blocks[sel_plp[INDEX_BITS-1:0]] <= step_done_blocks;
         end
@@ -504,13 +493,10 @@ module tifb_ti_wr_agen
         take_valid                  <= 1'b1;
         take_plp                    <= 3'(enable_plp);
         take_stride                 <= 13'd1;
-        take_cells                  <= '0;
-        take_share                  <= '0;
-        take_extra                  <= '0;
+        take_blocks                 <= '0;
         enable_queue[enable_plp]    <= 1'b0;
         ctx_fill[enable_plp]        <= '0;
         ctx_done_blocks[enable_plp] <= '0;
-        ctx_index[enable_plp]       <= '0;
         ctx_addr[enable_plp]        <= '0;
         ctx_blocks[enable_plp]      <= plp_fec_blocks[enable_plp];
         if (plp_fec_blocks[enable_plp] != 3'd0) begin
@@ -530,9 +516,7 @@ module tifb_ti_wr_agen
           take_valid                <= 1'b1;
           take_plp                  <= cmd_plp;
           take_stride               <= next_stride[cmd_plp[INDEX_BITS-1:0]];
-          take_cells                <= ctx_index[cmd_plp[INDEX_BITS-1:0]];
-          take_share                <= stored_share[cmd_plp[INDEX_BITS-1:0]];
-          take_extra                <= stored_extra[cmd_plp[INDEX_BITS-1:0]];
+          take_blocks               <= ctx_blocks[cmd_plp[INDEX_BITS-1:0]];
           ctx_state[cmd_plp[INDEX_BITS-1:0]]        <= BLOCK_NONE;
         end
         if (cmd_latch && (cmd_fec_blocks != 3'd0)) begin
@@ -540,7 +524,6 @@ module tifb_ti_wr_agen
           ctx_blocks[cmd_plp[INDEX_BITS-1:0]]      <= cmd_fec_blocks;
           ctx_fill[cmd_plp[INDEX_BITS-1:0]]        <= '0;
           ctx_done_blocks[cmd_plp[INDEX_BITS-1:0]] <= '0;
-          ctx_index[cmd_plp[INDEX_BITS-1:0]]       <= '0;
           ctx_addr[cmd_plp[INDEX_BITS-1:0]]        <= '0;
           stride_stale[cmd_plp[INDEX_BITS-1:0]]    <= 1'b1;
         end
