@@ -21,8 +21,8 @@ if [ ${#runs[@]} -eq 0 ]; then
   runs=("+test=workload" "+test=order +rotate=0123" "+test=resync +rotate=0123"
         "+test=reconfig +rotate=0123" "+test=shapes +rotate=0123" "+test=drops +rotate=0123"
         "+test=stalls +rotate=02" "+test=reset_core" "+test=reset_ring"
-        "+test=reset_both +registers=1 +verilator+rand+reset+1"
-        "+test=stalls +seed=2 +rotate=13 +verilator+rand+reset+1"
+        "+test=reset_both +registers=1 +verilator+rand+reset+2 +verilator+seed+5"
+        "+test=stalls +seed=2 +rotate=13 +verilator+rand+reset+2 +verilator+seed+3"
         "+test=drops +seed=3 +pace=random +rotate=2")
 fi
 
