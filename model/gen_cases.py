@@ -98,6 +98,34 @@ def enable_at_end(channel, epoch, index, config):
     channel.features.append("new PLP %d enabled at frame %d and never sent" % (index, epoch + 1))
 
 
+def relabel(channel, mapping):
+    """Moves the channel's PLPs to other table entries, so that every entry carries traffic
+    in some case. The map keeps the slot order of the PLPs in use and is completed into a
+    permutation of the table, and cells of absent PLPs keep their index."""
+    free = [index for index in range(PLP_DEPTH) if index not in mapping.values()]
+    order = dict(mapping)
+    for index in range(PLP_DEPTH):
+        if index not in order:
+            order[index] = free.pop(0)
+
+    def cell(word):
+        index = (word >> 1) & 7
+        return (word & ~0xE) | (order.get(index, index) << 1)
+
+    def offset(register):
+        if PLP_CFG <= register < PLP_CFG + PLP_DEPTH:
+            return PLP_CFG + order[register - PLP_CFG]
+        return register
+
+    channel.plps = {order[index]: config for index, config in channel.plps.items()}
+    channel.cells = [cell(word) for word in channel.cells]
+    channel.events = [(epoch, kind, offset(register), data)
+                      for epoch, kind, register, data in channel.events]
+    channel.features.append("PLPs on table entries %s"
+                            % ", ".join("%d as %d" % item for item in sorted(mapping.items())))
+    return channel
+
+
 # WORKLOAD
 
 def case_workload():
@@ -130,7 +158,7 @@ def case_stalls():
     channel.cells = flatten(legal_order([PlpPlan(0, QAM64, p_i=4, nfec=[1])], 4, rng))
     channel.l1 = l1_stream(rng, shares_for(params, 4), lead=2)
     channel.features += ["64-QAM, R 540", "N_FEC,max 3 with N_FEC 1", "P_I 4"]
-    channels.append(channel)
+    channels.append(relabel(channel, {0: 3}))
 
     # 16-QAM, P_I 3
     rng = random.Random(201)
@@ -139,7 +167,7 @@ def case_stalls():
     channel.cells = flatten(legal_order([PlpPlan(0, QAM16, p_i=3, nfec=[1])], 3, rng))
     channel.l1 = l1_stream(rng, shares_for(params, 3), lead=1)
     channel.features += ["16-QAM, R 810", "P_I 3"]
-    channels.append(channel)
+    channels.append(relabel(channel, {0: 2}))
 
     # odd W over P_I 2 beside P_I 4 with skipped columns
     rng = random.Random(202)
@@ -151,7 +179,7 @@ def case_stalls():
     channel.l1 = l1_stream(rng, shares_for(params, 2), lead=3)
     channel.features += ["P_I 2 with W 2,025 (shares 1,013 and 1,012)", "P_I 4 beside P_I 2",
                          "common PLP before a type-1 PLP"]
-    channels.append(channel)
+    channels.append(relabel(channel, {0: 2, 1: 3}))
 
     # N_FEC,max 4 with N_FEC 1, three TI-blocks in place
     rng = random.Random(203)
@@ -161,7 +189,7 @@ def case_stalls():
     channel.l1 = l1_stream(rng, shares_for(params, 3), lead=1)
     channel.features += ["N_FEC,max 4 with N_FEC 1 (15 of 20 columns skipped)",
                          "three TI-blocks in place"]
-    channels.append(channel)
+    channels.append(relabel(channel, {0: 1}))
     return Case("stalls", channels, structural_end=True)
 
 
@@ -200,7 +228,7 @@ def case_order():
     channel.cells = cells[:6075 + 1000]
     channel.l1 = l1_stream(rng, shares_for(params, 1), lead=1)
     channel.features += ["legal order of the same PLPs", "next TI-block left part-written"]
-    channels.append(channel)
+    channels.append(relabel(channel, {0: 2, 1: 3}))
 
     # reversed slot order, P_I 1
     rng = random.Random(302)
@@ -212,7 +240,7 @@ def case_order():
     channel.cells = flatten(ordered[:5])
     channel.l1 = l1_stream(rng, shares_for(params, 2), lead=1)
     channel.features += ["reversed slot order with P_I 1: late frames, no order error"]
-    channels.append(channel)
+    channels.append(relabel(channel, {0: 1, 1: 3}))
 
     # deadlocking order after two frames, with a P_I 2 PLP enabled in traffic
     rng = random.Random(303)
@@ -230,7 +258,7 @@ def case_order():
     channel.l1 = l1_stream(rng, shares_for(small, 1) + shares_for(large, 2), lead=1)
     channel.features += ["same deadlock after two frames: p2, q0 first half, p3, q0 rest",
                          "PLP enabled in traffic with P_I 2", "L_DATA change in traffic"]
-    channels.append(channel)
+    channels.append(relabel(channel, {0: 2, 1: 3}))
     return Case("order", channels)
 
 
@@ -252,7 +280,7 @@ def case_resync():
     channel.l1 = l1_stream(rng, shares_for(params, 2), lead=1)
     channel.features += ["early last-cell flag: 25 filler cells", "missing last-cell flag",
                          "N_FEC 2 over P_I 2"]
-    channels.append(channel)
+    channels.append(relabel(channel, {0: 3}))
 
     # L1 cells of the wrong kind and an early end of share
     rng = random.Random(401)
@@ -268,7 +296,7 @@ def case_resync():
     channel.features += ["L1 cell with the auxiliary bit", "auxiliary cell without it",
                          "bit 0 on L1 cell 20 of 70: rest of the share dummy",
                          "auxiliary cells at T"]
-    channels.append(channel)
+    channels.append(relabel(channel, {0: 2}))
 
     # missing end-of-share marks and realignment
     rng = random.Random(402)
@@ -281,7 +309,7 @@ def case_resync():
     channel.l1 = l1_stream(rng, [], lead=1) + first + dropped + longer + l1_share(rng, 40, 0)
     channel.features += ["share without bit 0: next share dropped",
                          "share two cells too long: realigned on its bit 0"]
-    channels.append(channel)
+    channels.append(relabel(channel, {0: 1}))
 
     # flags in the second and third TI-blocks, fillers behind the reader
     rng = random.Random(403)
@@ -296,7 +324,7 @@ def case_resync():
     channel.l1 = l1_stream(rng, shares_for(params, 3), lead=4)
     channel.features += ["five filler cells closing a TI-block written in place",
                          "two missing flags"]
-    channels.append(channel)
+    channels.append(relabel(channel, {0: 2}))
     return Case("resync", channels)
 
 
@@ -326,7 +354,7 @@ def case_reconfig():
                          "N_FEC,max 2 with N_FEC 1", "64-QAM PLP enabled at frame 2, first "
                          "carried in frame 3, P_I 3", "N_P2 1 to 2, N_L1 40 to 60, L_DATA 3 to 5",
                          "shadow read-back"]
-    channels.append(channel)
+    channels.append(relabel(channel, {0: 1, 1: 2}))
 
     # no ring events on the other channels, so their timing does not matter
     rng = random.Random(501)
@@ -337,7 +365,7 @@ def case_reconfig():
     channel.cells = flatten(legal_order(plans, 3, rng))
     channel.l1 = l1_stream(rng, shares_for(params, 3), lead=2)
     channel.features += ["R 405 and 540 in one frame", "64-QAM N_FEC,max 2 over P_I 3"]
-    channels.append(channel)
+    channels.append(relabel(channel, {0: 2, 1: 3}))
 
     rng = random.Random(502)
     params = frame(l_data=2, c_data=1000)
@@ -347,7 +375,7 @@ def case_reconfig():
     channel.cells = flatten(legal_order(plans, 3, rng))
     channel.l1 = l1_stream(rng, shares_for(params, 4), lead=1)
     channel.features += ["N_FEC 2 of 3 over P_I 4", "P_I 2 beside P_I 4"]
-    channels.append(channel)
+    channels.append(relabel(channel, {0: 0, 1: 3}))
 
     rng = random.Random(503)
     params = frame(l_data=3, c_data=700)
@@ -355,7 +383,7 @@ def case_reconfig():
     channel.cells = flatten(legal_order([PlpPlan(0, p_i=2, nfec=[2, 2])], 3, rng))
     channel.l1 = l1_stream(rng, shares_for(params, 4), lead=1)
     channel.features += ["N_FEC 2 over P_I 2, second TI-block in place"]
-    channels.append(channel)
+    channels.append(relabel(channel, {0: 3}))
     return Case("reconfig", channels)
 
 
@@ -370,7 +398,7 @@ def case_shapes():
     channel.cells = flatten(legal_order([PlpPlan(0, nfec=[1, 1])], 2, rng))
     channel.l1 = l1_stream(rng, shares_for(params, 2), lead=1)
     channel.features += ["N_P2 2 with 60 L1 cells each", "auxiliary cells at T"]
-    channels.append(channel)
+    channels.append(relabel(channel, {0: 3}))
 
     rng = random.Random(601)
     params = frame(l_data=2, c_data=750, c_p2=60, n_l1=320, n_p2_log2=4)
@@ -378,7 +406,7 @@ def case_shapes():
     channel.cells = flatten(legal_order([PlpPlan(0, nfec=[1, 1])], 2, rng))
     channel.l1 = l1_stream(rng, shares_for(params, 2), lead=3)
     channel.features += ["N_P2 16 with 20 L1 cells each"]
-    channels.append(channel)
+    channels.append(relabel(channel, {0: 2}))
 
     rng = random.Random(602)
     params = frame(l_data=3, c_data=900, n_fc=800, c_fc=700, aux_start=2300, n_aux=50)
@@ -387,7 +415,7 @@ def case_shapes():
     channel.l1 = l1_stream(rng, shares_for(params, 2), lead=1)
     channel.features += ["frame closing symbol, N_FC 800 and C_FC 700",
                          "AUX_START 2,300 above T, auxiliary cells in the closing symbol"]
-    channels.append(channel)
+    channels.append(relabel(channel, {0: 1}))
 
     # disable, drain, re-enable with a new geometry, L_DATA changes, AUX_START below T
     rng = random.Random(603)
@@ -420,7 +448,7 @@ def case_shapes():
                          "re-enable with N_FEC,max 2 at frame 3, carried from frame 4",
                          "L_DATA 3 to 1 and back", "P_I 4 beside P_I 1",
                          "AUX_START 100 below T, T from 506 to 2,532"]
-    channels.append(channel)
+    channels.append(relabel(channel, {0: 1, 1: 2, 2: 3}))
     return Case("shapes", channels)
 
 
@@ -472,7 +500,7 @@ def case_drops():
     channel.cells = flatten(legal_order([PlpPlan(0, nfec=[1] * 3)], 3, rng))
     channel.l1 = l1_stream(rng, shares_for(overflow, 3), lead=1)
     channel.features += ["frame overflow: 65 PLP and 10 auxiliary cells dropped a frame"]
-    channels.append(channel)
+    channels.append(relabel(channel, {0: 3}))
 
     # auxiliary cells past the frame end
     rng = random.Random(702)
@@ -481,7 +509,7 @@ def case_drops():
     channel.cells = flatten(legal_order([PlpPlan(0, nfec=[1] * 2)], 2, rng))
     channel.l1 = l1_stream(rng, shares_for(params_aux, 2), lead=3)
     channel.features += ["20 of 30 auxiliary cells fit, 10 dropped a frame"]
-    channels.append(channel)
+    channels.append(relabel(channel, {0: 2}))
 
     # a flood of absent-PLP cells between TI-blocks
     rng = random.Random(703)
@@ -492,7 +520,7 @@ def case_drops():
                      + stray(rng, 4, 200) + stray(rng, 3, 100) + flatten(segments[2:]))
     channel.l1 = l1_stream(rng, shares_for(params, 2), lead=1)
     channel.features += ["600 cells of absent and disabled PLPs between TI-blocks"]
-    channels.append(channel)
+    channels.append(relabel(channel, {0: 2, 1: 3}))
     return Case("drops", channels)
 
 
@@ -517,8 +545,9 @@ def case_reset_a():
         simple_channel(803, plp(COMMON, nfec_max=2, p_i=3), PlpPlan(0, p_i=3, nfec=[1, 1]),
                        frame(l_data=2, c_data=400), 6, 6, 3),
     ]
-    for channel in channels:
+    for c, channel in enumerate(channels):
         channel.features.append("plain traffic for a reset in mid-frame")
+        relabel(channel, {0: c})
     return Case("reset_a", channels)
 
 
@@ -528,7 +557,7 @@ def case_reset_b():
         channel = simple_channel(900 + c, plp(COMMON, base=1000 * c), PlpPlan(0, nfec=[1, 1]),
                                  frame(l_data=3, c_data=700 + 50 * c), 2, 2, 5 + c)
         channel.features.append("L1 stream starting with a partial share of %d cells" % (5 + c))
-        channels.append(channel)
+        channels.append(relabel(channel, {0: 3 - c}))
     return Case("reset_b", channels)
 
 
