@@ -181,13 +181,14 @@ def case_stalls():
                          "common PLP before a type-1 PLP"]
     channels.append(relabel(channel, {0: 2, 1: 3}))
 
-    # N_FEC,max 4 with N_FEC 1, three TI-blocks in place
+    # N_FEC,max 4 with N_FEC 1 over P_I 2, three TI-blocks in place
     rng = random.Random(203)
-    params = frame(l_data=2, c_data=1000, c_p2=100, n_l1=20)
-    channel = ChannelPlan(params, {0: plp(COMMON, nfec_max=4, nfec=1)})
-    channel.cells = flatten(legal_order([PlpPlan(0, nfec=[1] * 3)], 3, rng))
-    channel.l1 = l1_stream(rng, shares_for(params, 3), lead=1)
+    params = frame(l_data=2, c_data=600, c_p2=100, n_l1=20)
+    channel = ChannelPlan(params, {0: plp(COMMON, nfec_max=4, nfec=1, p_i=2)})
+    channel.cells = flatten(legal_order([PlpPlan(0, p_i=2, nfec=[1] * 3)], 6, rng))
+    channel.l1 = l1_stream(rng, shares_for(params, 6), lead=1)
     channel.features += ["N_FEC,max 4 with N_FEC 1 (15 of 20 columns skipped)",
+                         "skipped columns read across a frame boundary, P_I 2",
                          "three TI-blocks in place"]
     channels.append(relabel(channel, {0: 1}))
     return Case("stalls", channels, structural_end=True)
