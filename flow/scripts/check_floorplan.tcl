@@ -129,9 +129,11 @@ foreach {bank box} $bank_box {
         fail "bank $bank lies outside the L core"
     }
 }
-# The pin edge of every bank faces a band: nothing fixed within the halo on that side.
-foreach {row banks orientation side} $rows {
+# The pin edge of every bank, as it is oriented, faces a band: no other bank
+# and no die edge within the halo on that side.
+foreach {row banks orientation planned_side} $rows {
     foreach bank $banks {
+        set side [expr {[[dict get $macros $bank] getOrient] in {MX R180} ? "north" : "south"}]
         lassign [dict get $bank_box $bank] a b c d
         set facing [expr {$side eq "north" ? [list $a $d $c [expr {$d + $halo_min}]] : [list $a [expr {$b - $halo_min}] $c $b]}]
         foreach {other other_box} $bank_box {
