@@ -449,7 +449,7 @@ def case_shapes():
                          "re-enable with N_FEC,max 2 at frame 3, carried from frame 4",
                          "L_DATA 3 to 1 and back", "P_I 4 beside P_I 1",
                          "AUX_START 100 below T, T from 506 to 2,532"]
-    channels.append(relabel(channel, {0: 1, 1: 2, 2: 3}))
+    channels.append(relabel(channel, {0: 0, 1: 3, 2: 1}))
     return Case("shapes", channels)
 
 
