@@ -190,7 +190,7 @@ def case_stalls():
     channel.features += ["N_FEC,max 4 with N_FEC 1 (15 of 20 columns skipped)",
                          "skipped columns read across a frame boundary, P_I 2",
                          "three TI-blocks in place"]
-    channels.append(relabel(channel, {0: 1}))
+    channels.append(relabel(channel, {0: 2}))
     return Case("stalls", channels, structural_end=True)
 
 
@@ -384,7 +384,7 @@ def case_reconfig():
     channel.cells = flatten(legal_order([PlpPlan(0, p_i=2, nfec=[2, 2])], 3, rng))
     channel.l1 = l1_stream(rng, shares_for(params, 4), lead=1)
     channel.features += ["N_FEC 2 over P_I 2, second TI-block in place"]
-    channels.append(relabel(channel, {0: 3}))
+    channels.append(relabel(channel, {0: 2}))
     return Case("reconfig", channels)
 
 
