@@ -10,10 +10,19 @@ foreach lib $::env(FLOW_LIBS) {
 }
 
 # Object queries fail while the constraints are read, so that a constraint
-# that matches nothing stops the stage instead of warning.
+# that matches nothing stops the stage instead of warning. Each pattern of a
+# list is looked up on its own, so that one typo among good names is caught.
 foreach query {get_ports get_pins get_cells get_nets get_clocks} {
     rename $query ${query}_lenient
     proc $query {args} [string map [list QUERY $query] {
+        set options [lrange $args 0 end-1]
+        if {"-of_objects" ni $options} {
+            foreach pattern [lindex $args end] {
+                if {[llength [QUERY_lenient {*}$options $pattern]] == 0} {
+                    error "QUERY $pattern matches nothing"
+                }
+            }
+        }
         set found [QUERY_lenient {*}$args]
         if {[llength $found] == 0} {
             error "QUERY $args matches nothing"
