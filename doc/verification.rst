@@ -60,28 +60,50 @@ ends with bit 0 set, which the block drops after the reset.
 Runs
 ----
 
-The bench has at most 12 runs, all together under 40 seconds. Each run is
-named by its plusargs.
+The bench has 12 runs, all together about 13 seconds in Verilator. A mutant
+sits in one instance, so every channel must see every scenario. The runs
+marked with rotations play their case once per rotation r, with the case's
+channel k on channel (k + r) mod 4 and a core reset with a reset-value check
+between rotations.
 
-==================== ===================================================================
-run                  covers
-==================== ===================================================================
-``test=workload``    all four channels, sources and sinks at one cell per 11 cycles;
-                     prints ``FIGURE cycles_per_cell`` (worst channel); power activity
-``test=order``       review R1: the deadlocking order is flagged as an order error and
-                     does not hang; the legal order of the same PLPs; reversed slot order
-``test=resync``      review R2: a missing and an early last-cell flag, L1 stream errors
-``test=reconfig``    review R3, R4: enable of a new PLP, ``N_FEC`` changes including
-                     zero, ``P_I`` of 3 and 4, frame parameter changes in mid-traffic
-``test=shapes``      review R5, R6: ``N_P2`` of 2 and 16, a frame closing symbol,
-                     auxiliary cells; disable with draining and re-enable with a new
-                     geometry
-``test=drops``       review R11: cells of absent and disabled PLPs, refused commits
-``test=stalls``      random source and sink stalls, ``P_I`` up to 4, skipped columns,
-                     mixed modulations
-``test=reset_core``  ``rst_core_n`` alone in mid-traffic, an access in the first cycle
-                     after it ends
-``test=reset_ring``  review R13: ``rst_ring_n`` alone during a register access
-``test=reset_both``  both resets at their minimum length, alone and together, from a
-                     random state, and at each cycle of a register transfer
-==================== ===================================================================
+============================================== ==========================================================
+run                                            covers
+============================================== ==========================================================
+``test=workload``                              all four channels, sources and sinks at one cell per 11
+                                               cycles, one sink phase and one geometry on every channel so
+                                               all eight ports meet on each bank; fails on any missed sink
+                                               slot; prints ``FIGURE cycles_per_cell``; power activity
+``test=order +rotate=0123``                    review R1: the deadlocking order flagged as an order error
+                                               without a hang, the legal order, the reversed slot order
+``test=resync +rotate=0123``                   review R2: a missing and an early last-cell flag, L1 stream
+                                               errors and realignment
+``test=reconfig +rotate=0123``                 review R3, R4: a new PLP in mid-traffic, ``N_FEC`` changes
+                                               including zero, ``P_I`` of 3 and 4, frame parameter changes
+``test=shapes +rotate=0123``                   review R5, R6: ``N_P2`` of 2 and 16, a frame closing symbol,
+                                               auxiliary cells; disable with draining and re-enable with a
+                                               new geometry
+``test=drops +rotate=0123``                    review R11: cells of absent and off PLPs, refused commits,
+                                               frame overflow, ``CONTROL.clear``
+``test=stalls +rotate=02``                     random source and sink stalls, ``P_I`` up to 4, skipped
+                                               columns across frame boundaries, three modulations
+``test=reset_core``                            ``rst_core_n`` alone in mid-frame and mid-FEC-block at its
+                                               minimum length, a cell offered in the first cycle after it
+``test=reset_ring``                            review R13: ``rst_ring_n`` at every ring cycle of a read,
+                                               with core traffic checked in full
+``test=reset_both +registers=1``               both resets together, alone and overlapping; a core reset at
+                                               every ring cycle of a write; read-back of every RW register
+                                               bit with two patterns
+``test=stalls +seed=2 +rotate=13``             a second seed of the stalls case
+``test=drops +seed=3 +pace=random +rotate=2``  the drops case at a random pace
+============================================== ==========================================================
+
+Every run also checks the ring responses (source, tag, kind, error bit, answer
+within 40 ``clk_ring`` cycles), packets for other nodes passing whole, every
+output cell with its flags, silence after the last expected cell, the handshake
+rules, quiet outputs during and two cycles after ``rst_core_n``, and a
+watchdog. The read latency is checked in the RTL by an assertion that every
+read returns exactly four cycles after its grant, which gives five cycles from
+the request register to the output register.
+
+Not yet covered: a commit that clears ``run``, a frame whose only data symbol
+is the closing symbol, and an enable with ``N_FEC`` of zero.
