@@ -78,7 +78,8 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "flow/constraints/tifb.sdc"
+      "flow/constraints/tifb.sdc",
+      "flow/constraints/tifb_scan.sdc"
     ]
   },
   "goal": {
