@@ -110,16 +110,60 @@ set row_b [row_box {4 5 6 7}]
 set row_c [row_box {8 9 10 11}]
 set row_d [row_box {12 13}]
 set row_e [row_box {14 15}]
-set west_arm_east [expr {max([lindex $row_d 2], [lindex $row_e 2])}]
+set west_arm_east [lindex $row_e 2]
 set tolerance 0.01
 if {abs([lindex $row_a 1] - $y0) > $tolerance} { fail "row A is not on the south edge" }
-if {abs([lindex $row_b 3] - [lindex $row_c 1]) > $tolerance} { fail "rows B and C are not abutted" }
+foreach column {4 5 6 7} {
+    lassign [dict get $bank_box $column] a b c d
+    lassign [dict get $bank_box [expr {$column + 4}]] other_a other_b
+    if {abs($d - $other_b) > $tolerance || abs($a - $other_a) > $tolerance} {
+        fail "banks $column and [expr {$column + 4}] are not abutted back to back"
+    }
+}
+foreach {west east} {4 5 6 7 14 15} {
+    if {abs([lindex [dict get $bank_box $west] 2] - [lindex [dict get $bank_box $east] 0]) > $tolerance} {
+        fail "banks $west and $east are not abutted"
+    }
+}
 if {abs([lindex $row_d 1] - $ny) > $tolerance || [lindex $row_d 2] > $nx} { fail "row D is not at the foot of the west arm" }
 if {abs([lindex $row_e 3] - $y1) > $tolerance || [lindex $row_e 2] > $nx} { fail "row E is not on the north edge of the west arm" }
 set gap_from [lindex [dict get $bank_box 1] 2]
 set gap_to [lindex [dict get $bank_box 2] 0]
 note [format "row A gap %.2f um, from %.2f to %.2f" [expr {$gap_to - $gap_from}] $gap_from $gap_to]
 if {$gap_to - $gap_from < 80.0} { fail "row A gap is under 80 um" }
+
+# ROUTING CHANNELS
+# Rows B and C split 2 + 2 with a channel below the inner corner and the row
+# A gap, and row D splits 1 + 1. A channel holds no rows and no TopMetal1
+# supply stripe between its banks.
+set channels [dict create \
+    "rows B and C" [list [lindex [dict get $bank_box 5] 2] [lindex $row_b 1] [lindex [dict get $bank_box 6] 0] [lindex $row_c 3]] \
+    "row D" [list [lindex [dict get $bank_box 12] 2] [lindex $row_d 1] [lindex [dict get $bank_box 13] 0] [lindex $row_d 3]]]
+set channel_min [dict create "rows B and C" 300.0 "row D" 100.0]
+dict for {name box} $channels {
+    lassign $box a b c d
+    note [format "channel through %s %.2f um, from %.2f to %.2f" $name [expr {$c - $a}] $a $c]
+    if {$c - $a < [dict get $channel_min $name]} { fail "channel through $name is under [dict get $channel_min $name] um" }
+    foreach row [$block getRows] {
+        if {[overlaps [box_list [$row getBBox]] $box]} {
+            fail "channel through $name holds row [$row getName]"
+            break
+        }
+    }
+    foreach net {VDD VSS} {
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach wire [$swire getWires] {
+                if {![$wire isVia] && [[$wire getTechLayer] getName] eq "TopMetal1" && [overlaps [box_list $wire] $box]} {
+                    fail "channel through $name holds a $net stripe on TopMetal1"
+                }
+            }
+        }
+    }
+}
+lassign [dict get $channels "rows B and C"] a b c d
+if {$a > $gap_from || $c < $gap_to || $a > $nx || $c < $nx} {
+    fail "channel through rows B and C is not below the row A gap and the inner corner"
+}
 foreach {bank box} $bank_box {
     foreach {other other_box} $bank_box {
         if {$bank < $other && [overlaps $box $other_box]} { fail "banks $bank and $other overlap" }
@@ -165,7 +209,7 @@ foreach {bank box} $bank_box {
 
 # UTILIZATION
 # Standard-cell area (fill, decap and taps aside) over the L less the SRAMs,
-# and over each band; a cell counts where its centre is.
+# and over each band less the SRAMs in it; a cell counts where its centre is.
 set bands [dict create \
     S [list $x0 [lindex $row_a 3] $x1 [lindex $row_b 1]] \
     N [list $x0 [lindex $row_c 3] $x1 $ny] \
@@ -209,6 +253,11 @@ if {$utilization > 52.0} { fail "utilization is above 52%" }
 dict for {band box} $bands {
     lassign $box a b c d
     set area [expr {($c - $a) * ($d - $b)}]
+    foreach {bank sram_box} $bank_box {
+        lassign $sram_box p q r t
+        set overlap [expr {max(0.0, min($c, $r) - max($a, $p)) * max(0.0, min($d, $t) - max($b, $q))}]
+        set area [expr {$area - $overlap}]
+    }
     set band_utilization [expr {100.0 * [dict get $band_area $band] / $area}]
     note [format "band %-11s %6.1f%% of %.1f um2 (%.1f x %.1f um)" $band $band_utilization $area [expr {$c - $a}] [expr {$d - $b}]]
     if {$band_utilization > 60.0} { fail "band $band is above 60%" }

@@ -130,10 +130,18 @@ foreach inst $macros {
 set band_height [expr {floor(($notch_y - 3 * $sram_height) / 2.0 / $row_height) * $row_height}]
 set spare [expr {$width - 4 * $sram_width}]
 set row_a_end [expr {floor(($spare - $row_a_gap) / 2.0 / $site_width) * $site_width}]
-set row_bc_end [expr {floor($spare / 2.0 / $site_width) * $site_width}]
 set row_b_y [expr {$y0 + $sram_height + $band_height}]
 set row_c_y [expr {$row_b_y + $sram_height}]
 set row_e_y [expr {$y1 - $sram_height}]
+
+# Rows B and C stand in two pairs of columns flush with the core's west and
+# east edges. All the spare width goes to one channel between the pairs,
+# below the notch strip and the row A gap, so that the buses between bands S
+# and N cross the wall on Metal2 to Metal4. Row D has a narrower channel
+# between its two banks for band W.
+set row_d_gap 150.0
+set channel_bc [list [expr {$x0 + 2 * $sram_width}] $row_b_y [expr {$x1 - 2 * $sram_width}] [expr {$row_c_y + $sram_height}]]
+set channel_d [list [expr {$x0 + $sram_width}] $ny [expr {$x0 + $sram_width + $row_d_gap}] [expr {$ny + $sram_height}]]
 
 # {bank x y orientation}: MX turns the pin edge north.
 set row_a_x [expr {$x0 + $row_a_end}]
@@ -143,14 +151,15 @@ set placements [list \
     [list 1 [expr {$row_a_x + $sram_width}] $y0 MX] \
     [list 2 $row_a_right $y0 MX] \
     [list 3 [expr {$row_a_right + $sram_width}] $y0 MX]]
+set row_bc_x [list $x0 [expr {$x0 + $sram_width}] [lindex $channel_bc 2] [expr {[lindex $channel_bc 2] + $sram_width}]]
 for {set column 0} {$column < 4} {incr column} {
-    set x [expr {$x0 + $row_bc_end + $column * $sram_width}]
+    set x [lindex $row_bc_x $column]
     lappend placements [list [expr {4 + $column}] $x $row_b_y R0]
     lappend placements [list [expr {8 + $column}] $x $row_c_y MX]
 }
+lappend placements [list 12 $x0 $ny R0] [list 13 [lindex $channel_d 2] $ny R0]
 for {set column 0} {$column < 2} {incr column} {
     set x [expr {$x0 + $column * $sram_width}]
-    lappend placements [list [expr {12 + $column}] $x $ny R0]
     lappend placements [list [expr {14 + $column}] $x $row_e_y R0]
 }
 foreach placement $placements {
@@ -171,6 +180,22 @@ foreach inst $macros {
         [expr {[$box xMax] + round($halo * $dbu)}] [expr {[$box yMax] + round($halo * $dbu)}]]
 }
 cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# The channels keep no rows, so that the placer leaves their tracks to the
+# buses. Repair buffers are legalized into the bands beside them.
+foreach channel [list $channel_bc $channel_d] {
+    lassign $channel a b c d
+    set a [expr {round($a * $dbu)}]
+    set b [expr {round(($b - $halo) * $dbu)}]
+    set c [expr {round($c * $dbu)}]
+    set d [expr {round(($d + $halo) * $dbu)}]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] >= $a && [$box xMax] <= $c && [$box yMin] >= $b && [$box yMax] <= $d} {
+            odb::dbRow_destroy $row
+        }
+    }
+}
 
 set notch_box [list [expr {round($die_nx * $dbu)}] [expr {round($die_ny * $dbu)}] \
     [expr {round($die_x1 * $dbu)}] [expr {round($die_y1 * $dbu)}]]
