@@ -21,7 +21,7 @@ model:
 
 # FUNCTION
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 include flow/flow.mk
 
