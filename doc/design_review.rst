@@ -8,7 +8,8 @@ that covers it. Findings R1 to R14 come from the first review of the plan. D1
 to D5 come from a second reading of the plan and requirements, after the
 interface specification was first written, and were settled there.
 
-Severity is *serious* where the case loses or corrupts cells, hangs a channel
+Every bench run named below passes on the RTL at the commit that the README
+names. Severity is *serious* where the case loses or corrupts cells, hangs a channel
 or misses a requirement, and *minor* where it costs margin or a check.
 
 First review
@@ -52,7 +53,8 @@ First review
      - Shadow registers loaded by a commit at a frame start. A new PLP is
        first carried in the frame after the commit's frame. Geometry changes
        only while a PLP is off.
-     - bench run ``reconfig``
+     - bench runs ``reconfig`` (commits in mid-traffic) and ``shapes``
+       (disable, draining, re-enable with a new geometry)
    * - R4
      - serious
      - An interleaving frame with ``N_FEC`` = 0 closes an all-virtual
@@ -77,7 +79,8 @@ First review
        260 um between bank rows does not fit.
      - Banks abutted in rows; the crossbar crosses them on TopMetal1 between
        the grid's stripes; the bank port returns only the 28-bit cell.
-     - first placement and global route; floorplan check
+     - global route at placement; open: 26,817 overflow over rows B and C
+       at commit 7d5c510
    * - R8
      - serious
      - One band held two channel engines, two input stages and two bank ports,
@@ -95,7 +98,7 @@ First review
      - SRAM hold at the slow corner (1.05 ns on data and mask) with a 0.3 ns
        clock lead needs about 2,000 delay cells.
      - SRAM clock lead of about 0.9 ns at the slow corner.
-     - clock-tree run (not yet run)
+     - clock-tree run (first pass in progress, not yet recorded)
    * - R11
      - minor
      - Cells of a PLP index above the table, or of a disabled PLP, had no
@@ -164,7 +167,7 @@ Second review
        could never be reconfigured without a core reset.
      - A draining state: stored and open TI-blocks are completed and carried,
        then the PLP is off.
-     - bench run ``reconfig``
+     - bench run ``shapes``
    * - D5
      - serious
      - Auxiliary-stream cells had no source at the pins.
