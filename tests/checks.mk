@@ -23,3 +23,25 @@ xcheck:
 	    || { cat $(XCHECK_OUT)/compile.log; echo "XCHECK FAIL: compile"; exit 1; }
 	timeout 300 vvp -n $(XCHECK_OUT)/xcheck.vvp | tee $(XCHECK_OUT)/xcheck.log; \
 	    status=$${PIPESTATUS[0]}; grep -q "^XCHECK PASS" $(XCHECK_OUT)/xcheck.log && [ $$status -eq 0 ]
+
+# SCAN SHIFT CHECK
+SCAN_DB ?= $(BUILD)/flow/7_place.odb
+SCAN_OUT ?= $(CHECKS_BUILD)/scan
+SCAN_NETLIST ?= $(SCAN_OUT)/tifb_placed.v
+SCAN_KIT := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
+            $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+            $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+            $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+scancheck:
+	mkdir -p $(SCAN_OUT)
+	test -f $(SCAN_DB) || { echo "SCANCHECK FAIL: no database $(SCAN_DB)"; exit 1; }
+	SCAN_DB=$(SCAN_DB) SCAN_OUT=$(SCAN_OUT) openroad -no_init -exit tests/scan/write_netlist.tcl \
+	    > $(SCAN_OUT)/netlist.log 2>&1 || { cat $(SCAN_OUT)/netlist.log; echo "SCANCHECK FAIL: netlist"; exit 1; }
+	grep "^scan chain" $(SCAN_OUT)/netlist.log
+	[ $$(wc -l < $(SCAN_OUT)/chains.txt) -eq 8 ] || { echo "SCANCHECK FAIL: chain trace"; exit 1; }
+	iverilog -g2012 -DFUNCTIONAL -s tifb_scan_tb -o $(SCAN_OUT)/scan.vvp \
+	    tests/scan/tifb_scan_tb.sv $(SCAN_NETLIST) $(SCAN_KIT) 2> $(SCAN_OUT)/compile.log \
+	    || { cat $(SCAN_OUT)/compile.log; echo "SCANCHECK FAIL: compile"; exit 1; }
+	timeout 400 vvp -n $(SCAN_OUT)/scan.vvp +chains=$(SCAN_OUT)/chains.txt | tee $(SCAN_OUT)/scan.log; \
+	    status=$${PIPESTATUS[0]}; grep -q "^SCANCHECK PASS" $(SCAN_OUT)/scan.log && [ $$status -eq 0 ]
