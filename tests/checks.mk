@@ -1,5 +1,3 @@
-# Four-state and scan shift checks, outside the sign-off command.
-
 SHELL := /bin/bash
 BUILD ?= build
 PYTHON ?= python3

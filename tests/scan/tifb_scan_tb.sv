@@ -1,4 +1,3 @@
-// Scan shift check: a pseudo-random pattern through each chain of the placed netlist.
 `timescale 1ns / 1ps
 
 module tifb_scan_tb;

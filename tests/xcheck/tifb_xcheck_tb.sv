@@ -1,4 +1,3 @@
-// Four-state check of the control outputs through reset and a short idle run.
 `timescale 1ns / 1ps
 
 module tifb_xcheck_tb;
