@@ -24,14 +24,15 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 include flow/flow.mk
+include tests/checks.mk
 
 # EARLY SIGN-OFF ON THE PLACED DATABASE
 signoff-early: $(PLACED_ODB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
 
 # CI
-ci: model-test signoff-function flow-ci signoff-early flow-check
-	@echo "CI: model, function sign-off, flow to placement, early sign-off and floorplan check passed"
+ci: model-test xcheck signoff-function flow-ci signoff-early flow-check scancheck
+	@echo "CI: model, four-state check, function sign-off, flow to placement, early sign-off, floorplan and scan checks passed"
 
 # FULL SIGN-OFF
 signoff:
