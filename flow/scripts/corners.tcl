@@ -46,3 +46,15 @@ proc clock_arrival {pin scene} {
     }
     return [sta::time_sta_ui $latest]
 }
+
+# Worst slack and total negative slack of each corner, one line each.
+proc corner_summary {} {
+    set lines {}
+    foreach scene {slow fast} {
+        set handle [sta::find_scene $scene]
+        lappend lines [format "%s setup WNS %.3f TNS %.3f hold WNS %.3f TNS %.3f" $scene \
+            [sta::time_sta_ui [sta::worst_slack_scene $handle max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $handle max]] \
+            [sta::time_sta_ui [sta::worst_slack_scene $handle min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $handle min]]]
+    }
+    return [join $lines \n]
+}

@@ -140,21 +140,30 @@ estimate_parasitics -placement
 set clock_report $reports/clock_cts_before_repair.txt
 source [file dirname [info script]]/clock_report.tcl
 
+set before_repair [corner_summary]
+puts $before_repair
+
+# The tree is kept, so that repair can be rerun on its own.
+write_db $build/8_cts_tree.odb
+
 # REPAIR
-# Setup is repaired at the slow corner and hold at both. A hold margin of
-# 0.03 ns was all used up by sign-off's extraction on an earlier block.
-repair_timing -setup -repair_tns 100
+# Hold is repaired at both corners first. Setup is repaired by sizing alone,
+# because most of its misses come from the tree's own skew, and buffering
+# them did not finish in 15 minutes. Legalization moves the hold buffers,
+# so hold is repaired once more after it. A hold margin of 0.03 ns was used
+# up by sign-off's extraction on an earlier block.
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+repair_timing -setup -repair_tns 100 -sequence "sizeup,swap"
+detailed_placement
+estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 detailed_placement
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
-foreach scene {slow fast} {
-    set handle [sta::find_scene $scene]
-    puts [format "%s setup WNS %.3f TNS %.3f hold WNS %.3f TNS %.3f" $scene \
-        [sta::time_sta_ui [sta::worst_slack_scene $handle max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $handle max]] \
-        [sta::time_sta_ui [sta::worst_slack_scene $handle min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $handle min]]]
-}
+set summary [open $reports/timing_cts.txt w]
+puts $summary "before repair\n$before_repair\nafter repair\n[corner_summary]"
+close $summary
 set clock_report $reports/clock_cts.txt
 source [file dirname [info script]]/clock_report.tcl
 

@@ -1,0 +1,23 @@
+set stage_input $::env(FLOW_BUILD)/10_route.odb
+set clock_tree_built 1
+source [file dirname [info script]]/corners.tcl
+set reports $build/reports
+
+# FINAL CHECKS
+check_placement -verbose
+global_connect
+check_antennas -report_file $reports/antenna_final.txt
+
+# FINAL TIMING
+# Parasitics are extracted from the routed wires at each corner's rules.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set summary [open $reports/timing_final.txt w]
+puts $summary [corner_summary]
+close $summary
+set clock_report $reports/clock_final.txt
+source [file dirname [info script]]/clock_report.tcl
+
+write_def $build/6_final.def
+write_db $build/6_final.odb.tmp
+file rename -force $build/6_final.odb.tmp $build/6_final.odb
