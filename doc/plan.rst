@@ -113,3 +113,46 @@ bits 27:0 of its half, with the bit mask. The read data appears 7.23 to 7.35 ns
 after the clock at the slow corner (kit data sheet), so the capture register
 stands at the data pins, and the SRAM clocks arrive about 0.9 ns ahead of the
 bank-port registers.
+
+Floorplan
+---------
+
+The core is an L, a 3566.88 by 2381.40 um box with its northeast corner
+(1605.12 by 952.56 um) cut away. The floorplan stage sizes it from the
+synthesized area, and the die keeps 4.8 um and one row around it. The SRAMs
+stand in five rows, each bank with its pin edge towards the band that holds
+its bank port, and every bank has a 15 um keep-out.
+
+===== ========= ====== =====================================================
+row   banks     pins   place
+===== ========= ====== =====================================================
+A     0 to 3    north  south edge, 2 + 2 with a 100 um gap in the middle for
+                       the south-edge pins
+B     4 to 7    south  2 + 2, flush with the west and east edges
+C     8 to 11   north  on row B, back to back, bank for bank
+D     12, 13    south  foot of the west arm, 1 + 1 with a 150 um gap
+E     14, 15    south  north edge of the west arm
+===== ========= ====== =====================================================
+
+Band S lies between rows A and B, band N between row C and the notch, and
+band W between rows D and E. The strip along the notch's west edge joins
+band N to the north edge.
+
+Every request is broadcast to all 16 bank ports and every bank returns 28
+bits, so several hundred nets join band S to band N. With rows B and C
+abutted over the whole width of the bottom arm, they could only cross the
+673 um wall on TopMetal1 over the banks, and global routing overflowed there.
+We therefore give the arm's spare width (429 um) to one routing channel
+between the west and east pairs of rows B and C. It lies below the notch
+strip and the hub at the inner corner, and above the row A gap. Row D has a channel of the
+same kind between banks 12 and 13 for the nets from band W. The channels hold
+no rows, so their Metal2 to Metal4 tracks stay free for the buses, and
+repeaters are placed in the bands at their mouths.
+
+The power grid is Metal1 rails, TopMetal1 stripes and a Metal5 grid over the
+SRAMs. The TopMetal1 stripes are 2.2 um wide, VSS and VDD each every 100 um,
+and stop at the channels, which keep their TopMetal1 for signals. Over the
+SRAMs, Metal5 stripes 3 um wide, VDD and VSS each every 100 um, cross all of
+the macro's upright Metal4 supply pins, and a VDD stripe lies on the short
+VDD! pins next to the pin edge in either orientation. The block's supply pins
+are on TopMetal1.
