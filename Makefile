@@ -24,6 +24,7 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 include flow/flow.mk
+include flow/route.mk
 include tests/checks.mk
 
 # EARLY SIGN-OFF ON THE PLACED DATABASE
@@ -35,7 +36,7 @@ ci: model-test xcheck signoff-function flow-ci signoff-early flow-check scanchec
 	@echo "CI: model, four-state check, function sign-off, flow to placement, early sign-off, floorplan and scan checks passed"
 
 # FULL SIGN-OFF
-signoff:
+signoff: gds
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
 
 clean:
