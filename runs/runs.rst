@@ -1,0 +1,24 @@
+Runs
+====
+
+One row for each flow run that decided something. Times are slow-corner
+slack in ns with 5% OCV. Placement and global-route rows use ideal clocks and
+estimated parasitics, the clock-tree row propagated clocks (its fast-corner
+hold is -0.012 ns). Overflow is the
+global route's total. Area is standard-cell area in mm2. No run has reached
+detailed routing, so there is no DRC count.
+
+========== ===================== ======== ========= ======== ======== ======= ===================
+commit     stage reached         WNS      TNS       hold     overflow area    record
+========== ===================== ======== ========= ======== ======== ======= ===================
+553cfdf    detailed placement    -5.412   -8.759    0.283    n/a      1.61    placement (depth 6)
+553cfdf    detailed placement    -0.204   -4.792    0.267    n/a      1.44    placement, sizing
+bc83438    detailed placement    -0.871   -23.596   0.283    n/a      1.31    placement
+092abe2    detailed placement    -0.36    -22.5     0.283    n/a      1.31    placement
+7d5c510    placement, report     -0.039   -0.580    0.283    26,817   1.31    placement, congestion
+7d37179    placement, report     -0.053   -0.246    0.283    3,934    1.29    congestion
+8465497    clock tree            -0.454   -3.499    0.051    n/a      n/a     route first pass
+========== ===================== ======== ========= ======== ======== ======= ===================
+
+The congestion record also lists two rejected floorplan variants (7,974 and
+11,228 overflow).
