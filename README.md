@@ -11,9 +11,10 @@ the PLP tables and frame parameters. The block is flat, one level named
 
 ![Placed layout](doc/images/layout_placed.png)
 
-*Placed layout at commit 7d37179 (rerun at f098ce5): SRAM rows in blue-grey,
-the notch at the top right, the routing channels through the rows, cells
-coloured by channel, and global-route overflow in magenta.*
+*Placed layout at commit 7d37179 (rerun at f098ce5): SRAM banks in
+blue-grey with their keep-outs, the notch at the top right, the routing
+channels through the rows in white, channels 0 to 3 in red, yellow, green and
+blue, the hub in grey, and global-route overflow in magenta.*
 
 This revision is the base revision through placement, with a first clock-tree
 pass. It is not routed and not signed off.
