@@ -65,3 +65,50 @@ enable of a PLP table's shadow clock gate (``u_shadow_gate.u_gate/GATE``),
 whose clock is early against the registers that drive it. The two fast hold
 misses left (TNS -0.024 ns) are on bank 6's SRAM input registers
 (``sram_data[5]``, RSZ-0064). The stage took 341 s.
+
+Global route
+------------
+
+Global route ran on Metal2 to TopMetal1 (TopMetal2 carries nothing), with
+adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15 on Metal4 and Metal5.
+TopMetal1 was left at 0, since it is the only upright layer over the bank
+rows, which raised its capacity from 266,189 to 400,787. With 20 congestion
+iterations it took 26 minutes (GRT-0303) and overflowed, so the stage stopped
+before antenna repair and kept its result as ``9_groute_congested.odb``::
+
+    Metal3          429745        336110           78.21%            14 /  2 / 3685
+    Metal4          620388        340588           54.90%             2 / 13 / 11615
+    Metal5         1179951        584246           49.51%            13 /  2 / 20256
+    TopMetal1         400787        155543           38.81%             2 /  6 / 8812
+    Total          2884513       1591532           55.18%            32 / 26 / 44879
+
+========================= ========= =========
+overflow                  placement tree
+========================= ========= =========
+Metal2                    14        511
+Metal3                    1,499     3,685
+Metal4                    10,481    11,615
+Metal5                    4,402     20,256
+TopMetal1                 10,421    8,812
+total                     26,817    44,879
+========================= ========= =========
+
+The placement figure comes from the placement report, with 5 iterations and
+TopMetal1 at 0.15. The congestion report stops at 20,000 cells. Of those, the
+upright overflow lies over rows B, C and D, and the horizontal overflow lies
+in row A and band S. Metal5, the only horizontal layer over the macros, has
+the most. Therefore R7 (no overflow at the row crossings) is not met. A
+larger TopMetal1 capacity alone does not fix it. The crossing demand has to
+fall, or more horizontal room must be found over row A, and that is a
+floorplan change.
+
+Not run or not checked
+----------------------
+
+- Antenna repair, timing at global route, detailed route, fill, the final
+  database and the GDS were not run, because global route overflowed.
+- The make rules in the routing makefile were only checked by a dry run. The
+  stages ran by hand on a copy of the placed database.
+- The tree's skew (2.853 to 4.316 ns at the slow corner) was not
+  investigated beyond the clock-gate enable.
+- Sign-off was not run on any of these databases.
