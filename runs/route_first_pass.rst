@@ -1,8 +1,9 @@
 Clock tree and global route: first pass
 =======================================
 
-We took the placed database (81,745 cells, placed setup WNS -0.039 ns with
-ideal clocks) through the new clock tree stage and into global route. Both
+We took the placed database of commit 7d5c510 (81,745 cells, placed setup
+WNS -0.039 ns with ideal clocks, from before the routing channels through rows
+B, C and D were opened) through the new clock tree stage and into global route. Both
 stages load the slow and fast views of the cells and of the SRAM
 (``fast_1p32V_m55C``), with the specification's uncertainty and 5% OCV, and
 read the two flow constraint files again once the tree is built, so that the
@@ -100,7 +101,8 @@ in row A and band S. Metal5, the only horizontal layer over the macros, has
 the most. Therefore R7 (no overflow at the row crossings) is not met. A
 larger TopMetal1 capacity alone does not fix it. The crossing demand has to
 fall, or more horizontal room must be found over row A, and that is a
-floorplan change.
+floorplan change. The floorplan with channels through rows B, C and D,
+which came later, has not yet been taken through these stages.
 
 Not run or not checked
 ----------------------
