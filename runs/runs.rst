@@ -18,7 +18,9 @@ bc83438    detailed placement    -0.871   -23.596   0.283    n/a      1.31    pl
 7d5c510    placement, report     -0.039   -0.580    0.283    26,817   1.31    placement, congestion
 7d37179    placement, report     -0.053   -0.246    0.283    3,934    1.29    congestion
 8465497    clock tree            -0.454   -3.499    0.051    n/a      n/a     route first pass
+8465497    global route          n/a      n/a       n/a      44,879   n/a     route first pass
 ========== ===================== ======== ========= ======== ======== ======= ===================
 
-The congestion record also lists two rejected floorplan variants (7,974 and
+The clock-tree and global-route rows at 8465497 started from the placement
+of 7d5c510, before the routing channels. The congestion record also lists two rejected floorplan variants (7,974 and
 11,228 overflow).
