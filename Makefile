@@ -5,7 +5,8 @@ BUILD ?= build
 SIGNOFF_CONFIG := signoff/tifb.toml
 PYTHON ?= python3
 
-.PHONY: all ci cases model-test model bench signoff-function signoff-early signoff routed-picture clean
+.PHONY: all ci cases model-test model bench signoff-function signoff-early signoff signoff-base signoff-final \
+	final-gds views views-final routed-picture clean
 
 all: ci
 
@@ -38,19 +39,44 @@ ci: model-test xcheck signoff-function flow-ci signoff-early flow-check scanchec
 	@echo "CI: model, four-state check, function sign-off, flow to placement, early sign-off, floorplan and scan checks passed"
 
 # FULL SIGN-OFF
-# The command judges the routed database and the GDS. The project's own
-# checks then run on the same database: scan shift through every chain of the
-# routed netlist, utilization per band, and the four-state check. Every step
-# runs, and the target fails if any of them failed.
+# The command judges the routed database and the GDS of each revision. The
+# project's own checks then run on the same database: scan shift through
+# every chain of the routed netlist and utilization per band, and the
+# four-state check on the RTL. Every step runs, and a target fails if any
+# of them failed. The final revision is built from the patched copy of the
+# sources in its own folder, with the same scripts and the frozen outline.
 FINAL_ODB := $(FLOW_BUILD)/6_final.odb
+FINAL_FLOW_BUILD := $(abspath $(BUILD))/final/flow
+FINAL_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(FINAL_FLOW_BUILD) DESIGN_JSON=$(CURDIR)/eco/final/design.json
 
-signoff: gds
+signoff: signoff-base signoff-final
+
+signoff-base: gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) scancheck SCAN_DB=$(FINAL_ODB) SCAN_OUT=$(BUILD)/checks/scan_final || status=1; \
 	$(MAKE) flow-check FLOW_CHECK_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) xcheck || status=1; \
 	exit $$status
+
+# The final revision's [frozen] table reads the base's routed database.
+signoff-final: final-gds gds
+	status=0; \
+	signoff run signoff/tifb_final.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/final || status=1; \
+	$(MAKE) scancheck SCAN_DB=$(FINAL_FLOW_BUILD)/6_final.odb SCAN_OUT=$(BUILD)/checks/scan_final_revision || status=1; \
+	$(FINAL_MAKE) flow-check FLOW_CHECK_ODB=$(FINAL_FLOW_BUILD)/6_final.odb || status=1; \
+	$(MAKE) xcheck XCHECK_RTL="$$(python3 -c "import json; print(' '.join(json.load(open('eco/final/design.json'))['files']))")" \
+		XCHECK_OUT=$(BUILD)/checks/xcheck_final || status=1; \
+	exit $$status
+
+final-gds: final-src
+	$(FINAL_MAKE) $(FINAL_FLOW_BUILD)/6_final.gds
+
+# HAND-OFF VIEWS OF BOTH REVISIONS
+views: views-one views-final
+
+views-final: final-src
+	$(FINAL_MAKE) views-one
 
 # ROUTED LAYOUT PICTURE
 # Drawn from the GDS. doc/images/layout_routed.png is a copy of it.

@@ -11,12 +11,12 @@ VIEWS_LIBS_typ := $(FLOW_PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(FLOW_SRAM)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib
 VIEWS_LIBS_fast := $(ROUTE_FAST_LIBS)
 VIEWS_TECH_LEF := $(FLOW_PLATFORM_DIR)/lef/sg13g2_tech.lef
-VIEWS_FILES := $(addprefix $(VIEWS_DIR)/,tifb.lef tifb.v tifb.spef $(VIEWS_CORNERS:%=tifb_%.lib) tifb.sdc tifb_scan.sdc)
+VIEWS_FILES := $(addprefix $(VIEWS_DIR)/,tifb.lef tifb_pins.csv tifb.v tifb.spef $(VIEWS_CORNERS:%=tifb_%.lib) tifb.sdc tifb_scan.sdc)
 VIEWS_STA = sta -no_init -no_splash -threads 4 -exit
 VIEWS_NETLIST_STA = read_liberty $(word 1,$(FLOW_LIBS)); read_liberty $(word 2,$(FLOW_LIBS)); \
 	read_verilog $(VIEWS_DIR)/tifb.v; link_design tifb
 
-.PHONY: views
+.PHONY: views-one
 
 # $(1) view, $(2) script, $(3) environment of the script
 define views_write
@@ -36,6 +36,7 @@ views_value = awk '/$(2)/ {pin = 1} pin && /$(3)/ {table = 1} table && /values/ 
 
 # CONTENT STAMPS
 $(eval $(call content_stamp,views_lef,$(VIEWS_INPUTS) $(FLOW_SCRIPTS)/views_lef.tcl))
+$(eval $(call content_stamp,views_pins,$(VIEWS_INPUTS) $(FLOW_SCRIPTS)/views_pins.tcl))
 $(eval $(call content_stamp,views_netlist,$(VIEWS_INPUTS) $(FLOW_SCRIPTS)/views_netlist.tcl))
 $(eval $(call content_stamp,views_spef,$(VIEWS_INPUTS) $(FLOW_SCRIPTS)/views_spef.tcl $(FLOW_PLATFORM_DIR)/rcx_patterns.rules))
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call content_stamp,views_lib_$(corner),$(VIEWS_INPUTS) \
@@ -49,6 +50,14 @@ $(VIEWS_DIR)/tifb.lef: $(FLOW_BUILD)/stamps/views_lef.stamp
 	$(call views_write,tifb.lef,views_lef.tcl)
 	@openroad -no_init -exit <(echo "read_lef $(VIEWS_TECH_LEF); read_lef $@.new") > $(VIEWS_LOGS)/views_tifb.lef.check 2>&1 \
 		&& grep -q "$@.new, created 1 library cells" $(VIEWS_LOGS)/views_tifb.lef.check || $(call views_fail,tifb.lef,does not read back)
+	@mv $@.new $@
+
+# PIN FILE
+# The check finds every pin of the abstract in the file, once per name.
+$(VIEWS_DIR)/tifb_pins.csv: $(FLOW_BUILD)/stamps/views_pins.stamp | $(VIEWS_DIR)/tifb.lef
+	$(call views_write,tifb_pins.csv,views_pins.tcl)
+	@pins=$$(grep -c '^  PIN ' $(VIEWS_DIR)/tifb.lef); lines=$$(grep -v '^#\|^name,' $@.new | cut -d, -f1 | sort -u | wc -l); \
+		[ "$$pins" -gt 0 ] && [ "$$pins" -eq "$$lines" ] || $(call views_fail,tifb_pins.csv,has $$lines pins where the abstract has $$pins)
 	@mv $@.new $@
 
 # NETLIST
@@ -101,7 +110,7 @@ $(VIEWS_DIR)/tifb.sdc $(VIEWS_DIR)/tifb_scan.sdc &: $(FLOW_BUILD)/stamps/views_s
 # SUMMARY
 # The clock-to-output must fall from slow to typ to fast. A model written
 # with several corners loaded fails here.
-views: $(VIEWS_FILES)
+views-one: $(VIEWS_FILES)
 	@for corner in $(VIEWS_CORNERS); do \
 		clock_to_out=$$($(call views_value,$(VIEWS_DIR)/tifb_$$corner.lib,pin\("ch0_out_valid"\),cell_rise)); \
 		setup=$$($(call views_value,$(VIEWS_DIR)/tifb_$$corner.lib,pin\("ch0_cell_data\[0\]"\),setup_rising)); \

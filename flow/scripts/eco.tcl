@@ -4,8 +4,13 @@ source [file dirname [info script]]/corners.tcl
 set reports $build/reports
 
 # PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# The antenna stage extracted the routed wires after it wrote its database.
+# Extraction in this session would drop the router's patches from the
+# wires that the ECO leaves alone, so the SPEF is read instead. Nets that
+# the repairs change are estimated from placement until they are routed.
+foreach scene {slow fast} {
+    read_spef -corner $scene $build/11_antenna.spef
+}
 set before_eco [corner_summary]
 puts $before_eco
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical_route.txt
@@ -14,20 +19,39 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 # Slew, capacitance and fanout first, then setup at the slow corner, then
 # hold at both corners. The flow's constraints leave scan_en and test_mode
 # free, so the shift paths are repaired with the functional ones. Hold gets
-# 0.1 ns of margin, because 0.03 ns left nothing at sign-off.
+# 0.1 ns of margin, because 0.03 ns left nothing at sign-off. The
+# incremental global route starts before the edits, so that it sees every
+# net that they change.
 set placed [dict create]
 foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5
 
+# LEGALIZATION
+# Cells that the repairs left alone are locked, so that only new and
+# resized cells move and the routed neighbourhood stays as it is.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
 # INCREMENTAL ROUTE
 # New, resized and moved cells lose the wires of every net on their pins,
 # and the router routes those nets again from the incremental global route.
-global_route -start_incremental
-detailed_placement
 set touched [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -45,11 +69,19 @@ dict for {name net} $touched {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "nets rerouted by the ECO: [dict size $touched]"
+puts "cells changed by the ECO: [expr {[llength [$block getInsts]] - [llength $locked]}], nets rerouted: [dict size $touched]"
 global_route -end_incremental -resistance_aware -congestion_iterations 20 -allow_congestion
 set_thread_count 12
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 20 -verbose 1
-check_antennas -report_file $reports/antenna_eco.txt
+
+# ANTENNAS AFTER THE ECO
+# Rerouted long nets can break the ratio again: one more round of diodes
+# and an incremental route.
+if {[check_antennas -report_file $reports/antenna_eco.txt] > 0} {
+    repair_antennas -iterations 5 -ratio_margin 10
+    detailed_route -output_drc $reports/eco_antenna_drc.rpt -droute_end_iter 20 -verbose 1
+    check_antennas -report_file $reports/antenna_eco2.txt
+}
 
 # FILL
 # Decap cells break Metal1 spacing on this kit, so only plain fill is used.
@@ -57,10 +89,11 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
 
-# TIMING AFTER THE ECO
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# TIMING
+# The repaired nets are estimated from placement here; the final stage
+# extracts every wire after it has written its database.
 set summary [open $reports/timing_eco.txt w]
-puts $summary "before the ECO\n$before_eco\nafter the ECO\n[corner_summary]"
+puts $summary "before the ECO (extracted)\n$before_eco\nafter the ECO (new nets estimated, before routing)\n[corner_summary]"
 close $summary
 
 write_db $build/12_eco.odb.tmp
