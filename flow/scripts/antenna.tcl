@@ -3,21 +3,43 @@ set clock_tree_built 1
 source [file dirname [info script]]/corners.tcl
 set reports $build/reports
 
-# ANTENNA REPAIR
-# Diodes go next to the gates of each net over the ratio, and the router
-# then reroutes the nets that changed, with jumpers to upper layers where a
-# diode is not enough. Each round starts the router's first passes again,
-# so the rounds stop once the check is clean.
+# Violations that a router report lists.
+proc drc_count {file} {
+    if {![file exists $file]} {
+        error "no router report $file"
+    }
+    set handle [open $file]
+    set count [regexp -all -line {^violation type} [read $handle]]
+    close $handle
+    return $count
+}
+
+# ANTENNA REPAIR AND ROUTING CLEAN-UP
+# The detailed-route stage stops after a fixed number of iterations, so that
+# its database is saved. Each round here puts diodes next to the gates of
+# each net over the ratio, and the router then resumes on the routed
+# database: it reroutes the nets that changed, with jumpers to upper layers
+# where a diode is not enough, and works on the violations that remain.
+# Each round starts the router's first passes again, so the rounds stop once
+# both the antenna check and the router's report are clean.
 set_thread_count 12
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set drc_report $reports/route_drc.rpt
 set round 0
-while {[check_antennas -report_file $reports/antenna_round$round.txt] > 0 && $round < 2} {
+while {$round < 3} {
+    set antennas [check_antennas -report_file $reports/antenna_round$round.txt]
+    set violations [drc_count $drc_report]
+    puts "round $round: $antennas nets over the antenna ratio, $violations routing violations"
+    if {$antennas == 0 && $violations == 0} break
     incr round
-    repair_antennas -iterations 5 -ratio_margin 10
-    detailed_route -output_drc $reports/antenna_drc$round.rpt -droute_end_iter 20 -verbose 1
+    if {$antennas > 0} {
+        repair_antennas -iterations 5 -ratio_margin 10
+    }
+    set drc_report $reports/antenna_drc$round.rpt
+    detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
 }
-set violations [check_antennas -report_file $reports/antenna_repair.txt]
-puts "antenna repair: $round rounds, $violations nets over the ratio"
+set antennas [check_antennas -report_file $reports/antenna_repair.txt]
+puts "antenna stage: $round rounds, $antennas nets over the ratio, [drc_count $drc_report] routing violations"
 
 write_db $build/11_antenna.odb.tmp
 

@@ -4,12 +4,14 @@ source [file dirname [info script]]/corners.tcl
 set reports $build/reports
 
 # DETAILED ROUTE
-# The database is written as soon as the router stops, so that later stages
-# restart from it.
+# The router stops after 12 iterations (about an hour on 12 threads for
+# this block), and the database is written as soon as it stops, so that a
+# session's end loses no routing. The antenna stage resumes the router on
+# this database for whatever violations are left.
 set_thread_count 12
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 detailed_route \
-    -output_drc $reports/route_drc.rpt -droute_end_iter 30 -verbose 1
+    -output_drc $reports/route_drc.rpt -droute_end_iter 12 -verbose 1
 check_antennas -report_file $reports/antenna_route.txt
 
 write_db $build/10_route.odb.tmp
