@@ -21,12 +21,13 @@ proc drc_count {file} {
 # database: it reroutes the nets that changed, with jumpers to upper layers
 # where a diode is not enough, and works on the violations that remain.
 # Each round starts the router's first passes again, so the rounds stop once
-# both the antenna check and the router's report are clean.
-set_thread_count 12
+# both the antenna check and the router's report are clean, or after
+# two rounds of eight iterations, which keep the stage within an hour.
+set_thread_count $::env(ROUTE_THREADS)
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set drc_report $reports/route_drc.rpt
 set round 0
-while {$round < 3} {
+while {$round < 2} {
     set antennas [check_antennas -report_file $reports/antenna_round$round.txt]
     set violations [drc_count $drc_report]
     puts "round $round: $antennas nets over the antenna ratio, $violations routing violations"
@@ -36,7 +37,7 @@ while {$round < 3} {
         repair_antennas -iterations 5 -ratio_margin 10
     }
     set drc_report $reports/antenna_drc$round.rpt
-    detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
+    detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1
 }
 set antennas [check_antennas -report_file $reports/antenna_repair.txt]
 puts "antenna stage: $round rounds, $antennas nets over the ratio, [drc_count $drc_report] routing violations"

@@ -8,7 +8,7 @@ set reports $build/reports
 # this block), and the database is written as soon as it stops, so that a
 # session's end loses no routing. The antenna stage resumes the router on
 # this database for whatever violations are left.
-set_thread_count 12
+set_thread_count $::env(ROUTE_THREADS)
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 detailed_route \
     -output_drc $reports/route_drc.rpt -droute_end_iter 12 -verbose 1
