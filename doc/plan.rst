@@ -144,7 +144,8 @@ A     0 to 3    north  south edge, 2 + 2 with a 100 um gap in the middle for
                        the south-edge pins
 B     4 to 7    south  2 + 2, flush with the west and east edges
 C     8 to 11   north  on row B, back to back, bank for bank
-D     12, 13    south  foot of the west arm, 1 + 1 with a 150 um gap
+D     12, 13    south  45.36 um above the foot of the west arm, 1 + 1 with a
+                       150 um gap
 E     14, 15    south  north edge of the west arm
 ===== ========= ====== =====================================================
 
@@ -153,6 +154,12 @@ band W between rows D and E. Band S is 223.0 um high and band N 211.6 um,
 because the buses of rows A and B turn into the channel at band S's west
 mouth, where global routing overflowed with equal bands. The strip along the notch's west edge joins
 band N to the north edge.
+
+Row D stands twelve rows (45.36 um) above the foot of the west arm, so band
+N is 257.0 um high west of the notch strip and band W 245.6 um. The
+router's violations at the frozen outline's first pass gathered in band N
+between x = 800 and 1,600 um, where the west half of band N and band W
+turn east into the channel, and band W had tracks to spare.
 
 Every request is broadcast to all 16 bank ports and every bank returns 28
 bits, so several hundred nets join band S to band N. With rows B and C

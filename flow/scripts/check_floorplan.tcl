@@ -125,7 +125,7 @@ foreach {west east} {4 5 6 7 14 15} {
         fail "banks $west and $east are not abutted"
     }
 }
-if {abs([lindex $row_d 1] - $ny) > $tolerance || [lindex $row_d 2] > $nx} { fail "row D is not at the foot of the west arm" }
+if {[lindex $row_d 1] < $ny - $tolerance || [lindex $row_d 1] > $ny + 50.0 || [lindex $row_d 2] > $nx} { fail "row D is not within 50 um of the foot of the west arm" }
 if {abs([lindex $row_e 3] - $y1) > $tolerance || [lindex $row_e 2] > $nx} { fail "row E is not on the north edge of the west arm" }
 set gap_from [lindex [dict get $bank_box 1] 2]
 set gap_to [lindex [dict get $bank_box 2] 0]
@@ -210,11 +210,17 @@ foreach {bank box} $bank_box {
 # UTILIZATION
 # Standard-cell area (fill, decap and taps aside) over the L less the SRAMs,
 # and over each band less the SRAMs in it; a cell counts where its centre is.
+# Each band is a list of boxes: band N reaches up to row D west of the
+# notch strip where row D stands above the foot of the west arm.
+set band_n [list [list $x0 [lindex $row_c 3] $x1 $ny]]
+if {[lindex $row_d 1] > $ny + $tolerance} {
+    lappend band_n [list $x0 $ny $west_arm_east [lindex $row_d 1]]
+}
 set bands [dict create \
-    S [list $x0 [lindex $row_a 3] $x1 [lindex $row_b 1]] \
-    N [list $x0 [lindex $row_c 3] $x1 $ny] \
-    W [list $x0 [lindex $row_d 3] $west_arm_east [lindex $row_e 1]] \
-    notch_strip [list $west_arm_east $ny $nx $y1]]
+    S [list [list $x0 [lindex $row_a 3] $x1 [lindex $row_b 1]]] \
+    N $band_n \
+    W [list [list $x0 [lindex $row_d 3] $west_arm_east [lindex $row_e 1]]] \
+    notch_strip [list [list $west_arm_east $ny $nx $y1]]]
 set sram_area 0.0
 foreach {bank box} $bank_box {
     lassign $box a b c d
@@ -224,7 +230,7 @@ set free_area [expr {($x1 - $x0) * ($y1 - $y0) - ($x1 - $nx) * ($y1 - $ny) - $sr
 set cell_area 0.0
 set cell_count 0
 set in_keepout 0
-dict for {band box} $bands { dict set band_area $band 0.0 }
+dict for {band boxes} $bands { dict set band_area $band 0.0 }
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL} || [string match *decap* [$master getName]] || [string match *fill* [$master getName]]} continue
@@ -234,9 +240,11 @@ foreach inst [$block getInsts] {
     incr cell_count
     set cx [expr {([lindex $box 0] + [lindex $box 2]) / 2.0}]
     set cy [expr {([lindex $box 1] + [lindex $box 3]) / 2.0}]
-    dict for {band band_box} $bands {
-        if {$cx >= [lindex $band_box 0] && $cx < [lindex $band_box 2] && $cy >= [lindex $band_box 1] && $cy < [lindex $band_box 3]} {
-            dict set band_area $band [expr {[dict get $band_area $band] + $area}]
+    dict for {band band_boxes} $bands {
+        foreach band_box $band_boxes {
+            if {$cx >= [lindex $band_box 0] && $cx < [lindex $band_box 2] && $cy >= [lindex $band_box 1] && $cy < [lindex $band_box 3]} {
+                dict set band_area $band [expr {[dict get $band_area $band] + $area}]
+            }
         }
     }
     foreach keepout $keepouts {
@@ -250,16 +258,21 @@ if {$in_keepout > 0} { fail "$in_keepout cells lie inside SRAM keep-outs" }
 set utilization [expr {100.0 * $cell_area / $free_area}]
 note [format "utilization %.1f%% (%d cells, %.1f um2 over %.1f um2)" $utilization $cell_count $cell_area $free_area]
 if {$utilization > 52.0} { fail "utilization is above 52%" }
-dict for {band box} $bands {
-    lassign $box a b c d
-    set area [expr {($c - $a) * ($d - $b)}]
-    foreach {bank sram_box} $bank_box {
-        lassign $sram_box p q r t
-        set overlap [expr {max(0.0, min($c, $r) - max($a, $p)) * max(0.0, min($d, $t) - max($b, $q))}]
-        set area [expr {$area - $overlap}]
+dict for {band boxes} $bands {
+    set area 0.0
+    foreach box $boxes {
+        lassign $box a b c d
+        set area [expr {$area + ($c - $a) * ($d - $b)}]
+        foreach {bank sram_box} $bank_box {
+            lassign $sram_box p q r t
+            set overlap [expr {max(0.0, min($c, $r) - max($a, $p)) * max(0.0, min($d, $t) - max($b, $q))}]
+            set area [expr {$area - $overlap}]
+        }
     }
+    lassign [lindex $boxes 0] a b c d
     set band_utilization [expr {100.0 * [dict get $band_area $band] / $area}]
-    note [format "band %-11s %6.1f%% of %.1f um2 (%.1f x %.1f um)" $band $band_utilization $area [expr {$c - $a}] [expr {$d - $b}]]
+    note [format "band %-11s %6.1f%% of %.1f um2 (%.1f x %.1f um%s)" $band $band_utilization $area [expr {$c - $a}] [expr {$d - $b}] \
+        [expr {[llength $boxes] > 1 ? " and [llength $boxes] boxes in all" : ""}]]
     if {$band_utilization > 60.0} { fail "band $band is above 60%" }
 }
 
@@ -294,8 +307,12 @@ foreach bterm [$block getBTerms] {
     lassign $centre px py
     if {[regexp {^ch([0-3])_(cell|l1)_} $name -> channel]} {
         set band [expr {$channel < 2 ? "W" : ($channel == 2 ? "N" : "S")}]
-        set band_box [dict get $bands $band]
-        set ok [expr {$px < $pin_depth && $py >= [lindex $band_box 1] && $py <= [lindex $band_box 3]}]
+        set ok 0
+        foreach band_box [dict get $bands $band] {
+            if {[lindex $band_box 0] <= $x0 + $tolerance && $px < $pin_depth && $py >= [lindex $band_box 1] && $py <= [lindex $band_box 3]} {
+                set ok 1
+            }
+        }
         set side "west edge, band $band"
     } elseif {[regexp {^ch([0-3])_out_} $name -> channel]} {
         if {$channel < 2} {

@@ -119,6 +119,12 @@ set row_b_y [expr {$y0 + $sram_height + $band_height}]
 set row_c_y [expr {$row_b_y + $sram_height}]
 set row_e_y [expr {$y1 - $sram_height}]
 
+# Row D stands twelve rows above the foot of the west arm, so that band N is
+# 45.36 um taller west of the notch strip, where the buses from the west
+# half of band N turn into the channel through rows B and C. Band W, which
+# global route leaves with spare tracks, gives up the same height.
+set row_d_lift [expr {12 * $row_height}]
+
 # Rows B and C stand in two pairs of columns flush with the core's west and
 # east edges. All the spare width goes to one channel between the pairs,
 # below the notch strip and the row A gap, so that the buses between bands S
@@ -126,7 +132,8 @@ set row_e_y [expr {$y1 - $sram_height}]
 # between its two banks for band W.
 set row_d_gap 150.0
 set channel_bc [list [expr {$x0 + 2 * $sram_width}] $row_b_y [expr {$x1 - 2 * $sram_width}] [expr {$row_c_y + $sram_height}]]
-set channel_d [list [expr {$x0 + $sram_width}] $ny [expr {$x0 + $sram_width + $row_d_gap}] [expr {$ny + $sram_height}]]
+set row_d_y [expr {$ny + $row_d_lift}]
+set channel_d [list [expr {$x0 + $sram_width}] $row_d_y [expr {$x0 + $sram_width + $row_d_gap}] [expr {$row_d_y + $sram_height}]]
 
 # {bank x y orientation}: MX turns the pin edge north.
 set row_a_x [expr {$x0 + $row_a_end}]
@@ -142,7 +149,7 @@ for {set column 0} {$column < 4} {incr column} {
     lappend placements [list [expr {4 + $column}] $x $row_b_y R0]
     lappend placements [list [expr {8 + $column}] $x $row_c_y MX]
 }
-lappend placements [list 12 $x0 $ny R0] [list 13 [lindex $channel_d 2] $ny R0]
+lappend placements [list 12 $x0 $row_d_y R0] [list 13 [lindex $channel_d 2] $row_d_y R0]
 for {set column 0} {$column < 2} {incr column} {
     set x [expr {$x0 + $column * $sram_width}]
     lappend placements [list [expr {14 + $column}] $x $row_e_y R0]
@@ -239,7 +246,7 @@ set band_s_from [expr {$y0 + $sram_height + $halo}]
 set band_s_to [expr {$row_b_y - $halo}]
 set band_n_from [expr {$row_c_y + $sram_height + $halo}]
 set band_n_to [expr {$ny - $halo}]
-set band_w_from [expr {$ny + $sram_height + $halo}]
+set band_w_from [expr {$row_d_y + $sram_height + $halo}]
 set band_w_to [expr {$row_e_y - $halo}]
 set band_w_middle [expr {($band_w_from + $band_w_to) / 2.0}]
 set input_patterns {chC_cell_valid chC_cell_data[*] chC_cell_ready chC_l1_valid chC_l1_data[*] chC_l1_ready}

@@ -76,8 +76,8 @@ if {$overflows > $overflow_limit} {
 # REPAIR ON THE GLOBAL ROUTE
 # Buffers sized for the placement's estimates drive some of the routed bus
 # nets, which are longer. Slew, capacitance and setup are repaired with the
-# global route's parasitics, and the nets that legalization moved are routed
-# again. The incremental routes get the first route's iteration limit,
+# global route's parasitics, setup with new buffers as well as sizing, and
+# the nets that legalization moved are routed again. The incremental routes get the first route's iteration limit,
 # because with the tool's default of 50 the first did not finish in seven
 # minutes.
 estimate_parasitics -global_routing
@@ -90,7 +90,7 @@ detailed_placement
 global_route -end_incremental -resistance_aware -congestion_iterations 20 -allow_congestion \
     -congestion_report_file $reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -sequence "sizeup,swap"
+repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 global_route -start_incremental
 detailed_placement
