@@ -11,7 +11,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from tifb_model import (  # noqa: E402
     AUX_START, BASE, C_DATA, COMMON, CONTROL, DROPS, FEC_ERRORS, FILLERS, FINAL, FRAMES, ID,
-    L1_ERRORS, L_DATA, N_AUX, PLP_CFG, PLP_DEPTH, PLP_STATE, QAM16, QAM256, QAM64, SHORT, STATUS,
+    L1_ERRORS, L_DATA, N_AUX, NORMAL, PLP_CFG, PLP_DEPTH, PLP_STATE, QAM16, QAM256, QAM64, SHORT, STATUS,
     SUB_SLICES, TYPE1, TYPE2, ChannelRun, FrameParams, ModelError, PlpConfig, PlpPlan, flatten,
     l1_share, l1_stream, legal_order, register_address, release_order)
 
@@ -866,6 +866,10 @@ def case_type_switch():
     channel.read(1, PLP_CFG)
     channel.write_plp(1, 0, plp(TYPE1, base=0, enable=False))
     channel.commit(1)
+    channel.write(2, CONTROL, 4)
+    channel.write_plp(2, 0, plp(TYPE1, base=0, fec_length=NORMAL, enable=False))
+    channel.commit(2)
+    channel.read(3, STATUS)
     channel.read(3, PLP_STATE)
     channel.write_plp(3, 0, plp(TYPE2, base=4050))
     channel.commit(3)
@@ -877,6 +881,7 @@ def case_type_switch():
     channel.cells = release_cells(channel, segments, late={(5, 0), (9, 0)})
     channel.features += ["active type-1 entry 0 made type 2: commit refused",
                          "disabled at frame 1, off at frame 3, enabled as type 2 at 4050",
+                         "FEC length changed while draining: commit refused",
                          "type 2 in frames 5 and 6, disabled, off at frame 7, enabled as "
                          "type 1 and carried in frame 9", "commits while sub-slices are output"]
     channels.append(channel)
