@@ -241,6 +241,37 @@ before, those cells would reach the input while the PLP is still off and be
 dropped, so the cases ``type_switch`` and ``order_type2`` send such a TI-block
 at the end of its group, as ``restart`` does in the base.
 
+Results on the first final RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran the twelve runs above with ``signoff run --only
+lock,design,bench,coverage,mutants`` on the final RTL patch of commit
+17eaddc, with this bench patch applied:
+
+======================== ================================================================
+check                    result
+======================== ================================================================
+bench                    12 of 12 runs pass, 35.7 s of simulation;
+                         ``FIGURE cycles_per_cell`` 11.000 (base and type-2 workload)
+coverage                 lines 99.1% (1,158 of 1,168), branches 97.7% (464 of 475)
+mutants                  28 of 30 over all modules, 20 of 20 in control logic
+======================== ================================================================
+
+Two mutants survive. ``rd_ret_data`` of the memory hub without its reset is
+the equivalent one of the base. The other holds the FEC-length term of the PLP
+table's geometry check at zero. The case ``type_switch`` commits a change of
+the FEC length alone on a draining PLP, which must be refused, and the RTL
+still refuses it with the term stuck, so some other term of the check sees
+the same change. That mutant is not answered. The lock check fails on the
+base limits file, which differs from the locked copy, and was not looked
+into here.
+
+Two checks of the first bench version were wrong and were corrected before
+these runs: the ``SUB_SLICES`` ring-reset check took the read-back's answer
+for the cut access, and ``subslices`` read ``PLP_STATE`` of a PLP while its
+TI-block was being read in that frame, where the stored bit depends on how
+far the read has come.
+
 Reads and in-place reuse
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
