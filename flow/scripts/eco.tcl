@@ -1,0 +1,100 @@
+set stage_input $::env(FLOW_BUILD)/11_antenna.odb
+set clock_tree_built 1
+source [file dirname [info script]]/corners.tcl
+set reports $build/reports
+
+# PARASITICS
+# The antenna stage extracted the routed wires after it wrote its database.
+# Extraction in this session would drop the router's patches from the
+# wires that the ECO leaves alone, so the SPEF is read instead. Nets that
+# the repairs change are estimated from placement until they are routed.
+foreach scene {slow fast} {
+    read_spef -corner $scene $build/11_antenna.spef
+}
+set before_eco [corner_summary]
+puts $before_eco
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical_route.txt
+
+# REPAIR
+# Slew, capacitance and fanout first, then setup at the slow corner, then
+# hold at both corners. The flow's constraints leave scan_en and test_mode
+# free, so the shift paths are repaired with the functional ones. Hold gets
+# 0.1 ns of margin, because 0.03 ns left nothing at sign-off. The
+# incremental global route starts before the edits, so that it sees every
+# net that they change.
+set placed [dict create]
+foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5
+
+# LEGALIZATION
+# Cells that the repairs left alone are locked, so that only new and
+# resized cells move and the routed neighbourhood stays as it is.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# INCREMENTAL ROUTE
+# New, resized and moved cells lose the wires of every net on their pins,
+# and the router routes those nets again from the incremental global route.
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name]
+        && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "cells changed by the ECO: [expr {[llength [$block getInsts]] - [llength $locked]}], nets rerouted: [dict size $touched]"
+global_route -end_incremental -resistance_aware -congestion_iterations 20 -allow_congestion
+set_thread_count 12
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 20 -verbose 1
+
+# ANTENNAS AFTER THE ECO
+# Rerouted long nets can break the ratio again: one more round of diodes
+# and an incremental route.
+if {[check_antennas -report_file $reports/antenna_eco.txt] > 0} {
+    repair_antennas -iterations 5 -ratio_margin 10
+    detailed_route -output_drc $reports/eco_antenna_drc.rpt -droute_end_iter 20 -verbose 1
+    check_antennas -report_file $reports/antenna_eco2.txt
+}
+
+# FILL
+# Decap cells break Metal1 spacing on this kit, so only plain fill is used.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+
+# TIMING
+# The repaired nets are estimated from placement here; the final stage
+# extracts every wire after it has written its database.
+set summary [open $reports/timing_eco.txt w]
+puts $summary "before the ECO (extracted)\n$before_eco\nafter the ECO (new nets estimated, before routing)\n[corner_summary]"
+close $summary
+
+write_db $build/12_eco.odb.tmp
+file rename -force $build/12_eco.odb.tmp $build/12_eco.odb
