@@ -7,7 +7,7 @@ FINAL_SRC := $(FINAL_BUILD)/src
 FINAL_PATCHES := eco/final/rtl.patch $(wildcard eco/final/tb.patch)
 FINAL_INPUTS = $(sort $(wildcard rtl/* tb/*)) $(FINAL_PATCHES)
 
-.PHONY: final-src final-edit final-rtl-patch
+.PHONY: final-src final-edit final-rtl-patch final-tb-patch
 
 final-src: $(FINAL_SRC)/applied
 
@@ -28,14 +28,17 @@ $(FINAL_SRC)/applied: $(FINAL_BUILD)/src.stamp
 	done
 	touch $@
 
-# PATCH GENERATOR
-# Edit the final RTL in $(FINAL_EDIT)/rtl (made once from the patched copy),
-# then write the patch from the base rtl/ to it. Dates are left out of the
-# file headers so that the patch changes only with the sources.
+# PATCH GENERATORS
+# Edit the final RTL in $(FINAL_EDIT)/rtl and the final bench in
+# $(FINAL_EDIT)/tb (each made once from the patched copy), then write the
+# patch from the base folder to the edited one. Dates are left out of the
+# file headers so that a patch changes only with the sources.
 FINAL_EDIT ?= $(FINAL_BUILD)/edit
 
 final-edit: final-src
-	test -d $(FINAL_EDIT)/rtl || { mkdir -p $(FINAL_EDIT) && cp -r $(FINAL_SRC)/rtl $(FINAL_EDIT)/; }
+	mkdir -p $(FINAL_EDIT)
+	test -d $(FINAL_EDIT)/rtl || cp -r $(FINAL_SRC)/rtl $(FINAL_EDIT)/
+	test -d $(FINAL_EDIT)/tb || cp -r $(FINAL_SRC)/tb $(FINAL_EDIT)/
 
 final-rtl-patch:
 	test -d $(FINAL_EDIT)/rtl
@@ -45,5 +48,14 @@ final-rtl-patch:
 	cp -r $(FINAL_EDIT)/rtl $(FINAL_BUILD)/diff/b/
 	cd $(FINAL_BUILD)/diff && { diff -ruN a/rtl b/rtl > rtl.diff; [ $$? -le 1 ]; }
 	sed -e 's/^\(---\|+++\) \(\S*\)\s.*/\1 \2/' $(FINAL_BUILD)/diff/rtl.diff > eco/final/rtl.patch
+
+final-tb-patch:
+	test -d $(FINAL_EDIT)/tb
+	rm -rf $(FINAL_BUILD)/diff
+	mkdir -p $(FINAL_BUILD)/diff/a $(FINAL_BUILD)/diff/b
+	cp -r tb $(FINAL_BUILD)/diff/a/
+	cp -r $(FINAL_EDIT)/tb $(FINAL_BUILD)/diff/b/
+	cd $(FINAL_BUILD)/diff && { diff -ruN a/tb b/tb > tb.diff; [ $$? -le 1 ]; }
+	sed -e 's/^\(---\|+++\) \(\S*\)\s.*/\1 \2/' $(FINAL_BUILD)/diff/tb.diff > eco/final/tb.patch
 
 FORCE:
