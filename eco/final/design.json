@@ -64,7 +64,7 @@
       "+test=stalls +rotate=02",
       "+test=reset_core +t2=1",
       "+test=reset_ring +t2=1",
-      "+test=reset_both +registers=1",
+      "+test=reset_both +registers=1 +refusals=1",
       "+test=stalls +seed=2 +rotate=13",
       "+test=drops +seed=3 +pace=random +rotate=2"
     ]

@@ -1,13 +1,18 @@
 diff -ruN a/tb/tifb_tb.sv b/tb/tifb_tb.sv
 --- a/tb/tifb_tb.sv
 +++ b/tb/tifb_tb.sv
-@@ -20,10 +20,13 @@
+@@ -20,10 +20,18 @@
  
    localparam logic [7:0] REG_CONTROL = 8'h00;
    localparam logic [7:0] REG_C_P2 = 8'h02;
++  localparam logic [7:0] REG_L_DATA = 8'h03;
++  localparam logic [7:0] REG_C_DATA = 8'h04;
++  localparam logic [7:0] REG_N_L1 = 8'h07;
 +  localparam logic [7:0] REG_SUB_SLICES = 8'h0A;
 +  localparam logic [7:0] REG_STATUS = 8'h10;
    localparam logic [7:0] REG_DROPS = 8'h11;
++  localparam logic [7:0] REG_PLP_CFG = 8'h20;
++  localparam logic [7:0] REG_PLP_STATE = 8'h30;
    localparam logic [7:0] REG_ID = 8'hFF;
    localparam int PLP_DEPTH = 4;
 -  localparam logic [31:0] ID_VALUE = {16'h7F1B, 8'h00, 8'(PLP_DEPTH)};
@@ -16,7 +21,7 @@ diff -ruN a/tb/tifb_tb.sv b/tb/tifb_tb.sv
  
    localparam real RESET_NS = 200.0;
    localparam real RING_PHASE_NS = 13.7;
-@@ -38,6 +41,7 @@
+@@ -38,6 +46,7 @@
    localparam int WATCHDOG_CYCLES = 100000;
    localparam int END_QUIET_CYCLES = 2000;
    localparam real WORKLOAD_LIMIT = 11.05;
@@ -24,7 +29,7 @@ diff -ruN a/tb/tifb_tb.sv b/tb/tifb_tb.sv
  
    typedef enum int {PACE_FULL, PACE_WORKLOAD, PACE_RANDOM} pace_t;
  
-@@ -703,7 +707,8 @@
+@@ -703,7 +712,8 @@
      ring_bad_access(KIND_WRITE, register_address(0, REG_ID));
      ring_bad_access(KIND_READ, register_address(1, 8'h20 + PLP_DEPTH));
      ring_bad_access(KIND_WRITE, register_address(2, 8'h30 + PLP_DEPTH));
@@ -34,7 +39,7 @@ diff -ruN a/tb/tifb_tb.sv b/tb/tifb_tb.sv
      ring_bad_access(KIND_READ, 16'h0400 | register_address(0, REG_ID));
      ring_idle(4);
      expect_silent_ring("after the ring checks");
-@@ -712,7 +717,7 @@
+@@ -712,7 +722,7 @@
    // Every register but ID reads zero after rst_core_n.
    task automatic check_reset_values();
      for (int c = 0; c < CHANNELS; c++) begin
@@ -43,7 +48,7 @@ diff -ruN a/tb/tifb_tb.sv b/tb/tifb_tb.sv
          ring_read_expect(register_address(c, offset), 32'h0);
        for (int offset = 8'h10; offset <= 8'h15; offset++)
          ring_read_expect(register_address(c, offset), 32'h0);
-@@ -736,6 +741,7 @@
+@@ -736,6 +746,7 @@
        8'h01: return 32'h0000_0007;
        8'h03: return 32'h0000_0FFF;
        8'h08: return 32'h003F_FFFF;
@@ -51,7 +56,7 @@ diff -ruN a/tb/tifb_tb.sv b/tb/tifb_tb.sv
        default: return offset >= 8'h20 ? 32'h1FFF_1FFF : 32'h0000_7FFF;
      endcase
    endfunction
-@@ -750,11 +756,11 @@
+@@ -750,11 +761,11 @@
    endfunction
  
    task automatic check_shadow_registers();
@@ -66,7 +71,83 @@ diff -ruN a/tb/tifb_tb.sv b/tb/tifb_tb.sv
  
      for (int pass = 0; pass < 2; pass++) begin
        for (int c = 0; c < CHANNELS; c++)
-@@ -791,6 +797,8 @@
+@@ -773,6 +784,75 @@
+     end
+   endtask
+ 
++  // REFUSED COMMITS
++  // A change of FEC length alone on a PLP that is not off must be refused whole,
++  // with STATUS bit 3 set. The channels are idle, so a commit loads within a few
++  // cycles and every entry is tried while it is new. The commit that changes
++  // entry p also enables the next entry, which is off, with that same FEC length
++  // (the last one disables entry 0 instead), and neither state may move. The
++  // commit is then repeated with entry p restored and must load. The entries
++  // alternate between short and normal, so both directions are tried, and base
++  // 92 lets a normal FEC block at 256-QAM end exactly at cell 8,192.
++  int refusal_test = 0;
++
++  localparam logic [12:0] REFUSAL_BASE = 13'd92;
++
++  // 256-QAM, N_FEC,max 1, N_FEC 0, P_I 1; type 2 on odd entries
++  function automatic logic [31:0] refusal_entry(int p, bit enable, bit normal);
++    logic [1:0] plp_type = p[0] ? 2'd2 : 2'd1;
++    return {3'b0, REFUSAL_BASE, 3'b0, 2'd0, 3'd0, 2'd0, normal, 2'd3, plp_type, enable};
++  endfunction
++
++  task automatic commit_idle(int c, logic [31:0] status);
++    ring_write(register_address(c, REG_CONTROL), 32'h2);
++    ring_read_expect(register_address(c, REG_STATUS), status);
++  endtask
++
++  task automatic check_refused_commits();
++    for (int c = 0; c < CHANNELS; c++) begin
++      bit normal [PLP_DEPTH];
++
++      // a legal frame shape, run left clear
++      ring_write(register_address(c, REG_C_P2), 32'd200);
++      ring_write(register_address(c, REG_L_DATA), 32'd3);
++      ring_write(register_address(c, REG_C_DATA), 32'd700);
++      ring_write(register_address(c, REG_N_L1), 32'd40);
++
++      normal[0] = 1'b0;
++      ring_write(register_address(c, REG_PLP_CFG), refusal_entry(0, 1'b1, 1'b0));
++      commit_idle(c, 32'h0);
++      ring_read_expect(register_address(c, REG_PLP_STATE), 32'h1);
++
++      for (int p = 0; p < PLP_DEPTH; p++) begin
++        int other = p + 1 < PLP_DEPTH ? p + 1 : 0;
++        logic [7:0] other_cfg = REG_PLP_CFG + 8'(other);
++        logic [7:0] other_state = REG_PLP_STATE + 8'(other);
++
++        // FEC length alone changed, refused whole
++        ring_write(register_address(c, REG_PLP_CFG + 8'(p)), refusal_entry(p, 1'b1, !normal[p]));
++        if (other != 0) begin
++          normal[other] = !normal[p];
++          ring_write(register_address(c, other_cfg), refusal_entry(other, 1'b1, normal[other]));
++        end else begin
++          ring_write(register_address(c, other_cfg), refusal_entry(other, 1'b0, normal[other]));
++        end
++        commit_idle(c, 32'h8);
++        ring_read_expect(register_address(c, REG_PLP_STATE + 8'(p)), 32'h1);
++        ring_read_expect(register_address(c, other_state), other != 0 ? 32'h0 : 32'h1);
++
++        // the same commit without the change
++        ring_write(register_address(c, REG_CONTROL), 32'h4);
++        ring_write(register_address(c, REG_PLP_CFG + 8'(p)), refusal_entry(p, 1'b1, normal[p]));
++        if (other == 0)
++          ring_write(register_address(c, other_cfg), refusal_entry(other, 1'b1, normal[other]));
++        commit_idle(c, 32'h0);
++        ring_read_expect(register_address(c, other_state), 32'h1);
++      end
++    end
++    $display("FEC length changes tried on %0d entries", CHANNELS * PLP_DEPTH);
++    reset_between_cases();
++  endtask
++
+   // CASE PLAYER
+   // A rotation r plays the case's channel k on channel (k + r) mod 4, so that
+   // every channel meets every scenario over the rotations of a run.
+@@ -791,6 +871,8 @@
    string first_case = "";
    string second_case = "";
    string more_case = "";                           // played after first_case in each rotation
@@ -75,7 +156,7 @@ diff -ruN a/tb/tifb_tb.sv b/tb/tifb_tb.sv
    bit script_stop = 1'b0;
    int script_pc = 0;
  
-@@ -912,7 +920,8 @@
+@@ -912,7 +994,8 @@
            return;
          end
          1: ring_write(address, data);
@@ -85,7 +166,7 @@ diff -ruN a/tb/tifb_tb.sv b/tb/tifb_tb.sv
          3: begin
            if (op[67:64] >= CHANNELS)
              fatal($sformatf("ring script waits on channel %0d", op[67:64]));
-@@ -928,6 +937,7 @@
+@@ -928,6 +1011,7 @@
          8: while (source_next[channel] < data && !script_stop)
               @(posedge clk_core);
          9: probe_close(channel, address, data);
@@ -93,7 +174,7 @@ diff -ruN a/tb/tifb_tb.sv b/tb/tifb_tb.sv
          default: fatal($sformatf("ring script operation %0d", op[71:68]));
        endcase
      end
-@@ -974,6 +984,10 @@
+@@ -974,6 +1058,10 @@
          reset_between_cases();
          run_case(more_case);
        end
@@ -104,7 +185,7 @@ diff -ruN a/tb/tifb_tb.sv b/tb/tifb_tb.sv
      end
    endtask
  
-@@ -1017,8 +1031,8 @@
+@@ -1017,8 +1105,8 @@
    endtask
  
    // WORKLOAD FIGURE
@@ -115,7 +196,7 @@ diff -ruN a/tb/tifb_tb.sv b/tb/tifb_tb.sv
      for (int c = 0; c < CHANNELS; c++) begin
        real mean;
        if (out_count[c] < 2)
-@@ -1033,9 +1047,26 @@
+@@ -1033,9 +1121,26 @@
        if (mean > worst)
          worst = mean;
      end
@@ -144,7 +225,7 @@ diff -ruN a/tb/tifb_tb.sv b/tb/tifb_tb.sv
    endtask
  
    // RESETS
-@@ -1175,6 +1206,18 @@
+@@ -1175,6 +1280,18 @@
      wait (!ring_busy);
      $display("core reset after ch%0d output cell %0d and input cell %0d", point,
               out_index[point], source_next[point]);
@@ -163,7 +244,7 @@ diff -ruN a/tb/tifb_tb.sv b/tb/tifb_tb.sv
  
      // Cell inputs keep offering a cell through the reset, and L1 inputs stop
      @(negedge clk_core);
-@@ -1206,11 +1249,47 @@
+@@ -1206,11 +1323,47 @@
      settle_after_core_reset();
      for (int c = 0; c < CHANNELS; c++) begin
        ring_read_expect(register_address(c, REG_DROPS), 32'd1);
@@ -212,7 +293,7 @@ diff -ruN a/tb/tifb_tb.sv b/tb/tifb_tb.sv
    endtask
  
    task automatic run_reset_ring();
-@@ -1230,6 +1309,85 @@
+@@ -1230,6 +1383,85 @@
        $display("note: traffic ended before the last ring reset");
      play_script(1'b0);
      finish_case();
@@ -298,7 +379,7 @@ diff -ruN a/tb/tifb_tb.sv b/tb/tifb_tb.sv
    endtask
  
    task automatic run_reset_both();
-@@ -1286,7 +1444,7 @@
+@@ -1286,7 +1518,7 @@
        "resync":   begin first_case = "resync"; pace = PACE_RANDOM; end
        "reconfig": begin first_case = "reconfig"; pace = PACE_RANDOM; end
        "shapes":   begin first_case = "shapes"; pace = PACE_RANDOM; end
@@ -307,7 +388,7 @@ diff -ruN a/tb/tifb_tb.sv b/tb/tifb_tb.sv
        "stalls":   begin first_case = "stalls"; pace = PACE_RANDOM; end
        "reset_core": begin first_case = "reset_a"; second_case = "reset_b"; pace = PACE_RANDOM; end
        "reset_ring": begin first_case = "reset_a"; pace = PACE_RANDOM; end
-@@ -1296,6 +1454,19 @@
+@@ -1296,6 +1528,19 @@
      return 1'b1;
    endfunction
  
@@ -327,9 +408,11 @@ diff -ruN a/tb/tifb_tb.sv b/tb/tifb_tb.sv
    initial begin
      string pace_name;
  
-@@ -1308,6 +1479,9 @@
+@@ -1307,7 +1552,11 @@
+     void'($value$plusargs("case=%s", first_case));
      void'($value$plusargs("rotate=%s", rotations));
      void'($value$plusargs("registers=%d", register_test));
++    void'($value$plusargs("refusals=%d", refusal_test));
      void'($value$plusargs("placement=%d", placement_test));
 +    void'($value$plusargs("t2=%d", type2_test));
 +    if (type2_test && !select_type2_case())
@@ -337,7 +420,14 @@ diff -ruN a/tb/tifb_tb.sv b/tb/tifb_tb.sv
      if ($value$plusargs("pace=%s", pace_name))
        pace = pace_name == "full" ? PACE_FULL : pace_name == "workload" ? PACE_WORKLOAD : PACE_RANDOM;
      seed_streams();
-@@ -1343,12 +1517,11 @@
+@@ -1338,17 +1587,18 @@
+     check_reset_values();
+     if (register_test)
+       check_shadow_registers();
++    if (refusal_test)
++      check_refused_commits();
+ 
+     case (test)
        "reset_core": run_reset_core();
        "reset_ring": run_reset_ring();
        "reset_both": run_reset_both();
