@@ -226,7 +226,8 @@ run                                                  type-2 case             cov
                                                                              ``SUB_SLICES`` write and of a read while sub-slices are output:
                                                                              the register holds the old or the new value, and the new one
                                                                              if the write was answered; core traffic checked in full
-``test=reset_both +registers=1``                     (none)                  as in the base, with ``SUB_SLICES`` in the read-back
+``test=reset_both +registers=1 +refusals=1``         (none)                  as in the base, with ``SUB_SLICES`` in the read-back, after the
+                                                                             refused-commit check (below)
 ==================================================== ======================= ==============================================================
 
 The other four runs are the base runs unchanged. A reset point of
@@ -240,6 +241,34 @@ When the commit that enables it is loaded only at the start of the frame
 before, those cells would reach the input while the PLP is still off and be
 dropped, so the cases ``type_switch`` and ``order_type2`` send such a TI-block
 at the end of its group, as ``restart`` does in the base.
+
+Refused commits
+~~~~~~~~~~~~~~~
+
+The plusarg ``+refusals=1`` adds a check of the geometry rule of the
+interface specification (Commits): a change of FEC length on a PLP that is
+not off must be refused whole, with ``STATUS`` bit 3 set. It needs no case
+file, because the expected reads follow from the rule alone. It runs on idle
+channels after the shadow read-back, where a commit with ``run`` clear is
+loaded within 4 cycles, so every table entry of every channel can be tried in
+about 175 us of simulated time.
+
+Each channel gets a legal frame shape, and every entry is 256-QAM with
+``N_FEC,max`` 1, ``N_FEC`` 0 and base 92, so a normal FEC length ends exactly
+at cell 8,192 and both lengths pass the region check. Even entries are of
+type 1, odd entries of type 2. Entry 0 is enabled first and reads as new.
+Then for each entry p in turn:
+
+- the shadow entry p gets the other FEC length, and the same commit enables
+  entry p + 1 (off) with that FEC length, or for entry 3 disables entry 0;
+- ``STATUS`` must read ``32'h8``, entry p must still read new and the other
+  entry unchanged (off, or new for entry 0);
+- after ``CONTROL.clear`` the commit is repeated with entry p restored, and
+  must load (``STATUS`` 0, the other entry new).
+
+The entries alternate between short and normal, so both directions of the
+change are tried, and each refused value is shown to be legal on its own. A
+core reset with the reset-value check ends the check.
 
 Results on the first final RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -259,18 +288,58 @@ mutants                  28 of 30 over all modules, 20 of 20 in control logic
 
 Two mutants survive. ``rd_ret_data`` of the memory hub without its reset is
 the equivalent one of the base. The other holds the FEC-length term of the PLP
-table's geometry check at zero. The case ``type_switch`` commits a change of
-the FEC length alone on a draining PLP, which must be refused, and the RTL
-still refuses it with the term stuck, so some other term of the check sees
-the same change. That mutant is not answered. The lock check fails on the
-base limits file, which differs from the locked copy, and was not looked
-into here.
+table's geometry check at zero. We first took it that the case
+``type_switch``, which commits a change of the FEC length alone on a draining
+PLP, reached the term and that another term refused the commit as well. That
+was wrong. The mutated netlist shows that the term is stuck for entry 3 of
+channel 0 only, and ``type_switch`` changes the FEC length of entry 0, so no
+run tried it. The refused-commit check answers it (below). The lock check
+fails on the base limits file, which differs from the locked copy, and was
+not looked into here.
 
 Two checks of the first bench version were wrong and were corrected before
 these runs: the ``SUB_SLICES`` ring-reset check took the read-back's answer
 for the cut access, and ``subslices`` read ``PLP_STATE`` of a PLP while its
 TI-block was being read in that frame, where the stored bit depends on how
 far the read has come.
+
+Results with the refused-commit check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran the same command at commit 7b1de16, which adds the check to the
+bench patch and ``+refusals=1`` to the design file, and once before it on
+the same RTL. The draw of mutants is the same in both runs.
+
+========================== ====================== ======================
+check                      before                 with the check
+========================== ====================== ======================
+bench                      12 of 12 runs pass     12 of 12 runs pass
+run ``reset_both``         557 us simulated       732 us simulated
+all runs, wall time        38.8 s                 31.7 s
+``FIGURE cycles_per_cell`` 11.000                 11.000
+lines                      99.1% (1,158 of 1,168) 99.1% (1,158 of 1,168)
+branches                   97.7% (464 of 475)     97.7% (464 of 475)
+mutants, all modules       28 of 30               29 of 30
+mutants, control logic     20 of 20               20 of 20
+========================== ====================== ======================
+
+The wall times depend on the load of the machine, which ran four jobs at
+once, so the two totals differ by more than the check adds.
+
+The survivor is now caught by the run ``test=reset_both,registers=1,refusals=1``.
+Its log shows the commit loaded on channel 0 when entry 3 alone changed its
+FEC length, with entry 0 left draining by it::
+
+  BENCH FAIL read 0010: expected 00000008, got 00000000 (at 226854.7 ns)
+  BENCH FAIL read 0030: expected 00000001, got 00000003 (at 227814.7 ns)
+
+The one mutant left is ``rd_ret_data`` without its reset, and it cannot
+change an output. Outside reset both versions load ``return_data`` at every
+``clk_core`` edge, so they hold the same value from the first edge after the
+release. Until that edge ``track_valid[3]`` is clear, and the frame builder
+takes ``rd_ret_data`` only when ``track_valid[3]`` marks a read granted four
+cycles before. The prover did not decide the mutant within its time, so the
+check lists it as a survivor. The lock check passed in both of our runs.
 
 Reads and in-place reuse
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -107,9 +107,11 @@ sign-off of f960174):
   the RTL patch (`eco/final/rtl.patch` at 17eaddc, applied by
   `make final-src`) and the bench patch passed 12 of 12 runs with
   `FIGURE cycles_per_cell` 11.000, 99.1% lines, 97.7% branches and 28 of 30
-  mutants (20 of 20 control; one survivor in the PLP table's geometry check
-  is not answered) in a scratch run of `signoff/tifb_final.toml`'s function
-  groups, not repeated on main. Synthesis gives 64,312 logic cells (base
+  mutants (20 of 20 control) in a scratch run of `signoff/tifb_final.toml`'s
+  function groups. The bench's refused-commit check (7b1de16) answers the
+  survivor in the PLP table's geometry check, giving 29 of 30 with the same
+  figures otherwise; the one left is equivalent. Neither run was repeated on
+  main. Synthesis gives 64,312 logic cells (base
   60,933), under the 65,000 planned, but the PLP table, reader and frame
   builder grow 12.5%, over the plan's 8%. Its flow and sign-off have not
   run. The
