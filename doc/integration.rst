@@ -9,6 +9,17 @@ and one set of pin positions. The views below are of the base revision's
 routed database, which is not signed off, so they carry the misses listed
 in the sign-off pending list.
 
+Revisions
+---------
+
+The base revision carries common and type-1 PLPs, and the final revision
+adds type-2 PLPs with sub-slicing. Both have the same ports, pin positions,
+outline and supply pins, so one chip floorplan takes either. Software tells
+them apart by bits 15:8 of the ``ID`` register (0 for the base, 1 for the
+final revision), which reads ``0x7F1B0004`` or ``0x7F1B0104`` at
+``PLP_DEPTH`` 4. The final revision's sources are the base's with the
+patches in ``eco/final/`` applied, and its build goes to ``build/final/``.
+
 Placement at the chip level
 ---------------------------
 
@@ -24,6 +35,34 @@ Placement at the chip level
 - Signals use Metal2 to TopMetal1. TopMetal2 is left to the chip, and the
   block's supply pins (VDD, VSS) are on TopMetal1 for a chip grid on
   TopMetal2.
+- The pin file (``tifb_pins.csv``) lists every pin with its direction,
+  layer, edge and centre. By edge:
+
+  ============== ======= =====================================================
+  edge           layer   pins
+  ============== ======= =====================================================
+  west           Metal3  cell and L1 inputs and their ready outputs: channels
+                         0 and 1 level with band W, channel 2 with band N,
+                         channel 3 with band S (272)
+  notch west     Metal3  channel 0 and 1 outputs and their ready inputs (64)
+  notch south    Metal2  channel 2 and 3 outputs and their ready inputs (64)
+  south          Metal2  ring, clocks, resets, ``scan_en``, ``test_mode`` and
+                         the scan chains, in the gap of the bottom macro row
+                         (58)
+  face           TM1     VDD and VSS stripes, 2.2 um wide, each every 100 um
+  ============== ======= =====================================================
+
+Supplies
+--------
+
+VDD and VSS reach the block only on its TopMetal1 stripes, and the chip's
+TopMetal2 grid must land on them. With ideal supplies at every stripe, the
+sign-off of the routed base database of f960174 found a static drop of
+0.18% on VDD and 0.22% on VSS (2.1 and 2.6 mV) for 78.5 mW at the typical
+corner in the sustained workload. The drop that the chip's own grid adds
+comes on top. Both figures are estimates: the SRAMs' power comes from
+their typical-only power tables, and their supply pins are read from the
+abstract.
 
 Clocks and resets
 -----------------
@@ -78,15 +117,22 @@ Hand-off views
 --------------
 
 ``make gds`` streams the layout, and ``make views`` writes the other views
-into ``build/flow/views/`` from the routed database
-(``build/flow/6_final.odb``). Each view is written in an OpenROAD session of
-its own and is checked once before it is kept.
+of both revisions: the base's into ``build/flow/views/`` from
+``build/flow/6_final.odb``, the final revision's into
+``build/final/flow/views/`` from ``build/final/flow/6_final.odb``. Each view
+is written in an OpenROAD session of its own and is checked once before it
+is kept.
+
+Use the slow model and the SPEF for setup and the fast model for hold at
+the chip, with the chip's own OCV derates, and the typical model only for
+power or a quick look. The SDC files give the block's own modes.
 
 ================= ====================================================== ===========================
 file              contents                                               corner
 ================= ====================================================== ===========================
 ``6_final.gds``   layout, in ``build/flow/``                             none
 ``tifb.lef``      abstract: signal pins, supply pins, obstructions       none
+``tifb_pins.csv`` pin name, direction, layer, edge and centre in um      none
 ``tifb.v``        routed netlist, fill cells left out                    none
 ``tifb.spef``     parasitics extracted from the routed wires             all three (one model)
 ``tifb_slow.lib`` timing model, functional mode                          slow_1p08V_125C
