@@ -33,6 +33,13 @@ e2cf075 detailed route, stopped n/a    n/a      n/a    n/a      626     n/a  fir
 309e521 global route            -3.016 -1409.99 -0.179 35       n/a     n/a  frozen outline
 309e521 global route, repaired  -0.813 -54.417  -0.011 n/a      n/a     n/a  frozen outline
 309e521 detailed route, stopped n/a    n/a      n/a    n/a      1,076   n/a  frozen outline
+98f5491 clock tree              -0.005 -0.028   0.050  n/a      n/a     n/a  band N
+98f5491 global route            -2.109 -472.268 -0.195 23       n/a     n/a  band N
+98f5491 global route, repaired  0.005  0.000    -0.015 n/a      n/a     n/a  band N
+2f1f912 detailed route          n/a    n/a      n/a    n/a      67      n/a  band N
+2f1f912 antenna stage           -2.477 -1457.22 -0.192 n/a      1,347   n/a  band N
+3e055cc clock tree (final)      -2.062 -16.503  0.050  n/a      n/a     n/a  final revision
+3e055cc global route (final)    -5.666 -2080.36 -0.329 1,682    n/a     n/a  final revision
 ======= ======================= ====== ======== ====== ======== ======= ==== =====================
 
 The detailed route of 4441f84 left 7,443 router violations. Its hold
@@ -40,6 +47,11 @@ figures are fast-corner slack, and its sign-off TNS counts 1,350 endpoints.
 The global-route rows of e2cf075 use the global route's parasitics and
 start from the tree database of f960174. Its detailed route was stopped in
 iteration 14, and 626 is the count after iteration 13.
+
+The rows of 98f5491 and 2f1f912 are the fourth pass of the base (row D
+lifted), and the antenna-stage row's timing is extracted from its routed
+wires. The rows marked final are the final revision's first pass, stopped
+during the global route's repair.
 
 The rows of 309e521 start from the synthesized netlist of f960174 with the
 frozen outline. Its detailed route was stopped in iteration 16, and 1,076 is

@@ -20,43 +20,61 @@ C and through row D carry the crossbar on Metal4 (green). The placed
 picture with the module colours is in doc/images/layout_placed.png.*
 
 Two revisions share one outline and one pin list: `base`, and `final`,
-which adds type-2 PLPs with sub-slicing as a patch in `eco/final/`. Neither
-is signed off. The base has one routed database with a full sign-off run
-(f960174), which fails on routing, shorts, antennas, slew and timing, all
-listed in `signoff/pending`. At RTL freeze (0363435) the outline was frozen
-at the specification's goal, and a third routed pass in that outline
-(309e521) did not finish detailed routing. The final revision has its
-specification, model, cases and a first RTL patch, and has not been run
-through the flow.
+which adds type-2 PLPs with sub-slicing as a patch in `eco/final/`.
+**Neither revision is signed off.** The last complete sign-off run is of
+the base's first routed database (f960174, old outline), which fails on
+routing, shorts, antennas, slew and timing, all listed in
+`signoff/pending`. A fourth routed pass of the base in the frozen outline
+(98f5491, row D lifted) routed to 67 router violations in 12 iterations,
+but its antenna and ECO stages brought violations back (runs: band N), and
+it has no sign-off run yet. The final revision passes its function
+sign-off groups and has been placed, but its global route overflows (runs:
+final revision, first pass).
 
 ## Targets and results
 
-Figures come from the runs named in the last column. A commit named there
-is the one that the run was made at. "CI" means the CI script run on a
-clean clone of commit 6162f3a (passed, about 15 minutes). "Sign-off" means the complete sign-off run
+Figures come from the runs named in the last column, each made at the
+commit named there. "CI" means the CI script run on a clean clone of commit
+e122d95 (passed, 13 minutes). "Sign-off" means the complete sign-off run
 with `--record` on the database rebuilt at commit f960174, whose flow is
-that of 4441f84 (runs: first routed database). Its figures are in
-`runs/signoff.csv`.
+that of 4441f84 (runs: first routed database); its figures are in
+`runs/signoff.csv`. "Fourth pass" is the base flow at 98f5491 to 2f1f912
+in the frozen outline (runs: band N).
+
+### Base revision
 
 | target (specification) | measured | run |
 |---|---|---|
-| `clk_core` 100.571 MHz, setup at the slow corner, 5% OCV, extracted | -5.785 ns, 1,350 endpoints (placed with the tree: -0.024 ns, estimated) | sign-off; clock tree at 29926f7 |
-| hold at the slow and fast corners, extracted | -0.035 ns slow, -0.263 ns fast (140 endpoints) | sign-off |
+| `clk_core` 100.571 MHz, setup at the slow corner, 5% OCV, extracted | -2.477 ns extracted on the routed database, -1.132 ns after the ECO's sizing (estimates for changed nets); sign-off of f960174: -5.785 ns | fourth pass (ECO stage); sign-off |
+| hold at the slow and fast corners, extracted | +0.038 ns slow, -0.192 ns fast before the ECO, +0.100 ns after its hold repair (estimated); sign-off of f960174: -0.035 / -0.263 ns | fourth pass (ECO stage); sign-off |
 | throughput: one cell per 11 cycles per channel, four channels | 11.000 cycles per cell (worst channel) | bench workload run, CI |
 | read latency, request to output register, at most 7 cycles | 5 cycles, held by an RTL assertion on every read | every bench run |
-| bench, coverage 90% lines and branches | 12 of 12 runs pass; 99.1% lines, 97.6% branches | sign-off bench and coverage, CI |
-| mutants | 29 of 30, 20 of 20 control | sign-off mutants at 946e55e |
+| bench, coverage 90% lines and branches | 12 of 12 runs pass; 99.1% lines, 97.5% branches | CI |
+| mutants | 29 of 30, 20 of 20 control | CI |
 | gate-level simulation, RTL and netlist equivalence | pass (synthesized and final netlists) | sign-off |
-| about 61,000 logic cells base, 65,000 final (estimate, corrected at the first synthesis), PLP_DEPTH 4 to 8 | 60,933 logic cells after synthesis, 84,290 routed (fill aside), at PLP_DEPTH 4 | synthesis at f098ce5 (runs: sizing); own floorplan check on the routed database of f960174 |
-| utilization 48% for the base (52% for the final revision) over the L less the SRAMs | 44.2% placed in the frozen outline; bands S 51.3%, N 51.1%, W 49.6%, notch strip 52.2%. Routed at f960174 (old outline): 51.2%, notch strip 63.8% | own floorplan check, placement at 309e521; routed database of f960174 |
-| outline: 3:2 box, northeast notch 45% by 40%; die box at most 8,755,000 um2 (goal) | 3624.00 x 2415.42 um die, 8,753,482 um2, ratio 1.500, notch 44.9% by 39.9% | own floorplan check, placement at 309e521 |
-| no overflow at the bank-row crossings (review R7) | 35 at global route, band N (band S cleared); 1,178 at f960174 | global route at 309e521 (runs: frozen outline); 29926f7 |
-| SRAM clock about 0.9 ns ahead of the bank-port registers (review R10) | 0.92 to 1.18 ns slow, 0.39 to 0.56 ns fast | clock report at 29926f7 (runs: clock tree) |
-| port registers within the sign-off skew bound | -0.10 to +0.25 ns of the mean, slow; sign-off clocks check passes skew, fails clock slew at 3 pins | clock report at 29926f7; sign-off |
-| static IR drop 3% per rail | pass | sign-off |
-| scan: eight chains by domain | 7 on `clk_core` (1,348 to 1,353 flops), 1 on `clk_ring` (141), all 9,602 scan flops on chains | own floorplan and scan shift checks, CI and the routed database of 4441f84 |
+| about 61,000 logic cells base (estimate, corrected at the first synthesis), PLP_DEPTH 4 to 8 | 60,933 logic cells after synthesis at PLP_DEPTH 4 | synthesis at f098ce5 (runs: sizing), repeated at 98f5491 |
+| utilization 48% over the L less the SRAMs, 60% per band | 44.7% placed; bands S 51.9%, N 52.3%, W 49.5%, notch strip 52.2%. Routed at f960174 (old outline): 51.2%, notch strip 63.8% | own floorplan check, fourth pass placement; routed database of f960174 |
+| outline: 3:2 box, northeast notch 45% by 40%; die box at most 8,755,000 um2 (goal) | 3624.00 x 2415.42 um die, 8,753,482 um2, ratio 1.500, notch 44.9% by 39.9% | own floorplan check, fourth pass |
+| no overflow at the bank-row crossings (review R7) | 23 at global route (35 in the third pass, 1,178 at f960174) | fourth pass; frozen outline; congestion |
+| detailed route converges in about an hour | 67 violations after 12 iterations, 55 min on 9 threads; 1,347 after two antenna rounds; 274 after 16 ECO iterations | fourth pass |
+| SRAM clock about 0.9 ns ahead of the bank-port registers (review R10) | 0.62 (bank 4) to 1.20 ns slow, 0.28 to 0.52 ns fast | clock report at global route, fourth pass |
+| port registers within the sign-off skew bound | -0.29 to +0.39 ns of the mean, slow | clock report at global route, fourth pass |
+| static IR drop 3% per rail | 0.18% VDD, 0.22% VSS (estimate, typical SRAM power) | sign-off |
+| scan: eight chains by domain | 7 on `clk_core` (1,349 to 1,352 flops), 1 on `clk_ring` (141), all 9,602 scan flops on chains | own floorplan and scan shift checks, CI |
 | constraints, crossings, structure | pass in both modes | sign-off |
-| routing, antennas, DRC, LVS | 7,443 router violations left, shorts; 443 antenna nets; LVS 16 shorts; rule deck 100,578 markers, 99.7% of them minimum area | sign-off |
+| routing, antennas, DRC, LVS | sign-off of f960174: 7,443 router violations, 443 antenna nets, LVS 16 shorts, 100,578 rule-deck markers. Fourth pass: 4 antenna nets after repair, router violations above | sign-off; fourth pass |
+
+### Final revision
+
+| target (specification) | measured | run |
+|---|---|---|
+| throughput with type-2 PLPs on all four channels, at most 11.0 cycles per cell | 11.000 | function sign-off groups of `tifb_final`, main at 3e055cc |
+| bench and coverage, 90% lines and branches | 12 of 12 runs pass; 99.1% lines, 97.7% branches | same |
+| mutants | 29 of 30 (the survivor argued equivalent), 20 of 20 control | same |
+| about 65,000 logic cells (estimate) | 64,312; PLP table, reader and frame builder +12.5% against the plan's 8% | synthesis at 3e055cc (runs: final revision, first pass) |
+| utilization 52% over the L less the SRAMs, 60% per band | 47.1% placed; bands S 52.1%, N 56.7%, W 51.9%, notch strip 56.2% | own floorplan check at 3e055cc |
+| same outline, pins and pin order as the base | same scripts and frozen outline; the `[frozen]` check has not run | none |
+| setup, hold, routing, layout sign-off | tree setup -2.062 ns, global-route overflow 1,682; not routed | runs: final revision, first pass |
 
 ## What is closed and open
 
@@ -64,59 +82,34 @@ Closed: specification, reference model and cases, Murphi models of the
 store ordering, full RTL at PLP_DEPTH 4, the top-level bench with mutants and
 coverage, constraints of both modes with their crossings, synthesis,
 floorplan, power grid (static IR drop passes), scan, placement, clock trees
-by band with the SRAM clock lead, and a first routed database with GDS.
+by band with the SRAM clock lead. For the final revision: its
+specification, model, cases, RTL and bench patches, and its function
+sign-off groups.
 
 The block is flat, one level, so there is no separate flat timing across a
 hierarchy and no IR-drop budget shared between levels.
 
-A third pass in the frozen outline (309e521: band S four rows taller, the
-SRAM Metal5 stripe kept 30 um off the pin edge, clock gates copied per
-band) cut global-route overflow to 35, none of it at band S's west mouth,
-and the router's pin-access report shows every pin reachable. Setup after
-repair at global route was -0.813 ns, and detailed routing fell to 1,076
-violations in 15 iterations but was stopped after 3 hours 40 minutes, so
-that pass has no routed database either (runs: frozen outline). The flow
-now has an antenna stage and a scripted post-route ECO stage (`make eco`),
-which have not run yet.
-
-A second pass (commit e2cf075: Metal3 derated 30%, resistance-aware global
-route, repair on the global route) took global route to 122 overflow and
-met setup (+0.006 ns) and hold (+0.050 ns) with the global route's
-parasitics. Its detailed route fell to 626 violations in 13 iterations and
-was then stopped, about two hours in, so it has no routed database and no
-sign-off run yet (runs: first routed database).
-
-Open (each stands in `signoff/pending` with its figure and cause, from the
-sign-off of f960174):
-- global route leaves overflow (R7): 1,178 at f960174, 122 (194 after
-  repair) at e2cf075, 35 at 309e521 in band N. In the sign-off database the
-  nets it detours break slew, capacitance and setup (-5.785 ns);
-- detailed routing does not converge in the hour that the plan allows:
-  7,443 violations left after ten iterations at f960174, 626 after 13 at
-  e2cf075 and 1,076 after 15 at 309e521, each stopped;
-- antenna repair and the post-route ECO (slew, capacitance, setup, hold)
-  are in the flow but have never run on a routed database;
-- the notch strip's density on the routed database of f960174 (63.8%) is
-  above the plan's 60%; at placement in the frozen outline it is 52.2%,
-  not yet checked after routing;
-- the rule deck's minimum-area markers came from the final stage, which
-  extracted parasitics before it wrote the database and so dropped the
-  router's patches (fixed in the flow after f960174);
-- the final revision: the interface specification, review entries F1 to
-  F5, the model with its revision switch and the type-2 cases are done;
-  the RTL patch (`eco/final/rtl.patch` at 17eaddc, applied by
-  `make final-src`) and the bench patch passed 12 of 12 runs with
-  `FIGURE cycles_per_cell` 11.000, 99.1% lines, 97.7% branches and 28 of 30
-  mutants (20 of 20 control) in a scratch run of `signoff/tifb_final.toml`'s
-  function groups. The bench's refused-commit check (7b1de16) answers the
-  survivor in the PLP table's geometry check, giving 29 of 30 with the same
-  figures otherwise; the one left is equivalent. Neither run was repeated on
-  main. Synthesis gives 64,312 logic cells (base
-  60,933), under the 65,000 planned, but the PLP table, reader and frame
-  builder grow 12.5%, over the plan's 8%. Its flow and sign-off have not
-  run. The
-  hand-off views are built by `make views` from the base's routed
-  database, which is not signed off.
+Open:
+- base detailed routing: the fourth pass converged to 67 violations in an
+  hour, most of them Metal4 shorts to the SRAMs' upright supply pins over
+  banks 7 and 11. Each antenna round and the ECO's reroute brought the count
+  back up (1,347 after the antenna stage), because diodes and repair
+  buffers moved cells on routed nets. Next step: a Metal4 routing
+  obstruction over the SRAMs for the router (it leaves global route
+  unchanged: 23 overflow either way) and antenna diodes placed before
+  detailed routing;
+- base setup after routing: -2.477 ns extracted, against +0.005 ns at
+  global route. The ECO's setup repair could only size cells, because the
+  extracted SPEF gives no estimate for new buffers (`makeBufferedNet
+  failed`), and left -1.132 ns;
+- base sign-off of the frozen outline, the rule deck, LVS, the band check
+  after routing and `runs/signoff.csv` for it: not run;
+- final revision: its global route overflows by 1,682 at the channel's east
+  side and its setup misses by 2 ns after the tree on channel 2's
+  write-to-read path, so the read generator's type-2 arithmetic needs a
+  pipeline stage. Detailed routing, its views, sign-off and the `[frozen]`
+  comparison of pins are not done;
+- release 1.0 is not tagged.
 
 ## Tools
 
@@ -133,10 +126,10 @@ SG13G2 kit (`$PDK_ROOT`). `make model` also needs rumur (Debian package).
 | `make model` | the Murphi models of the store ordering (about 2 minutes) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place` | the flow through placement, with timing, congestion and the layout picture |
-| `make views` | the hand-off views from the routed database: LEF abstract, netlist, SPEF, a timing model per corner and the SDC of both modes |
+| `make views` | the hand-off views of both revisions from their routed databases: LEF abstract, pin file, netlist, SPEF, a timing model per corner and the SDC of both modes |
 | `make final-src` | the final revision's sources: copies `rtl/` and `tb/` to `build/final/src` and applies `eco/final/` |
-| `make eco` | the flow through detailed route, antenna repair and the post-route ECO stage |
-| `make signoff` | clock tree, routing, GDS, the full sign-off run and the own checks on the routed database: scan shift, floorplan and utilization, four-state check (about three hours) |
+| `make eco` | the base flow through detailed route, antenna repair and the post-route ECO stage (`ROUTE_THREADS` sets the router's threads, 12 by default) |
+| `make signoff` | both revisions: clock tree, routing, GDS, the full sign-off run and the own checks on each routed database (scan shift, floorplan and utilization, four-state check); `make signoff-base` or `make signoff-final` for one (several hours each) |
 
 Build outputs go to `build/`.
 
