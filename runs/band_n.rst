@@ -86,3 +86,28 @@ of diodes moved cells on routed nets, and the router's restarts did not
 get back to where the first route had stopped. 823 of the 1,347 were again
 Metal4 shorts to the SRAM supply pins, now over the whole east pair of
 rows B and C (x = 2,700 to 3,400 um).
+
+Post-route ECO
+--------------
+
+The ECO stage read the antenna stage's SPEF. Extracted, the routed
+database had a slow setup WNS of -2.477 ns (TNS -1,457 ns, 1,292
+endpoints) against +0.005 ns at global route, slow hold +0.038 ns and fast
+hold -0.192 ns. ``repair_design`` fixed 52 slew, 18 fanout and 77
+capacitance violations (30 buffers). Setup repair could only size cells
+and swap pins: with parasitics read from SPEF there is no estimate for a
+new buffer's nets (``EST-0027``, then ``RSZ-0075 makeBufferedNet failed``
+on every try), and it stopped at -1.132 ns with 896 endpoints. Hold repair
+put in 370 buffers and reached +0.100 ns (estimated). The incremental
+route of 1,831 nets went from 2,761 violations to 274 in 16 iterations,
+the later ones at about five minutes each.
+
+A Metal4 obstruction over every SRAM, put in before global route, left
+the global route exactly as it was (same resources, 23 overflow), so the
+global router already treats Metal4 over the banks as blocked and the
+shorts come from the detailed router leaving its guides. A detailed route
+with that obstruction was started and stopped before its first iteration
+ended, for lack of time, so its effect on the router is not known.
+
+Not done in this pass: the finish stage and GDS after the ECO, sign-off,
+the band check after routing and the clock report after routing.
