@@ -99,8 +99,11 @@ and swap pins: with parasitics read from SPEF there is no estimate for a
 new buffer's nets (``EST-0027``, then ``RSZ-0075 makeBufferedNet failed``
 on every try), and it stopped at -1.132 ns with 896 endpoints. Hold repair
 put in 370 buffers and reached +0.100 ns (estimated). The incremental
-route of 1,831 nets went from 2,761 violations to 274 in 16 iterations,
-the later ones at about five minutes each.
+route of 1,831 nets went from 11,819 violations to 196 in 20 iterations
+(274 after 16, 230 after 17, then 649 and back down), the later ones at
+about five minutes each. Its antenna check then found 7 nets over the
+ratio, and the stage put in 8 diodes and started its second incremental
+route, which was still running at the end of this session.
 
 A Metal4 obstruction over every SRAM, put in before global route, left
 the global route exactly as it was (same resources, 23 overflow), so the
