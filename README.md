@@ -11,7 +11,7 @@ the PLP tables and frame parameters. The block is flat, one level named
 
 ![Routed layout](doc/images/layout_routed.png)
 
-*Routed layout of the database rebuilt at f960174 (flow of 4441f84), drawn
+*Routed layout of the database rebuilt at f960174 (flow of 4441f84, the outline before the freeze), drawn
 from its GDS by `flow/scripts/route_picture.py` (`make routed-picture`):
 SRAMs grey-blue, the block's own wires over them, Metal3 light blue, Metal4
 light green, Metal5 red, TopMetal1 orange. Bands S, N and W are the red
