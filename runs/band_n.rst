@@ -103,7 +103,9 @@ route of 1,831 nets went from 11,819 violations to 196 in 20 iterations
 (274 after 16, 230 after 17, then 649 and back down), the later ones at
 about five minutes each. Its antenna check then found 7 nets over the
 ratio, and the stage put in 8 diodes and started its second incremental
-route, which was still running at the end of this session.
+route, which went from 942 to 309 violations in 16 iterations and was
+still running at the end of this session, so the stage has not yet written
+its database.
 
 A Metal4 obstruction over every SRAM, put in before global route, left
 the global route exactly as it was (same resources, 23 overflow), so the

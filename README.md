@@ -56,7 +56,7 @@ in the frozen outline (runs: band N).
 | utilization 48% over the L less the SRAMs, 60% per band | 44.7% placed; bands S 51.9%, N 52.3%, W 49.5%, notch strip 52.2%. Routed at f960174 (old outline): 51.2%, notch strip 63.8% | own floorplan check, fourth pass placement; routed database of f960174 |
 | outline: 3:2 box, northeast notch 45% by 40%; die box at most 8,755,000 um2 (goal) | 3624.00 x 2415.42 um die, 8,753,482 um2, ratio 1.500, notch 44.9% by 39.9% | own floorplan check, fourth pass |
 | no overflow at the bank-row crossings (review R7) | 23 at global route (35 in the third pass, 1,178 at f960174) | fourth pass; frozen outline; congestion |
-| detailed route converges in about an hour | 67 violations after 12 iterations, 55 min on 9 threads; 1,347 after two antenna rounds; 196 after the ECO's 20 iterations, before its last antenna round | fourth pass |
+| detailed route converges in about an hour | 67 violations after 12 iterations, 55 min on 9 threads; 1,347 after two antenna rounds; 196 after the ECO's 20 iterations, 309 after 16 iterations of its last antenna round's reroute (still running) | fourth pass |
 | SRAM clock about 0.9 ns ahead of the bank-port registers (review R10) | 0.62 (bank 4) to 1.20 ns slow, 0.28 to 0.52 ns fast | clock report at global route, fourth pass |
 | port registers within the sign-off skew bound | -0.29 to +0.39 ns of the mean, slow | clock report at global route, fourth pass |
 | static IR drop 3% per rail | 0.18% VDD, 0.22% VSS (estimate, typical SRAM power) | sign-off |
