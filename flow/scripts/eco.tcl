@@ -1,6 +1,7 @@
 set stage_input $::env(FLOW_BUILD)/11_antenna.odb
 set clock_tree_built 1
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/layer_rc.tcl
 set reports $build/reports
 
 # PARASITICS

@@ -56,6 +56,19 @@ set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.05
 set_global_routing_layer_adjustment TopMetal1 0.0
+source [file dirname [info script]]/layer_rc.tcl
+
+# METAL4 OVER THE BANKS
+# The SRAM's Metal4 supply pins run the full height of the macro, and the
+# grid's Via4 pads on them stand wider than the pins. The global route
+# already counts Metal4 over the banks as full, but the detailed router
+# still ran single wires between the pins and shorted them to the pads. The
+# obstruction leaves the banks' Metal4 to the supplies.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block [$tech findLayer Metal4] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
 
 # GLOBAL ROUTE
 # The route is kept when it overflows, so that the congestion can be looked
@@ -75,9 +88,14 @@ if {$overflows > $overflow_limit} {
 
 # REPAIR ON THE GLOBAL ROUTE
 # Buffers sized for the placement's estimates drive some of the routed bus
-# nets, which are longer. Slew, capacitance and setup are repaired with the
-# global route's parasitics, setup with new buffers as well as sizing, and
-# the nets that legalization moved are routed again. The incremental routes get the first route's iteration limit,
+# nets, which are longer. The global route also takes many nets between
+# bands S and N round the bank rows, up to seven times their straight
+# length, because the bands' horizontal tracks are full. Slew, capacitance
+# and setup are repaired with the global route's parasitics, setup with new
+# buffers as well as sizing and with 0.2 ns of margin for the estimate's
+# error, and the nets that legalization moved are routed again. Setup is
+# repaired in two rounds, because a rerouted net can take a longer way
+# round. The incremental routes get the first route's iteration limit,
 # because with the tool's default of 50 the first did not finish in seven
 # minutes.
 estimate_parasitics -global_routing
@@ -89,13 +107,16 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -resistance_aware -congestion_iterations 20 -allow_congestion \
     -congestion_report_file $reports/congestion_repair_design.rpt
-estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -resistance_aware -congestion_iterations 20 -allow_congestion \
-    -congestion_report_file $reports/congestion_repair_timing.rpt
+foreach round {1 2} {
+    estimate_parasitics -global_routing
+    puts "timing repair round $round\n[corner_summary]"
+    repair_timing -setup -setup_margin 0.2 -repair_tns 100
+    repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -resistance_aware -congestion_iterations 20 -allow_congestion \
+        -congestion_report_file $reports/congestion_repair_timing$round.rpt
+}
 check_placement -verbose
 
 # ANTENNAS
