@@ -46,15 +46,17 @@ global_connect
 # LAYERS
 # TopMetal2 belongs to the chip and carries nothing of the block. Metal2
 # carries the cell pins and is derated most. Metal3 is the bands' only
-# horizontal layer below Metal5, and the buses that turn into the channel at
-# its west mouth need most of it. Metal5 and TopMetal1 are the only layers
-# over the bank rows, where the crossbar crosses them, so they keep nearly
-# their full capacity.
+# horizontal layer below Metal5. With 30% of it held back, the bands west of
+# the channel had no horizontal track left, and the global route sent the
+# nets between bands S and N round rows A and D at up to seven times their
+# length. At 15% and with Metal5 at its full capacity the detours halve,
+# the overflow is zero and the estimated setup miss before repair falls
+# from 4.8 to 0.13 ns.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set_global_routing_layer_adjustment Metal2 0.6
-set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.05
+set_global_routing_layer_adjustment Metal5 0.0
 set_global_routing_layer_adjustment TopMetal1 0.0
 source [file dirname [info script]]/layer_rc.tcl
 
