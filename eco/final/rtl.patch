@@ -480,7 +480,7 @@ diff -ruN a/rtl/tifb_ti_rd_agen.sv b/rtl/tifb_ti_rd_agen.sv
  
    // WORKING CONTEXT
  
-@@ -121,10 +201,13 @@
+@@ -121,10 +201,14 @@
    logic [12:0] work_stride;
    logic [12:0] work_cells;
    logic        work_final;                 // last frame of the interleaving frame
@@ -492,10 +492,11 @@ diff -ruN a/rtl/tifb_ti_rd_agen.sv b/rtl/tifb_ti_rd_agen.sv
 +  logic        work_type2;
 +  logic [12:0] work_share;                 // D
 +  logic [13:0] work_sum;                   // sub-slice accumulator after the next read
++  logic        read_last;                  // the read in flight ends its segment
  
    // RANK STEP
  
-@@ -153,17 +236,33 @@
+@@ -153,17 +237,36 @@
                          : step_addr_wrap[13] ? step_addr_sum[12:0] : step_addr_wrap[12:0];
  
    assign rank_real  = work_cell < work_cells;
@@ -508,6 +509,9 @@ diff -ruN a/rtl/tifb_ti_rd_agen.sv b/rtl/tifb_ti_rd_agen.sv
 +  // SEGMENT END
 +
 +  // A sub-slice ends once the accumulator reaches D, a segment when its PLP's share is read.
++  // Both are decided at the issue and kept in read_last, so the grant, which comes from the
++  // arbitration of all four channels, only selects the next state. The next PLP is loaded in
++  // READER_LOAD, in the cycle after that grant.
 +  logic share_last;
 +  logic sub_last;
 +  logic segment_last;
@@ -517,8 +521,8 @@ diff -ruN a/rtl/tifb_ti_rd_agen.sv b/rtl/tifb_ti_rd_agen.sv
 +  assign share_last   = work_left == 13'd1;
 +  assign sub_last     = work_type2 && (work_sum >= {1'b0, work_share});
 +  assign segment_last = share_last || sub_last;
-+  assign move         = granted && segment_last && next_other;
-+  assign load         = ((reader_state == READER_LOAD) && next_other) || move;
++  assign move         = granted && read_last && next_other;
++  assign load         = (reader_state == READER_LOAD) && next_other;
 +
    // SEQUENCE
  
@@ -530,7 +534,7 @@ diff -ruN a/rtl/tifb_ti_rd_agen.sv b/rtl/tifb_ti_rd_agen.sv
        sum_done        <= 1'b0;
        frame_plp_cells <= '0;
      end else begin
-@@ -172,40 +271,34 @@
+@@ -172,40 +275,34 @@
          READER_IDLE: begin
            if (frame_begin) begin
              reader_state    <= READER_SUM;
@@ -582,16 +586,60 @@ diff -ruN a/rtl/tifb_ti_rd_agen.sv b/rtl/tifb_ti_rd_agen.sv
 -              cur          <= cur + 3'd1;
 -            end
 +          if (move) begin
-+            cur <= next_plp;
++            reader_state <= READER_LOAD;
 +          end else if (granted && share_last) begin
 +            reader_state <= READER_IDLE;
            end
          end
        endcase
-@@ -228,65 +321,70 @@
+@@ -218,75 +315,109 @@
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+-      rd_req  <= 1'b0;
+-      rd_addr <= '0;
++      rd_req    <= 1'b0;
++      rd_addr   <= '0;
++      read_last <= 1'b0;
+     end else if (read_issue) begin
+-      rd_req  <= 1'b1;
+-      rd_addr <= work_base + work_addr;
++      rd_req    <= 1'b1;
++      rd_addr   <= work_base + work_addr;
++      read_last <= segment_last;
+     end else if (rd_gnt) begin
+       rd_req <= 1'b0;
      end
    end
  
++  // SUB-SLICE ACCUMULATOR
++
++  // The accumulator takes each read in the cycle after its issue, from work_sum + N registered
++  // in two halves the cycle before, and adds the low half's carry then. Reads are at least two
++  // cycles apart, so both are settled at the next issue, and no carry runs through more than
++  // half the width in one cycle.
++  logic       read_fresh;                  // first cycle of a request
++  logic [7:0] sum_low;                     // work_sum + N, low half and its carry
++  logic [6:0] sum_high;                    // work_sum + N, high half without that carry
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      read_fresh <= 1'b0;
++      sum_low    <= '0;
++      sum_high   <= '0;
++      work_sum   <= '0;
++    end else begin
++      read_fresh <= read_issue;
++      sum_low    <= {1'b0, work_sum[6:0]} + {1'b0, sub_slices[6:0]};
++      sum_high   <= work_sum[13:7] + sub_slices[13:7];
++      if (load) begin
++        work_sum <= sub_slices;
++      end else if (read_fresh) begin
++        work_sum <= read_last ? sub_slices : {sum_high + {6'd0, sum_low[7]}, sum_low[6:0]};
++      end
++    end
++  end
++
 +  // SUB-SLICE ERROR
 +
 +  // Every sub-slice of a share that is a multiple of N_SUB ends with the accumulator at D,
@@ -600,7 +648,7 @@ diff -ruN a/rtl/tifb_ti_rd_agen.sv b/rtl/tifb_ti_rd_agen.sv
 +    if (!rst_n) begin
 +      subslice_error <= 1'b0;
 +    end else begin
-+      subslice_error <= granted && work_type2 && segment_last && (work_sum != {1'b0, work_share});
++      subslice_error <= read_issue && work_type2 && segment_last && (work_sum != {1'b0, work_share});
 +    end
 +  end
 +
@@ -632,7 +680,6 @@ diff -ruN a/rtl/tifb_ti_rd_agen.sv b/rtl/tifb_ti_rd_agen.sv
 +      work_last   <= '0;
 +      work_type2  <= 1'b0;
 +      work_share  <= '0;
-+      work_sum    <= '0;
        for (int p = 0; p < PLP_DEPTH; p++) begin
 -        ctx_done[p]       <= 1'b1;
 -        ctx_rank[p]       <= '0;
@@ -696,7 +743,7 @@ diff -ruN a/rtl/tifb_ti_rd_agen.sv b/rtl/tifb_ti_rd_agen.sv
          for (int p = 0; p < PLP_DEPTH; p++) begin
            if (cur == p[2:0]) begin
              ctx_rank[p] <= step_rank;
-@@ -298,12 +396,40 @@
+@@ -298,13 +429,39 @@
  
        // the block is read out with the last cell of its last frame
        if (granted) begin
@@ -706,9 +753,9 @@ diff -ruN a/rtl/tifb_ti_rd_agen.sv b/rtl/tifb_ti_rd_agen.sv
 -            ctx_done[p] <= work_final && (work_frame_left == 13'd1);
 +            ctx_left[p] <= work_left - 13'd1;
 +            ctx_done[p] <= work_final && share_last;
-+          end
-+        end
-+      end
+           end
+         end
+       end
 +
 +      if (load) begin
 +        work_cells <= block_cells(look_modulation, look_long, look_blocks);
@@ -716,7 +763,6 @@ diff -ruN a/rtl/tifb_ti_rd_agen.sv b/rtl/tifb_ti_rd_agen.sv
 +        work_last  <= region_last(look_modulation, look_long, look_fec_max_m1);
 +        work_final <= look_final;
 +        work_share <= look_share;
-+        work_sum   <= sub_slices;
 +        for (int p = 0; p < PLP_DEPTH; p++) begin
 +          if (next_plp == p[2:0]) begin
 +            work_rank   <= ctx_rank[p];
@@ -726,16 +772,16 @@ diff -ruN a/rtl/tifb_ti_rd_agen.sv b/rtl/tifb_ti_rd_agen.sv
 +            work_left   <= ctx_left[p];
 +            work_base   <= plp_base[p];
 +            work_type2  <= plp_type2[p];
-           end
-         end
++          end
++        end
 +      end else if (skip || granted) begin
 +        work_rank <= step_rank;
 +        work_cell <= step_cell;
 +        work_addr <= step_addr;
 +        if (granted) begin
 +          work_left <= work_left - 13'd1;
-+          work_sum  <= sub_last ? sub_slices : work_sum + sub_slices;
 +        end
-       end
++      end
      end
    end
+ 
