@@ -446,6 +446,14 @@ D + N, which fits in 15 bits. Nothing is kept per sub-slice beyond the PLP's
 cells left and its reader context. The interval I is the number of cells in
 the first round, and the block does not need it.
 
+The reader decides when it issues a read whether that read ends its
+sub-slice or its share. The bank grant, which depends on the requests of all
+four channels, then only moves the reader on, and the next PLP is loaded in
+the cycle after that grant. Every change of PLP therefore costs the reader
+one cycle, which is small against one read per 11 cycles. The accumulator
+takes each read one cycle after its issue. The read latency of 5 cycles, the
+order of the reads and the layout are unchanged.
+
 Rule breaks
 ~~~~~~~~~~~
 
