@@ -341,6 +341,53 @@ takes ``rd_ret_data`` only when ``track_valid[3]`` marks a read granted four
 cycles before. The prover did not decide the mutant within its time, so the
 check lists it as a survivor. The lock check passed in both of our runs.
 
+Results with the pipelined read generator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit abd580b changes the final RTL patch so that the read generator
+decides a segment's end when it issues the read and loads the next PLP in
+the cycle after the grant, and its sub-slice accumulator takes each read one
+cycle after the issue (interface specification, Sub-slice arithmetic). The
+bench patch is unchanged. We ran the same command on it:
+
+========================== ====================== ======================
+check                      7b1de16                abd580b
+========================== ====================== ======================
+bench                      12 of 12 runs pass     12 of 12 runs pass
+all runs, wall time        31.7 s                 41.7 s
+``FIGURE cycles_per_cell`` 11.000                 11.000
+lines                      99.1% (1,158 of 1,168) 99.2% (1,171 of 1,181)
+branches                   97.7% (464 of 475)     97.7% (469 of 480)
+mutants, all modules       29 of 30               29 of 30
+mutants, control logic     20 of 20               20 of 20
+========================== ====================== ======================
+
+A synthesis ran beside the bench during this run, so the wall times are not
+comparable. The base's function groups, run once at the same commit, still
+give 12 of 12 runs, 11.000 cycles per cell, 99.1% of lines, 97.5% of
+branches and 29 of 30 and 20 of 20 mutants. The survivor is again ``rd_ret_data`` without its reset. No mutant of
+this draw lies in the new registers, so we changed them by hand on a copy of
+the patched RTL and ran the type-2 cases of ``workload``, ``shapes``,
+``drops`` and ``reset_core`` on each:
+
+=============================================== ==========================================
+change                                          result
+=============================================== ==========================================
+the low half's carry is not added at the take   all four fail on an output cell (workload:
+                                                channel 0, cell 2,068)
+``read_last`` keeps the share's end only, so a  all four fail on an output cell
+sub-slice's end never moves the reader
+the accumulator never takes a read              all four fail on an output cell
+``STATUS`` bit 6 is never set                   ``drops`` fails on the read of ``STATUS``
+                                                (``32'h61`` expected, ``32'h21`` read);
+                                                the other three pass
+the unchanged copy                              all four pass
+=============================================== ==========================================
+
+Only ``subslice_limits`` breaks the sub-slice rule, so only ``drops`` sees
+bit 6. These changes were run with the bench outside the sign-off command and
+are not part of its draw.
+
 Reads and in-place reuse
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
