@@ -40,6 +40,8 @@ e2cf075 detailed route, stopped n/a    n/a      n/a    n/a      626     n/a  fir
 2f1f912 antenna stage           -2.477 -1457.22 -0.192 n/a      1,347   n/a  band N
 3e055cc clock tree (final)      -2.062 -16.503  0.050  n/a      n/a     n/a  final revision
 3e055cc global route (final)    -5.666 -2080.36 -0.329 1,682    n/a     n/a  final revision
+8653074 global route            -0.123 -0.431   -0.052 0        n/a     n/a  detours
+8653074 global route, repaired  0.202  0.000    0.051  n/a      n/a     n/a  detours
 ======= ======================= ====== ======== ====== ======== ======= ==== =====================
 
 The detailed route of 4441f84 left 7,443 router violations. Its hold
