@@ -72,15 +72,17 @@ dict for {name net} $touched {
 }
 puts "cells changed by the ECO: [expr {[llength [$block getInsts]] - [llength $locked]}], nets rerouted: [dict size $touched]"
 global_route -end_incremental -resistance_aware -congestion_iterations 20 -allow_congestion
+# The router stops after 12 iterations, about an hour, so that the stage
+# ends within a session, and what it leaves is reported.
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 20 -verbose 1
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 12 -verbose 1
 
 # ANTENNAS AFTER THE ECO
 # Rerouted long nets can break the ratio again: one more round of diodes
 # and an incremental route.
 if {[check_antennas -report_file $reports/antenna_eco.txt] > 0} {
     repair_antennas -iterations 5 -ratio_margin 10
-    detailed_route -output_drc $reports/eco_antenna_drc.rpt -droute_end_iter 20 -verbose 1
+    detailed_route -output_drc $reports/eco_antenna_drc.rpt -droute_end_iter 8 -verbose 1
     check_antennas -report_file $reports/antenna_eco2.txt
 }
 
