@@ -142,3 +142,33 @@ extracted -2.477 ns as met.
 The clock at the registers arrives between 1.464 and 3.325 ns (slow), the
 port registers sit -0.300 to +0.418 ns about the mean, and the SRAM clocks
 lead the bank-port registers by 1.07 to 1.15 ns at the slow corner.
+
+Fifth pass: detailed route
+--------------------------
+
+The router (9 threads, started at 22:53) had pin access for every pin
+(``stdCellPinNoAp`` and ``macroNoAp`` both 0) but did not converge::
+
+    iteration    0       1       2       3      4      5      6
+    fifth        59,978  21,806  22,111  8,381  7,025  6,287  5,736
+    fourth       71,259  16,843  15,119  2,505  1,528  1,133  825
+    iteration    7       8       9       10     11
+    fifth        5,541   5,349   4,930   4,218  3,864
+    fourth       608     373     287     153    81
+
+Its iterations took 7 to 15 minutes, and the last one (iteration 12) more
+than 70. The final revision's router, with the same settings on 6 threads,
+stood at 5,795 after iteration 11. The router writes its report only when
+it stops, and the stage had not stopped when this record was written, so
+where the violations sit is not known yet. Two changes against the fourth
+pass can cause it, and neither has been tried alone in the router: Metal3
+held back 15% instead of 30%, which puts more wires on the bands' only
+horizontal layer below Metal5, and the Metal4 obstruction over the whole
+of each SRAM, which also takes Metal4 over the pin edge from the router's
+pin escapes.
+
+Not done in this pass: the antenna and ECO stages, GDS and sign-off. The
+trade between detours (timing) and the router's room (convergence) is
+open. The next step is to read the router's report by region, then route
+once with the obstruction kept clear of a strip along each pin edge and
+once with Metal3 at 30% but the fitted layer values and Metal5 at 0%.

@@ -63,3 +63,11 @@ hold WNS after repair, slow / fast       (stopped)        +0.134 / +0.051 ns
 The first pass used the platform's layer values and Metal3 derated 30%,
 the second the fitted values and 15%, so the global-route rows compare
 both changes together.
+
+The detailed route (6 threads, pin access complete) went 63,473, 23,883,
+23,581, 9,601, 8,389, 7,989, 7,508, 7,046, 6,788, 6,609, 6,139 and 5,795
+over iterations 0 to 11, and was still running at the end of the session,
+like the base's fifth pass (run record: detours round the bank rows).
+
+Not done: antennas, ECO, GDS, views, layout sign-off and the ``[frozen]``
+comparison of pins.

@@ -24,12 +24,18 @@ which adds type-2 PLPs with sub-slicing as a patch in `eco/final/`.
 **Neither revision is signed off.** The last complete sign-off run is of
 the base's first routed database (f960174, old outline), which fails on
 routing, shorts, antennas, slew and timing, all listed in
-`signoff/pending`. A fourth routed pass of the base in the frozen outline
-(98f5491, row D lifted) routed to 67 router violations in 12 iterations,
-but its antenna and ECO stages brought violations back (runs: band N), and
-it has no sign-off run yet. The final revision passes its function
-sign-off groups and has been placed, but its global route overflows (runs:
-final revision, first pass).
+`signoff/pending`. The fifth routed pass of the base (8653074) found why
+the routed database missed setup by 2.5 ns while the global route met it:
+the global route took the nets between bands S and N round the bank rows
+(up to seven times their length), and the platform's layer values read
+Metal5 at less than half its extracted capacitance (runs: detours round the
+bank rows). With fitted layer values and less derating of Metal3, global
+route has no overflow and meets setup (+0.202 ns) and hold (+0.146 ns
+slow, +0.051 ns fast) after repair, but its detailed route no longer
+converges (3,864 violations after 12 iterations in 3 h on 9 threads, stage still running at the end of the session).
+The final revision, with a pipelined read generator, reaches the same
+point at global route (overflow 0, +0.203 ns); its detailed route is
+running. Neither revision has a sign-off run of the frozen outline.
 
 ## Targets and results
 
@@ -39,14 +45,16 @@ e122d95 (passed, 13 minutes). "Sign-off" means the complete sign-off run
 with `--record` on the database rebuilt at commit f960174, whose flow is
 that of 4441f84 (runs: first routed database); its figures are in
 `runs/signoff.csv`. "Fourth pass" is the base flow at 98f5491 to 2f1f912
-in the frozen outline (runs: band N).
+in the frozen outline (runs: band N). "Fifth pass" is the base flow at
+8653074 from the fourth pass's tree database (runs: detours round the bank
+rows).
 
 ### Base revision
 
 | target (specification) | measured | run |
 |---|---|---|
-| `clk_core` 100.571 MHz, setup at the slow corner, 5% OCV, extracted | -2.477 ns extracted on the routed database, -1.132 ns after the ECO's sizing (estimates for changed nets); sign-off of f960174: -5.785 ns | fourth pass (ECO stage); sign-off |
-| hold at the slow and fast corners, extracted | +0.038 ns slow, -0.192 ns fast before the ECO, +0.100 ns after its hold repair (estimated); sign-off of f960174: -0.035 / -0.263 ns | fourth pass (ECO stage); sign-off |
+| `clk_core` 100.571 MHz, setup at the slow corner, 5% OCV, extracted | fifth pass: +0.202 ns at global route after repair (fitted layer values), not yet extracted. Fourth pass: -2.477 ns extracted, -1.132 ns after the ECO's sizing; sign-off of f960174: -5.785 ns | fifth pass (global route); fourth pass (ECO stage); sign-off |
+| hold at the slow and fast corners, extracted | fifth pass: +0.146 ns slow, +0.051 ns fast at global route after repair. Fourth pass: +0.038 / -0.192 ns extracted; sign-off of f960174: -0.035 / -0.263 ns | fifth pass (global route); fourth pass (ECO stage); sign-off |
 | throughput: one cell per 11 cycles per channel, four channels | 11.000 cycles per cell (worst channel) | bench workload run, CI |
 | read latency, request to output register, at most 7 cycles | 5 cycles, held by an RTL assertion on every read | every bench run |
 | bench, coverage 90% lines and branches | 12 of 12 runs pass; 99.1% lines, 97.5% branches | CI |
@@ -55,10 +63,10 @@ in the frozen outline (runs: band N).
 | about 61,000 logic cells base (estimate, corrected at the first synthesis), PLP_DEPTH 4 to 8 | 60,933 logic cells after synthesis at PLP_DEPTH 4 | synthesis at f098ce5 (runs: sizing), repeated at 98f5491 |
 | utilization 48% over the L less the SRAMs, 60% per band | 44.7% placed; bands S 51.9%, N 52.3%, W 49.5%, notch strip 52.2%. Routed at f960174 (old outline): 51.2%, notch strip 63.8% | own floorplan check, fourth pass placement; routed database of f960174 |
 | outline: 3:2 box, northeast notch 45% by 40%; die box at most 8,755,000 um2 (goal) | 3624.00 x 2415.42 um die, 8,753,482 um2, ratio 1.500, notch 44.9% by 39.9% | own floorplan check, fourth pass |
-| no overflow at the bank-row crossings (review R7) | 23 at global route (35 in the third pass, 1,178 at f960174) | fourth pass; frozen outline; congestion |
+| no overflow at the bank-row crossings (review R7) | 0 at global route, with detours up to 3.2 mm for a 1.1 mm net left (23 in the fourth pass with 7 mm detours, 1,178 at f960174) | fifth pass; fourth pass; congestion |
 | detailed route converges in about an hour | 67 violations after 12 iterations, 55 min on 9 threads; 1,347 after two antenna rounds; 196 after the ECO's 20 iterations, 309 after 16 iterations of its last antenna round's reroute (still running) | fourth pass |
-| SRAM clock about 0.9 ns ahead of the bank-port registers (review R10) | 0.62 (bank 4) to 1.20 ns slow, 0.28 to 0.52 ns fast | clock report at global route, fourth pass |
-| port registers within the sign-off skew bound | -0.29 to +0.39 ns of the mean, slow | clock report at global route, fourth pass |
+| SRAM clock about 0.9 ns ahead of the bank-port registers (review R10) | 0.64 (bank 4) to 1.25 ns slow, 0.28 to 0.49 ns fast | clock report at global route, fifth pass |
+| port registers within the sign-off skew bound | -0.30 to +0.42 ns of the mean, slow | clock report at global route, fifth pass |
 | static IR drop 3% per rail | 0.18% VDD, 0.22% VSS (estimate, typical SRAM power) | sign-off |
 | scan: eight chains by domain | 7 on `clk_core` (1,349 to 1,352 flops), 1 on `clk_ring` (141), all 9,602 scan flops on chains | own floorplan and scan shift checks, CI |
 | constraints, crossings, structure | pass in both modes | sign-off |
@@ -68,13 +76,13 @@ in the frozen outline (runs: band N).
 
 | target (specification) | measured | run |
 |---|---|---|
-| throughput with type-2 PLPs on all four channels, at most 11.0 cycles per cell | 11.000 | function sign-off groups of `tifb_final`, main at 3e055cc |
-| bench and coverage, 90% lines and branches | 12 of 12 runs pass; 99.1% lines, 97.7% branches | same |
+| throughput with type-2 PLPs on all four channels, at most 11.0 cycles per cell | 11.000 | function sign-off groups of `tifb_final` on the pipelined read generator (abd580b, runs: final revision, second pass) |
+| bench and coverage, 90% lines and branches | 12 of 12 runs pass; 99.2% lines, 97.7% branches | same |
 | mutants | 29 of 30 (the survivor argued equivalent), 20 of 20 control | same |
-| about 65,000 logic cells (estimate) | 64,312; PLP table, reader and frame builder +12.5% against the plan's 8% | synthesis at 3e055cc (runs: final revision, first pass) |
-| utilization 52% over the L less the SRAMs, 60% per band | 47.1% placed; bands S 52.1%, N 56.7%, W 51.9%, notch strip 56.2% | own floorplan check at 3e055cc |
+| about 65,000 logic cells (estimate) | 64,126 (64,312 before the read generator's pipeline stage); PLP table, reader and frame builder +12.5% against the plan's 8% at 3e055cc | synthesis at a97e705 (runs: final revision, second pass) |
+| utilization 52% over the L less the SRAMs, 60% per band | 46.2% placed; bands S 53.2%, N 55.0%, W 50.8%, notch strip 53.4% | own floorplan check on the placement of a97e705 |
 | same outline, pins and pin order as the base | same scripts and frozen outline; the `[frozen]` check has not run | none |
-| setup, hold, routing, layout sign-off | tree setup -2.062 ns, global-route overflow 1,682; not routed | runs: final revision, first pass |
+| setup, hold, routing, layout sign-off | tree setup -0.009 ns; global route: overflow 0, setup +0.203 ns, hold +0.134 ns slow and +0.051 ns fast after repair; detailed route running at the end of the session, no sign-off | runs: final revision, second pass (a97e705 to 12af9a9) |
 
 ## What is closed and open
 
@@ -83,32 +91,28 @@ store ordering, full RTL at PLP_DEPTH 4, the top-level bench with mutants and
 coverage, constraints of both modes with their crossings, synthesis,
 floorplan, power grid (static IR drop passes), scan, placement, clock trees
 by band with the SRAM clock lead. For the final revision: its
-specification, model, cases, RTL and bench patches, and its function
-sign-off groups.
+specification, model, cases, RTL (with the pipelined read generator) and bench patches, and its function
+sign-off groups. Global route of both revisions: no overflow, setup and hold met on the fitted layer values.
 
 The block is flat, one level, so there is no separate flat timing across a
 hierarchy and no IR-drop budget shared between levels.
 
 Open:
-- base detailed routing: the fourth pass converged to 67 violations in an
-  hour, most of them Metal4 shorts to the SRAMs' upright supply pins over
-  banks 7 and 11. Each antenna round and the ECO's reroute brought the count
-  back up (1,347 after the antenna stage), because diodes and repair
-  buffers moved cells on routed nets. Next step: a Metal4 routing
-  obstruction over the SRAMs for the router (it leaves global route
-  unchanged: 23 overflow either way) and antenna diodes placed before
-  detailed routing;
-- base setup after routing: -2.477 ns extracted, against +0.005 ns at
-  global route. The ECO's setup repair could only size cells, because the
-  extracted SPEF gives no estimate for new buffers (`makeBufferedNet
-  failed`), and left -1.132 ns;
-- base sign-off of the frozen outline, the rule deck, LVS, the band check
-  after routing and `runs/signoff.csv` for it: not run;
-- final revision: its global route overflows by 1,682 at the channel's east
-  side and its setup misses by 2 ns after the tree on channel 2's
-  write-to-read path, so the read generator's type-2 arithmetic needs a
-  pipeline stage. Detailed routing, its views, sign-off and the `[frozen]`
-  comparison of pins are not done;
+- base and final detailed routing: with the fifth pass's global-route
+  settings (Metal3 derated 15%, Metal4 obstructed over the SRAMs) the
+  router does not converge (3,864 violations after 12 iterations on the
+  base, 5,795 on the final), where the fourth pass's settings gave 67 but
+  left nets detoured round the bank rows and 2.5 ns of extracted setup
+  miss. Which of the two changes costs the router is not yet known (runs:
+  detours round the bank rows);
+- the remaining detours (up to 3.2 mm for a 1.1 mm net) come from full
+  horizontal tracks in bands S and N west of the channel (review R7);
+- antennas, post-route ECO, GDS and sign-off of the frozen outline for
+  both revisions, the rule deck, LVS, the band check after routing and
+  `runs/signoff.csv` for it: not run. `signoff/pending` still holds the
+  figures of f960174;
+- views of both revisions and the final's `[frozen]` comparison of pins
+  need the routed databases;
 - release 1.0 is not tagged.
 
 ## Tools
