@@ -156,19 +156,36 @@ The router (9 threads, started at 22:53) had pin access for every pin
     fifth        5,541   5,349   4,930   4,218  3,864
     fourth       608     373     287     153    81
 
-Its iterations took 7 to 15 minutes, and the last one (iteration 12) more
-than 70. The final revision's router, with the same settings on 6 threads,
-stood at 5,795 after iteration 11. The router writes its report only when
-it stops, and the stage had not stopped when this record was written, so
-where the violations sit is not known yet. Two changes against the fourth
-pass can cause it, and neither has been tried alone in the router: Metal3
-held back 15% instead of 30%, which puts more wires on the bands' only
-horizontal layer below Metal5, and the Metal4 obstruction over the whole
-of each SRAM, which also takes Metal4 over the pin edge from the router's
-pin escapes.
+Its iterations took 7 to 15 minutes, and the last one (iteration 12)
+75; the stage ended after 13,457 s with 3,661 violations and saved its
+database. The final revision's router, with the same settings on 6
+threads, stood at 5,795 after iteration 11.
+
+The router's report puts 3,482 of the 3,661 over rows B and C, 174 north
+of band N and 5 in the bands:
+
+======================== ======
+type and layer           count
+======================== ======
+spacing, TopMetal1       1,572
+short, Metal5            1,194
+short, TopMetal1         478
+short, Metal4            187
+spacing, Metal5          186
+others (TopVia1, Via4)   44
+======================== ======
+
+The worst 200 um squares are over the east pair of rows B and C (x = 2,800
+to 3,200 um, 239 to 305 each) and over the west pair at x = 1,200 um. 383
+involve the supply nets. So the bands, where Metal3 lost its derating, are
+clean, and the router fails where the nets that no longer detour now cross
+the banks on TopMetal1 and Metal5. TopMetal1's tracks are 2.28 um apart,
+while its minimum width and spacing (1.64 um each) need 3.28 um, so the
+global route's three tracks per gcell promise half as much again as the
+router can draw, and Metal5 over the banks also carries the SRAM grid.
 
 Not done in this pass: the antenna and ECO stages, GDS and sign-off. The
 trade between detours (timing) and the router's room (convergence) is
-open. The next step is to read the router's report by region, then route
-once with the obstruction kept clear of a strip along each pin edge and
-once with Metal3 at 30% but the fitted layer values and Metal5 at 0%.
+open. The next step is a global route that derates TopMetal1 by about 30%
+(2.28 against 3.28 um) and keeps Metal5's 5% over the banks, judged at
+global route for detours and timing before the router is started.

@@ -42,7 +42,7 @@ e2cf075 detailed route, stopped n/a    n/a      n/a    n/a      626     n/a  fir
 3e055cc global route (final)    -5.666 -2080.36 -0.329 1,682    n/a     n/a  final revision
 8653074 global route            -0.123 -0.431   -0.052 0        n/a     n/a  detours
 8653074 global route, repaired  0.202  0.000    0.051  n/a      n/a     n/a  detours
-8653074 detailed route, it. 11  n/a    n/a      n/a    n/a      3,864   n/a  detours
+8653074 detailed route          n/a    n/a      n/a    n/a      3,661   n/a  detours
 a97e705 clock tree (final)      -0.009 -0.009   0.050  n/a      n/a     n/a  final revision, 2nd
 a97e705 global route (final)    -0.182 -2.051   -0.148 0        n/a     n/a  final revision, 2nd
 a97e705 global route, repaired  0.203  0.000    0.051  n/a      n/a     n/a  final revision, 2nd

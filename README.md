@@ -32,7 +32,7 @@ Metal5 at less than half its extracted capacitance (runs: detours round the
 bank rows). With fitted layer values and less derating of Metal3, global
 route has no overflow and meets setup (+0.202 ns) and hold (+0.146 ns
 slow, +0.051 ns fast) after repair, but its detailed route no longer
-converges (3,864 violations after 12 iterations in 3 h on 9 threads, stage still running at the end of the session).
+converges (3,661 violations after 13 iterations in 3 h 44 min on 9 threads, 3,482 of them TopMetal1 and Metal5 over rows B and C, where TopMetal1's track pitch of 2.28 um is below its width plus spacing of 3.28 um).
 The final revision, with a pipelined read generator, reaches the same
 point at global route (overflow 0, +0.203 ns); its detailed route is
 running. Neither revision has a sign-off run of the frozen outline.
@@ -100,11 +100,13 @@ hierarchy and no IR-drop budget shared between levels.
 Open:
 - base and final detailed routing: with the fifth pass's global-route
   settings (Metal3 derated 15%, Metal4 obstructed over the SRAMs) the
-  router does not converge (3,864 violations after 12 iterations on the
-  base, 5,795 on the final), where the fourth pass's settings gave 67 but
-  left nets detoured round the bank rows and 2.5 ns of extracted setup
-  miss. Which of the two changes costs the router is not yet known (runs:
-  detours round the bank rows);
+  router does not converge (3,661 violations after 13 iterations on the
+  base, 5,795 after 12 on the final), where the fourth pass's settings
+  gave 67 but left nets detoured round the bank rows and 2.5 ns of
+  extracted setup miss. The base's violations sit over rows B and C on
+  TopMetal1 and Metal5, whose global-route capacity is overstated; next
+  step: derate TopMetal1 about 30% and keep Metal5 at 5% (runs: detours
+  round the bank rows);
 - the remaining detours (up to 3.2 mm for a 1.1 mm net) come from full
   horizontal tracks in bands S and N west of the channel (review R7);
 - antennas, post-route ECO, GDS and sign-off of the frozen outline for
