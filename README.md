@@ -41,7 +41,7 @@ running. Neither revision has a sign-off run of the frozen outline.
 
 Figures come from the runs named in the last column, each made at the
 commit named there. "CI" means the CI script run on a clean clone of commit
-e122d95 (passed, 13 minutes). "Sign-off" means the complete sign-off run
+ea9c814 (passed, about 20 minutes, beside two router runs). "Sign-off" means the complete sign-off run
 with `--record` on the database rebuilt at commit f960174, whose flow is
 that of 4441f84 (runs: first routed database); its figures are in
 `runs/signoff.csv`. "Fourth pass" is the base flow at 98f5491 to 2f1f912
