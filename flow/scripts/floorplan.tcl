@@ -92,11 +92,16 @@ close $report
 
 # TRACKS
 # One pitch of 0.48 um across and 0.42 um up on Metal1 to Metal5 keeps the
-# tracks on the cells' grid.
+# tracks on the cells' grid. TopMetal1's wires are 1.64 um wide with 1.64 um
+# spacing, so its tracks stand 3.28 um apart: at the technology's pitch of
+# 2.28 um two wires on neighbouring tracks break the spacing rule, global
+# routing counted half as many tracks again as the layer holds, and the
+# detailed router ended the fifth pass with 1,571 TopMetal1 spacing and
+# 478 short violations over rows B and C.
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
-make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
