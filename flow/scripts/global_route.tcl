@@ -60,6 +60,39 @@ set_global_routing_layer_adjustment Metal5 0.0
 set_global_routing_layer_adjustment TopMetal1 0.0
 source [file dirname [info script]]/layer_rc.tcl
 
+# TOPMETAL1 FOR THE GLOBAL ROUTE
+# Over the banks TopMetal1 is the only upright layer. The global router's
+# cost of an edge rises steeply as its free tracks fall, so with the
+# floorplan's TopMetal1 tracks (3.28 um apart, two to a 7.2 um gcell) it
+# left the layer over the banks empty and sent the nets between bands S
+# and N through the channel, up to six times their half perimeter: setup
+# -5.5 ns before repair and -0.70 ns after an hour of it (final revision).
+# With three tracks to a gcell it used one of them in most gcells over the
+# banks (fifth pass), within the layer's real capacity. The global route is
+# therefore made on tracks 2.28 um apart (the technology's pitch), and the
+# floorplan's tracks are put back before the database is written, so that
+# the detailed router draws on tracks that keep the spacing rule.
+set tm1_layer [$tech findLayer TopMetal1]
+set tm1_grid [$block findTrackGrid $tm1_layer]
+set tm1_patterns {}
+for {set i 0} {$i < [$tm1_grid getNumGridPatternsX]} {incr i} {
+    lappend tm1_patterns x [$tm1_grid getGridPatternX $i]
+}
+for {set i 0} {$i < [$tm1_grid getNumGridPatternsY]} {incr i} {
+    lappend tm1_patterns y [$tm1_grid getGridPatternY $i]
+}
+odb::dbTrackGrid_destroy $tm1_grid
+set tm1_pitch [expr {[$tm1_layer getPitch] / double([$tech getDbUnitsPerMicron])}]
+set tm1_offset [expr {[$tm1_layer getOffset] / double([$tech getDbUnitsPerMicron])}]
+make_tracks TopMetal1 -x_offset $tm1_offset -x_pitch $tm1_pitch -y_offset $tm1_offset -y_pitch $tm1_pitch
+proc restore_tm1_tracks {} {
+    odb::dbTrackGrid_destroy [$::block findTrackGrid $::tm1_layer]
+    set grid [odb::dbTrackGrid_create $::block $::tm1_layer]
+    foreach {axis pattern} $::tm1_patterns {
+        if {$axis eq "x"} { $grid addGridPatternX {*}$pattern } else { $grid addGridPatternY {*}$pattern }
+    }
+}
+
 # METAL4 OVER THE BANKS
 # The SRAM's Metal4 supply pins run the full height of the macro, and the
 # grid's Via4 pads on them stand wider than the pins. The global route
@@ -134,5 +167,7 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 > $repo
 set clock_report $reports/clock_groute.txt
 source [file dirname [info script]]/clock_report.tcl
 
+restore_tm1_tracks
+puts "TopMetal1 tracks for detailed routing: [llength [[$block findTrackGrid $tm1_layer] getGridX]] upright"
 write_db $build/9_groute.odb.tmp
 file rename -force $build/9_groute.odb.tmp $build/9_groute.odb
