@@ -34,7 +34,22 @@ while {$round < 2} {
     if {$antennas == 0 && $violations == 0} break
     incr round
     if {$antennas > 0} {
+        # The diodes' legalization moved routed cells in the fourth pass,
+        # and the router's restarts then ended with 1,347 violations where
+        # the first route had left 67. Every placed cell is locked while
+        # the diodes go in, so that only the diodes take free sites.
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
         repair_antennas -iterations 5 -ratio_margin 10
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        check_placement -verbose
     }
     set drc_report $reports/antenna_drc$round.rpt
     detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1
