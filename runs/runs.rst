@@ -47,7 +47,24 @@ a97e705 clock tree (final)      -0.009 -0.009   0.050  n/a      n/a     n/a  fin
 a97e705 global route (final)    -0.182 -2.051   -0.148 0        n/a     n/a  final revision, 2nd
 a97e705 global route, repaired  0.203  0.000    0.051  n/a      n/a     n/a  final revision, 2nd
 a97e705 detailed route (final)  n/a    n/a      n/a    n/a      5,795   n/a  final revision, 2nd
+774cc5d clock tree              -0.094 -0.249   0.050  n/a      n/a     n/a  TopMetal1 tracks
+774cc5d global route            -5.505 -3002.27 -0.194 153      n/a     n/a  TopMetal1 tracks
+774cc5d clock tree (final)      -0.003 -0.005   0.050  n/a      n/a     n/a  TopMetal1 tracks
+774cc5d global route (final)    -6.639 -2283.29 -1.046 93       n/a     n/a  TopMetal1 tracks
+774cc5d global route, repaired  -0.701 -10.338  0.028  n/a      n/a     n/a  TopMetal1 tracks
+0a767d7 global route            -0.139 -1.239   -0.132 0        n/a     n/a  TopMetal1 tracks
+0a767d7 global route, repaired  0.214  0.000    0.050  n/a      n/a     n/a  TopMetal1 tracks
+0a767d7 detailed route          n/a    n/a      n/a    n/a      890     n/a  TopMetal1 tracks
+0a767d7 global route (final)    -0.142 -2.459   -0.107 0        n/a     n/a  TopMetal1 tracks
+0a767d7 global route, repaired  0.092  0.000    0.050  n/a      n/a     n/a  TopMetal1 tracks
+0a767d7 detailed route (final)  n/a    n/a      n/a    n/a      1,162   n/a  TopMetal1 tracks
 ======= ======================= ====== ======== ====== ======== ======= ==== =====================
+
+The rows of 774cc5d and 0a767d7 are the base's sixth pass and the final
+revision's third (runs: TopMetal1 tracks). The final's repaired row at
+774cc5d is the final revision's; the base's global route there was stopped
+in its repair. The clock-tree rows are from 774cc5d's placement, which
+0a767d7 reuses.
 
 The detailed route of 4441f84 left 7,443 router violations. Its hold
 figures are fast-corner slack, and its sign-off TNS counts 1,350 endpoints.

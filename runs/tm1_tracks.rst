@@ -1,0 +1,129 @@
+TopMetal1 tracks and the sixth routed pass
+==========================================
+
+Sixth pass of the base (774cc5d onward) and the final revision's third
+pass, from the fifth pass's router report. Times are slow-corner slack in
+ns with 5% OCV, on the global route's parasitics with the fitted layer
+values.
+
+Cause
+-----
+
+Of the fifth pass's 3,661 router violations, 2,050 are on TopMetal1 and
+1,380 on Metal5, nearly all over rows B and C (runs: detours round the
+bank rows). The router's report lists the TopMetal1 spacing markers as
+0.64 um wide between wires 2.28 um apart, on neighbouring tracks: the
+technology gives TopMetal1 a pitch of 2.28 um, but a width of 1.64 um
+and a spacing of 1.64 um, so two wires need 3.28 um. The floorplan took
+the technology's pitch. The router then drew wires on neighbouring tracks
+and could not clear the markers, and the Metal5 shorts lie beside the
+same wires' TopVia1 pads (0.62 um on Metal5 tracks 0.42 um apart). Global
+route, for its part, counted 1.44 times the tracks that the layer holds.
+
+First fix: legal tracks for both routers (774cc5d)
+--------------------------------------------------
+
+The floorplan now makes TopMetal1 tracks 3.28 um apart. Global routing
+then sees two TopMetal1 tracks in a 7.2 um gcell instead of three. Over
+the banks TopMetal1 is the only upright layer (Metal2 to Metal4 are the
+SRAM's and the Metal4 obstruction's), and the router, whose edge cost
+rises steeply as free tracks fall, left it empty there: in a column of
+gcells at x = 1,000 um over rows B and C, 0 of 2 tracks used against 1 of
+3 in the fifth pass. The nets between bands S and N went round through
+the channel again, up to six times their half perimeter (net36647:
+1,065 um half perimeter, 6,660 um of guides, 4,378 um of them Metal5;
+606 nets with more than twice their half perimeter plus 500 um).
+
+=============================== ======== ========
+figure                           base     final
+=============================== ======== ========
+overflow                         153      93
+setup before repair              -5.505   -6.639
+setup after the design repair    -2.177   -1.798
+setup after two repair rounds    stopped  -0.701
+hold after repair, slow / fast   stopped  0.120 / 0.028
+global-route stage time          stopped  3,448 s
+=============================== ======== ========
+
+The base's run was stopped in its first timing repair round, after
+about 40 minutes.
+
+Second fix: global route on the technology's pitch (this pass)
+--------------------------------------------------------------
+
+The global-route stage makes its route on tracks at the technology's
+pitch (2.28 um, three to a gcell), which the global router uses as in
+the fifth pass, and puts the floorplan's 3.28 um tracks back before the
+database is written, so that the detailed router draws only on tracks
+that keep the spacing rule. Where the global route put three wires in a
+gcell over the banks (1,892 of 80,314 gcells over the banks in the fifth
+pass, 45 with four), the router has to move one to a neighbouring gcell.
+
+============================== ============== ============== ==============
+figure                          fifth pass     base, sixth    final, third
+============================== ============== ============== ==============
+commit                          8653074        0a767d7        0a767d7
+overflow (3D total)             0              0              0
+2D cells over capacity by one   28             112            87
+setup before repair             -0.123         -0.139         -0.142
+setup after repair              +0.202         +0.214         +0.092
+hold after repair, slow / fast  0.146 / 0.051  0.126 / 0.050  0.163 / 0.050
+stage time                      701 s          642 s          450 s
+============================== ============== ============== ==============
+
+The congestion report lists the gcells whose summed capacity is exceeded
+by one track before layer assignment; the layer-by-layer total is zero in
+all three.
+
+Detailed route
+--------------
+
+Both routers ran from these databases with the stage's limit of 12
+iterations, the base on 9 threads and the final on 6. Violations after
+each iteration, against the fifth and fourth passes (base, 9 threads)::
+
+    iteration       0       1       2       3      4      5      6
+    sixth, base     52,880  17,963  16,762  3,494  2,291  2,099  1,908
+    third, final    52,445  15,878  15,786  2,497  1,764  1,687  1,573
+    fifth, base     59,978  21,806  22,111  8,381  7,025  6,287  5,736
+    fourth, base    71,259  16,843  15,119  2,505  1,528  1,133  825
+
+    iteration       7       8       9       10     11
+    sixth, base     1,800   1,725   1,308   1,014  890
+    third, final    1,447   1,418   1,290   1,185  1,162
+    fifth, base     5,541   5,349   4,930   4,218  3,864
+    fourth, base    608     373     287     153    81
+
+Iterations 0 to 3 took 7.5 to 9 minutes each on the base, iterations 4 to
+11 4 to 14 minutes while using two to three of the nine threads: a few
+hard regions hold each iteration's end. After iteration 7 the base's
+violations were 1,556 Metal5 shorts and spacing, 153 TopMetal1, 166
+Metal4 and 156 Metal2 (router log). TopMetal1 is no longer the problem;
+Metal5 is.
+
+In the fifth pass's report, 1,156 of the Metal5 markers are shorts
+between signal wires over the banks, 975 of them exactly 0.20 by 0.20 um:
+an upright Metal5 segment crossing another net's horizontal Metal5 wire.
+884 lie more than 1 um from any TopVia1, so they are not the via pads'
+doing. Over the banks the global route has TopMetal1 as its only upright
+layer: Metal2 to Metal4 there are the SRAM's (its Metal4 is 2.29 um
+obstruction strips every 5.62 um with a 2.81 um supply pin in each 3.33 um
+gap, and global routing counts 15 of 15 Metal4 tracks used in every gcell
+over rows B and C, in a scratch global route without the flow's Metal4
+obstruction as with it). With the global route on three TopMetal1 tracks to a gcell and the router
+on the 2.19 that the layer holds, the router runs the remaining upright
+stretches on Metal5 against the preferred direction.
+
+Count of the crossing (sixth pass's global-route database, own script):
+1,217 signal nets have pins both south of row B (y < 560 um) and north of
+row C (y > 1,240 um), 1,133 of them driven by repeaters and flat logic.
+By the mean x of their pins: 477 west of x = 1,600 um, 310 between 1,600
+and 2,000 um (the channel), 430 east of it. West of the channel, rows B
+and C offer about 410 TopMetal1 tracks at 3.28 um (1,550 um of width, less
+two tracks at each of the 31 supply stripes), fewer than the nets that
+would cross there; the channel takes the rest by Metal2 and Metal4. The
+shortfall is therefore in the floorplan's upright capacity over the bank
+rows, not in a router setting: fewer nets across rows B and C (the bank
+returns merged by bank group before the channel, an RTL change with a
+read latency of 6) or more upright room beside the banks is the next
+step.

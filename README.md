@@ -29,32 +29,40 @@ the routed database missed setup by 2.5 ns while the global route met it:
 the global route took the nets between bands S and N round the bank rows
 (up to seven times their length), and the platform's layer values read
 Metal5 at less than half its extracted capacitance (runs: detours round the
-bank rows). With fitted layer values and less derating of Metal3, global
-route has no overflow and meets setup (+0.202 ns) and hold (+0.146 ns
-slow, +0.051 ns fast) after repair, but its detailed route no longer
-converges (3,661 violations after 13 iterations in 3 h 44 min on 9 threads, 3,482 of them TopMetal1 and Metal5 over rows B and C, where TopMetal1's track pitch of 2.28 um is below its width plus spacing of 3.28 um).
-The final revision, with a pipelined read generator, reaches the same
-point at global route (overflow 0, +0.203 ns); its detailed route is
-running. Neither revision has a sign-off run of the frozen outline.
+bank rows). Its detailed route then did not converge (3,661 violations),
+because TopMetal1's tracks stood 2.28 um apart where its width plus
+spacing needs 3.28 um. The sixth pass (0a767d7) draws TopMetal1 on 3.28 um
+tracks and makes the global route on the technology's pitch: global route
+has no overflow and meets setup (+0.214 ns) and hold (+0.126 ns slow,
++0.050 ns fast) after repair, and the router reached 890 violations
+after 12 iterations on 9 threads (fifth pass 3,864 there), most of them Metal5
+shorts (router log). It still does not converge: about 480 nets cross
+rows B and C west of the channel, where TopMetal1 offers about 410 tracks
+and is the only upright layer (runs: TopMetal1 tracks). The final
+revision, with a pipelined read generator, reaches the same point (global
+route +0.092 ns after repair, router 1,162 after 12 iterations). Neither revision has a
+sign-off run of the frozen outline.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, each made at the
 commit named there. "CI" means the CI script run on a clean clone of commit
-ea9c814 (passed, about 20 minutes, beside two router runs). "Sign-off" means the complete sign-off run
+51d1705 (passed, 18 minutes, beside two router runs). "Sign-off" means the complete sign-off run
 with `--record` on the database rebuilt at commit f960174, whose flow is
 that of 4441f84 (runs: first routed database); its figures are in
 `runs/signoff.csv`. "Fourth pass" is the base flow at 98f5491 to 2f1f912
 in the frozen outline (runs: band N). "Fifth pass" is the base flow at
 8653074 from the fourth pass's tree database (runs: detours round the bank
-rows).
+rows). "Sixth pass" is the base flow rebuilt from the floorplan at 774cc5d
+with the global-route stage of 0a767d7, and "final, third pass" the final
+revision's likewise (runs: TopMetal1 tracks).
 
 ### Base revision
 
 | target (specification) | measured | run |
 |---|---|---|
-| `clk_core` 100.571 MHz, setup at the slow corner, 5% OCV, extracted | fifth pass: +0.202 ns at global route after repair (fitted layer values), not yet extracted. Fourth pass: -2.477 ns extracted, -1.132 ns after the ECO's sizing; sign-off of f960174: -5.785 ns | fifth pass (global route); fourth pass (ECO stage); sign-off |
-| hold at the slow and fast corners, extracted | fifth pass: +0.146 ns slow, +0.051 ns fast at global route after repair. Fourth pass: +0.038 / -0.192 ns extracted; sign-off of f960174: -0.035 / -0.263 ns | fifth pass (global route); fourth pass (ECO stage); sign-off |
+| `clk_core` 100.571 MHz, setup at the slow corner, 5% OCV, extracted | sixth pass: +0.214 ns at global route after repair (fitted layer values), not yet extracted. Fifth pass: +0.202 ns there. Fourth pass: -2.477 ns extracted, -1.132 ns after the ECO's sizing; sign-off of f960174: -5.785 ns | sixth and fifth passes (global route); fourth pass (ECO stage); sign-off |
+| hold at the slow and fast corners, extracted | sixth pass: +0.126 ns slow, +0.050 ns fast at global route after repair (fifth: +0.146 / +0.051). Fourth pass: +0.038 / -0.192 ns extracted; sign-off of f960174: -0.035 / -0.263 ns | sixth and fifth passes (global route); fourth pass (ECO stage); sign-off |
 | throughput: one cell per 11 cycles per channel, four channels | 11.000 cycles per cell (worst channel) | bench workload run, CI |
 | read latency, request to output register, at most 7 cycles | 5 cycles, held by an RTL assertion on every read | every bench run |
 | bench, coverage 90% lines and branches | 12 of 12 runs pass; 99.1% lines, 97.5% branches | CI |
@@ -63,10 +71,10 @@ rows).
 | about 61,000 logic cells base (estimate, corrected at the first synthesis), PLP_DEPTH 4 to 8 | 60,933 logic cells after synthesis at PLP_DEPTH 4 | synthesis at f098ce5 (runs: sizing), repeated at 98f5491 |
 | utilization 48% over the L less the SRAMs, 60% per band | 44.7% placed; bands S 51.9%, N 52.3%, W 49.5%, notch strip 52.2%. Routed at f960174 (old outline): 51.2%, notch strip 63.8% | own floorplan check, fourth pass placement; routed database of f960174 |
 | outline: 3:2 box, northeast notch 45% by 40%; die box at most 8,755,000 um2 (goal) | 3624.00 x 2415.42 um die, 8,753,482 um2, ratio 1.500, notch 44.9% by 39.9% | own floorplan check, fourth pass |
-| no overflow at the bank-row crossings (review R7) | 0 at global route, with detours up to 3.2 mm for a 1.1 mm net left (23 in the fourth pass with 7 mm detours, 1,178 at f960174) | fifth pass; fourth pass; congestion |
-| detailed route converges in about an hour | 67 violations after 12 iterations, 55 min on 9 threads; 1,347 after two antenna rounds; 196 after the ECO's 20 iterations, 309 after 16 iterations of its last antenna round's reroute (still running) | fourth pass |
-| SRAM clock about 0.9 ns ahead of the bank-port registers (review R10) | 0.64 (bank 4) to 1.25 ns slow, 0.28 to 0.49 ns fast | clock report at global route, fifth pass |
-| port registers within the sign-off skew bound | -0.30 to +0.42 ns of the mean, slow | clock report at global route, fifth pass |
+| no overflow at the bank-row crossings (review R7) | 0 at global route (sixth and fifth passes); with TopMetal1 at its real two tracks to a gcell the global route left the layer over the banks empty, overflowed by 153 and detoured (-5.5 ns before repair). About 480 nets cross rows B and C west of the channel against about 410 TopMetal1 tracks there (23 overflow in the fourth pass, 1,178 at f960174) | sixth pass; fourth pass; congestion |
+| detailed route converges in about an hour | sixth pass: 890 violations after 12 iterations in 1 h 42 min on 9 threads (its thirteenth ran past 45 min), mostly Metal5 shorts (fifth pass: 3,661 in 3 h 44 min, upright Metal5 jogs crossing other nets over rows B and C). Fourth pass, with the detours: 67 after 12 iterations in 55 min; 1,347 after two antenna rounds | sixth pass; fifth pass; fourth pass |
+| SRAM clock about 0.9 ns ahead of the bank-port registers (review R10) | 0.64 (bank 4) to 1.27 ns slow, 0.28 to 0.52 ns fast | clock report at global route, sixth pass |
+| port registers within the sign-off skew bound | -0.30 to +0.41 ns of the mean, slow | clock report at global route, sixth pass |
 | static IR drop 3% per rail | 0.18% VDD, 0.22% VSS (estimate, typical SRAM power) | sign-off |
 | scan: eight chains by domain | 7 on `clk_core` (1,349 to 1,352 flops), 1 on `clk_ring` (141), all 9,602 scan flops on chains | own floorplan and scan shift checks, CI |
 | constraints, crossings, structure | pass in both modes | sign-off |
@@ -82,7 +90,7 @@ rows).
 | about 65,000 logic cells (estimate) | 64,126 (64,312 before the read generator's pipeline stage); PLP table, reader and frame builder +12.5% against the plan's 8% at 3e055cc | synthesis at a97e705 (runs: final revision, second pass) |
 | utilization 52% over the L less the SRAMs, 60% per band | 46.2% placed; bands S 53.2%, N 55.0%, W 50.8%, notch strip 53.4% | own floorplan check on the placement of a97e705 |
 | same outline, pins and pin order as the base | same scripts and frozen outline; the `[frozen]` check has not run | none |
-| setup, hold, routing, layout sign-off | tree setup -0.009 ns; global route: overflow 0, setup +0.203 ns, hold +0.134 ns slow and +0.051 ns fast after repair; detailed route running at the end of the session, no sign-off | runs: final revision, second pass (a97e705 to 12af9a9) |
+| setup, hold, routing, layout sign-off | third pass: tree setup -0.003 ns; global route: overflow 0, setup +0.092 ns, hold +0.163 ns slow and +0.050 ns fast after repair; router 1,162 after 12 iterations on 6 threads; no antenna, ECO, GDS or sign-off | runs: TopMetal1 tracks (774cc5d, 0a767d7) |
 
 ## What is closed and open
 
@@ -92,23 +100,25 @@ coverage, constraints of both modes with their crossings, synthesis,
 floorplan, power grid (static IR drop passes), scan, placement, clock trees
 by band with the SRAM clock lead. For the final revision: its
 specification, model, cases, RTL (with the pipelined read generator) and bench patches, and its function
-sign-off groups. Global route of both revisions: no overflow, setup and hold met on the fitted layer values.
+sign-off groups. Global route of both revisions: no overflow, setup and hold met on the fitted layer values (sixth pass of the base, third of the final).
 
 The block is flat, one level, so there is no separate flat timing across a
 hierarchy and no IR-drop budget shared between levels.
 
 Open:
-- base and final detailed routing: with the fifth pass's global-route
-  settings (Metal3 derated 15%, Metal4 obstructed over the SRAMs) the
-  router does not converge (3,661 violations after 13 iterations on the
-  base, 5,795 after 12 on the final), where the fourth pass's settings
-  gave 67 but left nets detoured round the bank rows and 2.5 ns of
-  extracted setup miss. The base's violations sit over rows B and C on
-  TopMetal1 and Metal5, whose global-route capacity is overstated; next
-  step: derate TopMetal1 about 30% and keep Metal5 at 5% (runs: detours
-  round the bank rows);
-- the remaining detours (up to 3.2 mm for a 1.1 mm net) come from full
-  horizontal tracks in bands S and N west of the channel (review R7);
+- base and final detailed routing (review R7): with TopMetal1 on legal
+  3.28 um tracks and the global route on the technology's pitch, the
+  router stands at 890 violations on the base (1,162 on the final)
+  after 12 of the stage's 13 iterations, most of them Metal5 shorts (in
+  the fifth pass, upright Metal5 jogs crossing other nets over rows B
+  and C). About 480 nets cross the bank
+  rows west of the channel, where TopMetal1 is the only upright layer
+  and offers about 410 tracks. Next step: fewer nets across rows B and C
+  (the bank returns merged by bank group before the channel, read
+  latency 6) or more upright room beside the banks (runs: TopMetal1
+  tracks);
+- the router's last iterations use two or three of its nine threads (a
+  few hard regions), and its thirteenth took over half an hour;
 - antennas, post-route ECO, GDS and sign-off of the frozen outline for
   both revisions, the rule deck, LVS, the band check after routing and
   `runs/signoff.csv` for it: not run. `signoff/pending` still holds the
