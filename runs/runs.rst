@@ -54,7 +54,7 @@ a97e705 detailed route (final)  n/a    n/a      n/a    n/a      5,795   n/a  fin
 774cc5d global route, repaired  -0.701 -10.338  0.028  n/a      n/a     n/a  TopMetal1 tracks
 0a767d7 global route            -0.139 -1.239   -0.132 0        n/a     n/a  TopMetal1 tracks
 0a767d7 global route, repaired  0.214  0.000    0.050  n/a      n/a     n/a  TopMetal1 tracks
-0a767d7 detailed route          n/a    n/a      n/a    n/a      890     n/a  TopMetal1 tracks
+0a767d7 detailed route          n/a    n/a      n/a    n/a      791     n/a  TopMetal1 tracks
 0a767d7 global route (final)    -0.142 -2.459   -0.107 0        n/a     n/a  TopMetal1 tracks
 0a767d7 global route, repaired  0.092  0.000    0.050  n/a      n/a     n/a  TopMetal1 tracks
 0a767d7 detailed route (final)  n/a    n/a      n/a    n/a      1,162   n/a  TopMetal1 tracks

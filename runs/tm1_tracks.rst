@@ -94,9 +94,12 @@ each iteration, against the fifth and fourth passes (base, 9 threads)::
     fifth, base     5,541   5,349   4,930   4,218  3,864
     fourth, base    608     373     287     153    81
 
-Iterations 0 to 3 took 7.5 to 9 minutes each on the base, iterations 4 to
-11 4 to 14 minutes while using two to three of the nine threads: a few
-hard regions hold each iteration's end. After iteration 7 the base's
+The base's iteration 12 ended at 791 after 53 minutes; the stage took
+9,285 s and saved its database. Iterations 0 to 3 took 7.5 to 9 minutes
+each, iterations 4 to 11 4 to 14 minutes while using two to three of the
+nine threads, and iteration 12 used about one and a half: a few hard
+regions hold each iteration's end. The routed database has 415 nets over
+the antenna ratio (check_antennas, before any repair). After iteration 7 the base's
 violations were 1,556 Metal5 shorts and spacing, 153 TopMetal1, 166
 Metal4 and 156 Metal2 (router log). TopMetal1 is no longer the problem;
 Metal5 is.
@@ -113,6 +116,17 @@ over rows B and C, in a scratch global route without the flow's Metal4
 obstruction as with it). With the global route on three TopMetal1 tracks to a gcell and the router
 on the 2.19 that the layer holds, the router runs the remaining upright
 stretches on Metal5 against the preferred direction.
+
+The base's 791 violations left after iteration 12 (router report, binned
+by an own script into 200 um squares): 568 on Metal5, 143 on TopMetal1,
+71 on Metal4 (60 of them shorts to SRAM supply pins), 9 others; 94
+involve a supply net. 507 of the 538 Metal5 shorts between signal nets
+are again 0.20 by 0.20 um crossings of an upright jog. The Metal5
+markers lie along the pin edges of the banks next to the channel's west
+mouth: of the 568, 357 within y = 1,150 to 1,250 um (row C's north edge,
+band N), 191 within y = 550 to 650 um (row B's south edge, band S), and
+540 at x = 1,000 to 1,400 um; the worst 200 um square (x 1,200 to 1,400, y 1,200 to 1,400)
+holds 226. The east pair's squares hold 41 or fewer.
 
 Count of the crossing (sixth pass's global-route database, own script):
 1,217 signal nets have pins both south of row B (y < 560 um) and north of

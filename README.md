@@ -34,10 +34,11 @@ because TopMetal1's tracks stood 2.28 um apart where its width plus
 spacing needs 3.28 um. The sixth pass (0a767d7) draws TopMetal1 on 3.28 um
 tracks and makes the global route on the technology's pitch: global route
 has no overflow and meets setup (+0.214 ns) and hold (+0.126 ns slow,
-+0.050 ns fast) after repair, and the router reached 890 violations
-after 12 iterations on 9 threads (fifth pass 3,864 there), most of them Metal5
-shorts (router log). It still does not converge: about 480 nets cross
-rows B and C west of the channel, where TopMetal1 offers about 410 tracks
++0.050 ns fast) after repair, and the router ended at 791 violations
+after 13 iterations in 2 h 35 min on 9 threads (fifth pass 3,661), most
+of them upright Metal5 jogs crossing other nets along the banks' pin edges
+beside the channel's west mouth. It still does not converge: about 480
+nets cross rows B and C west of the channel, where TopMetal1 offers about 410 tracks
 and is the only upright layer (runs: TopMetal1 tracks). The final
 revision, with a pipelined read generator, reaches the same point (global
 route +0.092 ns after repair, router 1,162 after 12 iterations). Neither revision has a
@@ -72,7 +73,7 @@ revision's likewise (runs: TopMetal1 tracks).
 | utilization 48% over the L less the SRAMs, 60% per band | 44.7% placed; bands S 51.9%, N 52.3%, W 49.5%, notch strip 52.2%. Routed at f960174 (old outline): 51.2%, notch strip 63.8% | own floorplan check, fourth pass placement; routed database of f960174 |
 | outline: 3:2 box, northeast notch 45% by 40%; die box at most 8,755,000 um2 (goal) | 3624.00 x 2415.42 um die, 8,753,482 um2, ratio 1.500, notch 44.9% by 39.9% | own floorplan check, fourth pass |
 | no overflow at the bank-row crossings (review R7) | 0 at global route (sixth and fifth passes); with TopMetal1 at its real two tracks to a gcell the global route left the layer over the banks empty, overflowed by 153 and detoured (-5.5 ns before repair). About 480 nets cross rows B and C west of the channel against about 410 TopMetal1 tracks there (23 overflow in the fourth pass, 1,178 at f960174) | sixth pass; fourth pass; congestion |
-| detailed route converges in about an hour | sixth pass: 890 violations after 12 iterations in 1 h 42 min on 9 threads (its thirteenth ran past 45 min), mostly Metal5 shorts (fifth pass: 3,661 in 3 h 44 min, upright Metal5 jogs crossing other nets over rows B and C). Fourth pass, with the detours: 67 after 12 iterations in 55 min; 1,347 after two antenna rounds | sixth pass; fifth pass; fourth pass |
+| detailed route converges in about an hour | sixth pass: 791 violations after 13 iterations in 2 h 35 min on 9 threads (the thirteenth took 53 min), 568 on Metal5, mostly upright jogs crossing other nets along rows B's and C's pin edges at x = 1,000 to 1,400 um; 415 nets over the antenna ratio before repair (fifth pass: 3,661 in 3 h 44 min). Fourth pass, with the detours: 67 after 12 iterations in 55 min; 1,347 after two antenna rounds | sixth pass; fifth pass; fourth pass |
 | SRAM clock about 0.9 ns ahead of the bank-port registers (review R10) | 0.64 (bank 4) to 1.27 ns slow, 0.28 to 0.52 ns fast | clock report at global route, sixth pass |
 | port registers within the sign-off skew bound | -0.30 to +0.41 ns of the mean, slow | clock report at global route, sixth pass |
 | static IR drop 3% per rail | 0.18% VDD, 0.22% VSS (estimate, typical SRAM power) | sign-off |
@@ -108,17 +109,17 @@ hierarchy and no IR-drop budget shared between levels.
 Open:
 - base and final detailed routing (review R7): with TopMetal1 on legal
   3.28 um tracks and the global route on the technology's pitch, the
-  router stands at 890 violations on the base (1,162 on the final)
-  after 12 of the stage's 13 iterations, most of them Metal5 shorts (in
-  the fifth pass, upright Metal5 jogs crossing other nets over rows B
-  and C). About 480 nets cross the bank
+  router ends at 791 violations on the base after the stage's 13
+  iterations (the final stood at 1,162 after 12), most of them upright
+  Metal5 jogs crossing other nets along the pin edges of rows B and C
+  beside the channel's west mouth (x = 1,000 to 1,400 um). About 480 nets cross the bank
   rows west of the channel, where TopMetal1 is the only upright layer
   and offers about 410 tracks. Next step: fewer nets across rows B and C
   (the bank returns merged by bank group before the channel, read
   latency 6) or more upright room beside the banks (runs: TopMetal1
   tracks);
 - the router's last iterations use two or three of its nine threads (a
-  few hard regions), and its thirteenth took over half an hour;
+  few hard regions), and its thirteenth took 53 minutes;
 - antennas, post-route ECO, GDS and sign-off of the frozen outline for
   both revisions, the rule deck, LVS, the band check after routing and
   `runs/signoff.csv` for it: not run. `signoff/pending` still holds the
