@@ -141,3 +141,27 @@ rows, not in a router setting: fewer nets across rows B and C (the bank
 returns merged by bank group before the channel, an RTL change with a
 read latency of 6) or more upright room beside the banks is the next
 step.
+
+What the crossing nets carry (same database, own script that follows
+each net back through repeaters, delay cells and repair buffers to the
+first other cell):
+
+=================================== ======= ===================
+source                              nets    west of x = 1,600
+=================================== ======= ===================
+bank ports' returns (16 ports)      256     74
+channels' write data (4 x 28 bits)  286     133
+channels' read and write addresses  90      90
+register block's write data         40      10
+PLP tables' read data and fields    97      12
+other sources, 12 nets or fewer     448     158
+total                               1,217   477
+=================================== ======= ===================
+
+Each channel's 28-bit write data crosses rows B and C 2.4 to 3 times
+(66 to 85 nets), because repair's buffer trees fan the broadcast out to
+the 16 bank ports from branch points on both sides of the bank rows.
+Write data crossing once per bit, for example from a register stage for
+the bank ports of bands S and W at the channel's mouth, would remove
+about 170 of the 1,217 crossing nets; merging the returns by bank group
+about 100 more. Neither was tried in this pass.
