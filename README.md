@@ -70,7 +70,7 @@ revision's likewise (runs: TopMetal1 tracks).
 | mutants | 29 of 30, 20 of 20 control | CI |
 | gate-level simulation, RTL and netlist equivalence | pass (synthesized and final netlists) | sign-off |
 | about 61,000 logic cells base (estimate, corrected at the first synthesis), PLP_DEPTH 4 to 8 | 60,933 logic cells after synthesis at PLP_DEPTH 4 | synthesis at f098ce5 (runs: sizing), repeated at 98f5491 |
-| utilization 48% over the L less the SRAMs, 60% per band | 44.7% placed; bands S 51.9%, N 52.3%, W 49.5%, notch strip 52.2%. Routed at f960174 (old outline): 51.2%, notch strip 63.8% | own floorplan check, fourth pass placement; routed database of f960174 |
+| utilization 48% over the L less the SRAMs, 60% per band | 44.7% placed; bands S 51.8%, N 52.2%, W 49.6%, notch strip 52.3%. Routed at f960174 (old outline): 51.2%, notch strip 63.8% | own floorplan check on the placement of 51d1705, CI; routed database of f960174 |
 | outline: 3:2 box, northeast notch 45% by 40%; die box at most 8,755,000 um2 (goal) | 3624.00 x 2415.42 um die, 8,753,482 um2, ratio 1.500, notch 44.9% by 39.9% | own floorplan check, fourth pass |
 | no overflow at the bank-row crossings (review R7) | 0 at global route (sixth and fifth passes); with TopMetal1 at its real two tracks to a gcell the global route left the layer over the banks empty, overflowed by 153 and detoured (-5.5 ns before repair). About 480 nets cross rows B and C west of the channel against about 410 TopMetal1 tracks there (23 overflow in the fourth pass, 1,178 at f960174) | sixth pass; fourth pass; congestion |
 | detailed route converges in about an hour | sixth pass: 791 violations after 13 iterations in 2 h 35 min on 9 threads (the thirteenth took 53 min), 568 on Metal5, mostly upright jogs crossing other nets along rows B's and C's pin edges at x = 1,000 to 1,400 um; 415 nets over the antenna ratio before repair (fifth pass: 3,661 in 3 h 44 min). Fourth pass, with the detours: 67 after 12 iterations in 55 min; 1,347 after two antenna rounds | sixth pass; fifth pass; fourth pass |
@@ -122,8 +122,9 @@ Open:
   few hard regions), and its thirteenth took 53 minutes;
 - antennas, post-route ECO, GDS and sign-off of the frozen outline for
   both revisions, the rule deck, LVS, the band check after routing and
-  `runs/signoff.csv` for it: not run. `signoff/pending` still holds the
-  figures of f960174;
+  `runs/signoff.csv` for it: not run. `signoff/pending` holds the
+  figures of the recorded run of f960174, each row with the latest
+  pass's figure and cause beside it;
 - views of both revisions and the final's `[frozen]` comparison of pins
   need the routed databases;
 - release 1.0 is not tagged.
