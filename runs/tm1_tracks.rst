@@ -16,9 +16,9 @@ bank rows). The router's report lists the TopMetal1 spacing markers as
 technology gives TopMetal1 a pitch of 2.28 um, but a width of 1.64 um
 and a spacing of 1.64 um, so two wires need 3.28 um. The floorplan took
 the technology's pitch. The router then drew wires on neighbouring tracks
-and could not clear the markers, and the Metal5 shorts lie beside the
-same wires' TopVia1 pads (0.62 um on Metal5 tracks 0.42 um apart). Global
-route, for its part, counted 1.44 times the tracks that the layer holds.
+and could not clear the markers. Global route, for its part, counted
+1.44 times the tracks that the layer holds. The Metal5 markers are taken
+up under Detailed route below.
 
 First fix: legal tracks for both routers (774cc5d)
 --------------------------------------------------
@@ -56,15 +56,15 @@ pitch (2.28 um, three to a gcell), which the global router uses as in
 the fifth pass, and puts the floorplan's 3.28 um tracks back before the
 database is written, so that the detailed router draws only on tracks
 that keep the spacing rule. Where the global route put three wires in a
-gcell over the banks (1,892 of 80,314 gcells over the banks in the fifth
-pass, 45 with four), the router has to move one to a neighbouring gcell.
+gcell over the banks (1,892 of the 81,314 gcells over the banks in the
+fifth pass, and 45 with four), the router has to move one to a neighbouring gcell.
 
 ============================== ============== ============== ==============
 figure                          fifth pass     base, sixth    final, third
 ============================== ============== ============== ==============
 commit                          8653074        0a767d7        0a767d7
 overflow (3D total)             0              0              0
-2D cells over capacity by one   28             112            87
+2D cells over capacity          28             112            87
 setup before repair             -0.123         -0.139         -0.142
 setup after repair              +0.202         +0.214         +0.092
 hold after repair, slow / fast  0.146 / 0.051  0.126 / 0.050  0.163 / 0.050
@@ -72,14 +72,15 @@ stage time                      701 s          642 s          450 s
 ============================== ============== ============== ==============
 
 The congestion report lists the gcells whose summed capacity is exceeded
-by one track before layer assignment; the layer-by-layer total is zero in
-all three.
+before layer assignment (218 of the 227 by one track, 7 by two, 2 by
+three); the layer-by-layer total is zero in all three.
 
 Detailed route
 --------------
 
-Both routers ran from these databases with the stage's limit of 12
-iterations, the base on 9 threads and the final on 6. Violations after
+Both routers ran from these databases with the stage's limit
+(``-droute_end_iter 12``, iterations 0 to 12), the base on 9 threads and
+the final on 6. Violations after
 each iteration, against the fifth and fourth passes (base, 9 threads)::
 
     iteration       0       1       2       3      4      5      6
@@ -99,8 +100,8 @@ The base's iteration 12 ended at 791 after 53 minutes; the stage took
 each, iterations 4 to 11 4 to 14 minutes while using two to three of the
 nine threads, and iteration 12 used about one and a half: a few hard
 regions hold each iteration's end. The routed database has 415 nets over
-the antenna ratio (check_antennas, before any repair). After iteration 7 the base's
-violations were 1,556 Metal5 shorts and spacing, 153 TopMetal1, 166
+the antenna ratio (check_antennas, before any repair). After iteration 7
+the base's violations were 1,556 Metal5 shorts and spacing, 153 TopMetal1, 166
 Metal4 and 156 Metal2 (router log). TopMetal1 is no longer the problem;
 Metal5 is.
 
@@ -113,8 +114,8 @@ layer: Metal2 to Metal4 there are the SRAM's (its Metal4 is 2.29 um
 obstruction strips every 5.62 um with a 2.81 um supply pin in each 3.33 um
 gap, and global routing counts 15 of 15 Metal4 tracks used in every gcell
 over rows B and C, in a scratch global route without the flow's Metal4
-obstruction as with it). With the global route on three TopMetal1 tracks to a gcell and the router
-on the 2.19 that the layer holds, the router runs the remaining upright
+obstruction as with it). With the global route on three TopMetal1
+tracks to a gcell and the router on the 2.19 that the layer holds, the router runs the remaining upright
 stretches on Metal5 against the preferred direction.
 
 The base's 791 violations left after iteration 12 (router report, binned
@@ -125,8 +126,8 @@ are again 0.20 by 0.20 um crossings of an upright jog. The Metal5
 markers lie along the pin edges of the banks next to the channel's west
 mouth: of the 568, 357 within y = 1,150 to 1,250 um (row C's north edge,
 band N), 191 within y = 550 to 650 um (row B's south edge, band S), and
-540 at x = 1,000 to 1,400 um; the worst 200 um square (x 1,200 to 1,400, y 1,200 to 1,400)
-holds 226. The east pair's squares hold 41 or fewer.
+540 at x = 1,000 to 1,400 um; the worst 200 um square (x 1,200 to 1,400,
+y 1,200 to 1,400) holds 226. The east pair's squares hold 41 or fewer.
 
 Count of the crossing (sixth pass's global-route database, own script):
 1,217 signal nets have pins both south of row B (y < 560 um) and north of
@@ -159,9 +160,10 @@ total                               1,217   477
 =================================== ======= ===================
 
 Each channel's 28-bit write data crosses rows B and C 2.4 to 3 times
-(66 to 85 nets), because repair's buffer trees fan the broadcast out to
-the 16 bank ports from branch points on both sides of the bank rows.
-Write data crossing once per bit, for example from a register stage for
-the bank ports of bands S and W at the channel's mouth, would remove
-about 170 of the 1,217 crossing nets; merging the returns by bank group
-about 100 more. Neither was tried in this pass.
+(66 to 85 nets): the buffer trees that carry the broadcast to the 16 bank
+ports cross the bank rows more than once per bit (where they branch was
+not traced). Write data crossing once per bit, for example from a
+register stage for the bank ports of bands S and W at the channel's
+mouth, would remove about 170 of the 1,217 crossing nets, and merging the
+returns by bank group part of the 256 returns. Neither was tried in this
+pass.
