@@ -162,8 +162,23 @@ total                               1,217   477
 Each channel's 28-bit write data crosses rows B and C 2.4 to 3 times
 (66 to 85 nets): the buffer trees that carry the broadcast to the 16 bank
 ports cross the bank rows more than once per bit (where they branch was
-not traced). Write data crossing once per bit, for example from a
-register stage for the bank ports of bands S and W at the channel's
-mouth, would remove about 170 of the 1,217 crossing nets, and merging the
-returns by bank group part of the 256 returns. Neither was tried in this
-pass.
+not traced). The hub's RTL (``tifb_mem_hub``) gives every bank port all
+four channels' write data (112 bits) and all eight port addresses (72
+bits); the addresses cross about once per bit (90 nets), the write data
+286 times for 112 bits. The eight bank ports south of row B return 28
+data bits and a 4-bit channel mark each to the hub's return select in
+band N: 8 x 32 = 256 nets, as counted.
+
+Two changes follow from the count, neither tried in this pass:
+
+- physical, no RTL change: one buffer per write-data bit for the bank
+  ports of band S, placed at the channel's south mouth by query before
+  the design repair, so that each bit crosses once (about 170 nets fewer);
+- RTL, with the congestion count as its reason: the returns of the banks
+  south of row B merged by channel before the channel and registered at
+  its mouth (4 x 28 data bits and 4 valid bits in place of 256; read
+  latency 6 of the 7 allowed), with specification, model, assertion and
+  bench updated (about 140 nets fewer).
+
+Together they would bring the nets across rows B and C from 1,217 to
+about 900.
