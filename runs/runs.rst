@@ -57,7 +57,8 @@ a97e705 detailed route (final)  n/a    n/a      n/a    n/a      5,795   n/a  fin
 0a767d7 detailed route          n/a    n/a      n/a    n/a      791     n/a  TopMetal1 tracks
 0a767d7 global route (final)    -0.142 -2.459   -0.107 0        n/a     n/a  TopMetal1 tracks
 0a767d7 global route, repaired  0.092  0.000    0.050  n/a      n/a     n/a  TopMetal1 tracks
-0a767d7 detailed route (final)  n/a    n/a      n/a    n/a      1,162   n/a  TopMetal1 tracks
+0a767d7 detailed route (final)  n/a    n/a      n/a    n/a      1,113   n/a  TopMetal1 tracks
+51d1705 antenna stage           n/a    n/a      n/a    n/a      974     n/a  TopMetal1 tracks
 ======= ======================= ====== ======== ====== ======== ======= ==== =====================
 
 The rows of 774cc5d and 0a767d7 are the base's sixth pass and the final

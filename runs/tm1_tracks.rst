@@ -89,11 +89,11 @@ each iteration, against the fifth and fourth passes (base, 9 threads)::
     fifth, base     59,978  21,806  22,111  8,381  7,025  6,287  5,736
     fourth, base    71,259  16,843  15,119  2,505  1,528  1,133  825
 
-    iteration       7       8       9       10     11
-    sixth, base     1,800   1,725   1,308   1,014  890
-    third, final    1,447   1,418   1,290   1,185  1,162
-    fifth, base     5,541   5,349   4,930   4,218  3,864
-    fourth, base    608     373     287     153    81
+    iteration       7       8       9       10     11     12
+    sixth, base     1,800   1,725   1,308   1,014  890    791
+    third, final    1,447   1,418   1,290   1,185  1,162  1,113
+    fifth, base     5,541   5,349   4,930   4,218  3,864  3,661
+    fourth, base    608     373     287     153    81     67
 
 The base's iteration 12 ended at 791 after 53 minutes; the stage took
 9,285 s and saved its database. Iterations 0 to 3 took 7.5 to 9 minutes
@@ -128,6 +128,41 @@ mouth: of the 568, 357 within y = 1,150 to 1,250 um (row C's north edge,
 band N), 191 within y = 550 to 650 um (row B's south edge, band S), and
 540 at x = 1,000 to 1,400 um; the worst 200 um square (x 1,200 to 1,400,
 y 1,200 to 1,400) holds 226. The east pair's squares hold 41 or fewer.
+
+The final revision's router ended at 1,113; the stage took 11,149 s,
+its iteration 12 alone 1 h 24 min. Its violations sit elsewhere: 576 on
+TopMetal1 and 411 on Metal5, most over the west pair of rows B and C at
+x = 400 to 600 um (666 in three 200 um squares) and 181 at x = 2,600 um.
+341 nets are over the antenna ratio.
+
+Antenna stage (base)
+--------------------
+
+The antenna stage (51d1705) ran on the base's routed database with
+every placed cell locked while the diodes went in:
+
+=========================== ============ ============
+figure                      round 1      round 2
+=========================== ============ ============
+nets over the ratio before  415          8
+diodes, jumpers             564, 3       11, 0
+cells moved                 125 diodes   6 diodes
+router, iteration 0         9,907        1,724
+router, iteration 8         526          974
+nets over the ratio after   8            4
+=========================== ============ ============
+
+Round 1 went below the first route's 791 in its fifth iteration and
+ended at 526; its iterations took 1 to 5 minutes each, against 4 to 53
+minutes for the first route's iterations 4 to 12: a restart from the
+routed database begins again with the router's small, fast clips. Round
+2, after only 11 diodes, started at 1,724 and ended at 974, worse than
+round 1; the stage keeps the last round's database (2,099 s, 974
+violations, 4 antenna nets). Of the 974, 637 are Metal5 (602 shorts)
+and 221 TopMetal1, again at x = 1,000 to 1,400 um by rows B and C. Two
+changes follow: the stage should keep the better round, and round 2's
+start from 1,724 after 11 diodes is not understood. The ECO stage was
+started on this database after the record was written.
 
 Count of the crossing (sixth pass's global-route database, own script):
 1,217 signal nets have pins both south of row B (y < 560 um) and north of

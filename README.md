@@ -41,7 +41,10 @@ beside the channel's west mouth. It still does not converge: about 480
 nets cross rows B and C west of the channel, where TopMetal1 offers about 410 tracks
 and is the only upright layer (runs: TopMetal1 tracks). The final
 revision, with a pipelined read generator, reaches the same point (global
-route +0.092 ns after repair, router 1,162 after 12 iterations). Neither revision has a
+route +0.092 ns after repair, router 1,113 after 13 iterations). The base's
+antenna stage, with every placed cell locked while diodes go in, took the
+antenna nets from 415 to 4, and its first round's reroute brought the
+router to 526 (its second ended at 974). Neither revision has a
 sign-off run of the frozen outline.
 
 ## Targets and results
@@ -73,7 +76,7 @@ revision's likewise (runs: TopMetal1 tracks).
 | utilization 48% over the L less the SRAMs, 60% per band | 44.7% placed; bands S 51.8%, N 52.2%, W 49.6%, notch strip 52.3%. Routed at f960174 (old outline): 51.2%, notch strip 63.8% | own floorplan check on the placement of 51d1705, CI; routed database of f960174 |
 | outline: 3:2 box, northeast notch 45% by 40%; die box at most 8,755,000 um2 (goal) | 3624.00 x 2415.42 um die, 8,753,482 um2, ratio 1.500, notch 44.9% by 39.9% | own floorplan check, fourth pass |
 | no overflow at the bank-row crossings (review R7) | 0 at global route (sixth and fifth passes); with TopMetal1 at its real two tracks to a gcell the global route left the layer over the banks empty, overflowed by 153 and detoured (-5.5 ns before repair). About 480 nets cross rows B and C west of the channel against about 410 TopMetal1 tracks there (23 overflow in the fourth pass, 1,178 at f960174) | sixth pass; fourth pass; congestion |
-| detailed route converges in about an hour | sixth pass: 791 violations after 13 iterations in 2 h 35 min on 9 threads (the thirteenth took 53 min), 568 on Metal5, mostly upright jogs crossing other nets along rows B's and C's pin edges at x = 1,000 to 1,400 um; 415 nets over the antenna ratio before repair (fifth pass: 3,661 in 3 h 44 min). Fourth pass, with the detours: 67 after 12 iterations in 55 min; 1,347 after two antenna rounds | sixth pass; fifth pass; fourth pass |
+| detailed route converges in about an hour | sixth pass: 791 violations after 13 iterations in 2 h 35 min on 9 threads (the thirteenth took 53 min), 568 on Metal5, mostly upright jogs crossing other nets along rows B's and C's pin edges at x = 1,000 to 1,400 um; 415 nets over the antenna ratio before repair; antenna stage: 526 after its first round (iterations of 1 to 5 minutes), 974 after its second, 4 antenna nets left (fifth pass: 3,661 in 3 h 44 min). Fourth pass, with the detours: 67 after 12 iterations in 55 min; 1,347 after two antenna rounds | sixth pass (0a767d7, antenna stage 51d1705); fifth pass; fourth pass |
 | SRAM clock about 0.9 ns ahead of the bank-port registers (review R10) | 0.64 (bank 4) to 1.27 ns slow, 0.28 to 0.52 ns fast | clock report at global route, sixth pass |
 | port registers within the sign-off skew bound | -0.30 to +0.41 ns of the mean, slow | clock report at global route, sixth pass |
 | static IR drop 3% per rail | 0.18% VDD, 0.22% VSS (estimate, typical SRAM power) | sign-off |
@@ -91,7 +94,7 @@ revision's likewise (runs: TopMetal1 tracks).
 | about 65,000 logic cells (estimate) | 64,126 (64,312 before the read generator's pipeline stage); PLP table, reader and frame builder +12.5% against the plan's 8% at 3e055cc | synthesis at a97e705 (runs: final revision, second pass) |
 | utilization 52% over the L less the SRAMs, 60% per band | 46.2% placed; bands S 53.2%, N 55.0%, W 50.8%, notch strip 53.4% | own floorplan check on the placement of a97e705 |
 | same outline, pins and pin order as the base | same scripts and frozen outline; the `[frozen]` check has not run | none |
-| setup, hold, routing, layout sign-off | third pass: tree setup -0.003 ns; global route: overflow 0, setup +0.092 ns, hold +0.163 ns slow and +0.050 ns fast after repair; router 1,162 after 12 iterations on 6 threads; no antenna, ECO, GDS or sign-off | runs: TopMetal1 tracks (774cc5d, 0a767d7) |
+| setup, hold, routing, layout sign-off | third pass: tree setup -0.003 ns; global route: overflow 0, setup +0.092 ns, hold +0.163 ns slow and +0.050 ns fast after repair; router 1,113 after 13 iterations on 6 threads (stage 11,149 s), mostly TopMetal1 and Metal5 over the west pair of rows B and C; 341 antenna nets; no ECO, GDS or sign-off | runs: TopMetal1 tracks (774cc5d, 0a767d7) |
 
 ## What is closed and open
 
@@ -110,7 +113,7 @@ Open:
 - base and final detailed routing (review R7): with TopMetal1 on legal
   3.28 um tracks and the global route on the technology's pitch, the
   router ends at 791 violations on the base after the stage's 13
-  iterations (the final stood at 1,162 after 12), most of them upright
+  iterations (the final 1,113), most of them upright
   Metal5 jogs crossing other nets along the pin edges of rows B and C
   beside the channel's west mouth (x = 1,000 to 1,400 um). About 480 nets cross the bank
   rows west of the channel, where TopMetal1 is the only upright layer
@@ -120,7 +123,11 @@ Open:
   tracks);
 - the router's last iterations use two or three of its nine threads (a
   few hard regions), and its thirteenth took 53 minutes;
-- antennas, post-route ECO, GDS and sign-off of the frozen outline for
+- antenna stage: its second round made the route worse (526 to 974
+  after 11 diodes) and the stage keeps the last round; it should keep
+  the better one. A restarted router's iterations take 1 to 5 minutes
+  where the first route's last ones take up to 53 (base) or 84 (final);
+- post-route ECO, GDS and sign-off of the frozen outline for
   both revisions, the rule deck, LVS, the band check after routing and
   `runs/signoff.csv` for it: not run. `signoff/pending` holds the
   figures of the recorded run of f960174, each row with the latest
