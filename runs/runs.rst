@@ -59,10 +59,19 @@ a97e705 detailed route (final)  n/a    n/a      n/a    n/a      5,795   n/a  fin
 0a767d7 global route, repaired  0.092  0.000    0.050  n/a      n/a     n/a  TopMetal1 tracks
 0a767d7 detailed route (final)  n/a    n/a      n/a    n/a      1,113   n/a  TopMetal1 tracks
 51d1705 antenna stage           n/a    n/a      n/a    n/a      974     n/a  TopMetal1 tracks
+ed0ab19 ECO stage, extracted    -0.611 -105.834 -0.019 n/a      n/a     n/a  TopMetal1 tracks
+ed0ab19 ECO stage, repaired     0.007  0.000    0.100  n/a      831     n/a  TopMetal1 tracks
+ed0ab19 sign-off, extracted     -0.677 -185.5   0.039  n/a      37      1.44 TopMetal1 tracks
 ======= ======================= ====== ======== ====== ======== ======= ==== =====================
 
 The rows of 774cc5d and 0a767d7 are the base's sixth pass and the final
-revision's third (runs: TopMetal1 tracks). The final's repaired row at
+revision's third (runs: TopMetal1 tracks). The rows of ed0ab19 carry the
+sixth pass through the ECO stage and the final stage with the scripts of
+that commit: the ECO stage's first row is extracted from the antenna
+stage's wires, its second has the new nets estimated, and its DRC count
+is the router's after the stage's antenna round. The sign-off row's DRC
+is the rule deck's marker count and its hold the worst of both modes and
+three corners. The final's repaired row at
 774cc5d is the final revision's; the base's global route there was stopped
 in its repair. The clock-tree rows are from 774cc5d's placement, which
 0a767d7 reuses.

@@ -217,3 +217,63 @@ Two changes follow from the count, neither tried in this pass:
 
 Together they would bring the nets across rows B and C from 1,217 to
 about 900.
+
+ECO, final stage and sign-off of the sixth pass
+-----------------------------------------------
+
+The ECO stage and the final stage of ed0ab19 ran on the antenna stage's
+database (974 router violations, 4 antenna nets). The ECO stage read the
+antenna stage's SPEF, repaired on it and rerouted 802 nets round 990
+changed cells::
+
+    before the ECO (extracted)
+    slow setup WNS -0.611 TNS -105.834 hold WNS 0.051 TNS 0.000
+    fast setup WNS 2.901 TNS 0.000 hold WNS -0.019 TNS -0.022
+    after the ECO (new nets estimated, before routing)
+    slow setup WNS 0.007 TNS 0.000 hold WNS 0.185 TNS 0.000
+    fast setup WNS 2.902 TNS 0.000 hold WNS 0.100 TNS 0.000
+
+Its router went 3,560 -> 432 in 13 iterations. Nine nets were then over
+the antenna ratio, and the stage's antenna round put 9 diodes in without
+locking the placed cells; its restart went 1,148 -> 831. The stage took
+5,970 s. The extracted setup before the ECO (-0.611 ns) compares with
+-2.477 ns in the fourth pass, where global route still sent these nets
+round the bank rows.
+
+``signoff run --record`` on the GDS (about 65 minutes, the rule deck
+ending 3,899 s after the start) gave SIGNOFF FAIL with 22 groups passing:
+
+============================== ================= ===========================
+check                          f960174           sixth pass (ed0ab19)
+============================== ================= ===========================
+setup, slow corner             -5.785 ns, 1,350  -0.677 ns, 722 endpoints
+hold, worst of both modes      -0.263 ns         +0.039 ns
+antennas                       443 nets          pass
+clock slew                     3 pins (252 ps)   pass
+port-register skew             pass              1.271 ns (limit 0.5)
+slew / capacitance, slow       823 / 270 pins    89 / 47 pins
+router markers in sign-off     7,443 (router)    405
+rule deck                      100,578           37
+LVS                            16 shorts         5 shorts
+band densities, routed         notch strip 63.8% S 56.8, N 57.1, W 54.7, notch strip 57.0%
+============================== ================= ===========================
+
+The worst setup path runs from ``u_regs.cfg_addr[3]`` to channel 0's
+PLP-table read data and spends 0.66 ns on ``wire37551``, the driver of
+``net37543``, which the router moved about 170 um east over row C (see
+Detailed route above)::
+
+     1  380.1313    0.1794    0.1794    8.4897 v wire37551/X (sg13g2_buf_8)
+     2  108.4664    0.1105    0.6649    9.1546 v wire37550/X (sg13g2_buf_8)
+
+The port-skew miss is new. The shadow registers of channel 0's PLP table
+clock at 1.559 ns against a mean of 2.83 ns, because the shadow-register
+clock gates hang near the top of their band's tree (on a first-level net)
+and the tree builder does not balance the gates' subtrees against the
+band's. The clock slew that the per-band gate copies were made for
+(309e521) passes. The rule deck's minimum-area markers are gone with the
+final stage that writes the database before extracting. What is left of
+the rule deck, routing and LVS comes from the router's unfinished
+regions, and the electrical misses at the typical and fast corners are
+SRAM data inputs whose own slew limit (0.476 ns typical) is tighter than
+any the flow repairs to.
