@@ -11,51 +11,45 @@ the PLP tables and frame parameters. The block is flat, one level named
 
 ![Routed layout](doc/images/layout_routed.png)
 
-*Routed layout of the database rebuilt at f960174 (flow of 4441f84, the outline before the freeze), drawn
-from its GDS by `flow/scripts/route_picture.py` (`make routed-picture`):
-SRAMs grey-blue, the block's own wires over them, Metal3 light blue, Metal4
-light green, Metal5 red, TopMetal1 orange. Bands S, N and W are the red
-strips of Metal5 between the bank rows, and the channels through rows B and
-C and through row D carry the crossbar on Metal4 (green). The placed
-picture with the module colours is in doc/images/layout_placed.png.*
+*Routed layout of the sixth pass after the ECO and final stages (flow of
+ed0ab19), drawn from its GDS by `flow/scripts/route_picture.py` (`make
+routed-picture`): SRAMs grey-blue, the block's own wires over them, Metal3
+light blue, Metal4 light green, Metal5 red, TopMetal1 orange. Bands S, N
+and W are the red strips of Metal5 between the bank rows, the channels
+through rows B and C and through row D carry the crossbar on Metal4
+(green), and the nets that cross the bank rows elsewhere run on TopMetal1.
+The placed picture with the module colours is in
+doc/images/layout_placed.png.*
 
 Two revisions share one outline and one pin list: `base`, and `final`,
 which adds type-2 PLPs with sub-slicing as a patch in `eco/final/`.
 **Neither revision is signed off.** The last complete sign-off run is of
-the base's first routed database (f960174, old outline), which fails on
-routing, shorts, antennas, slew and timing, all listed in
-`signoff/pending`. The fifth routed pass of the base (8653074) found why
-the routed database missed setup by 2.5 ns while the global route met it:
-the global route took the nets between bands S and N round the bank rows
-(up to seven times their length), and the platform's layer values read
-Metal5 at less than half its extracted capacitance (runs: detours round the
-bank rows). Its detailed route then did not converge (3,661 violations),
-because TopMetal1's tracks stood 2.28 um apart where its width plus
-spacing needs 3.28 um. The sixth pass (0a767d7) draws TopMetal1 on 3.28 um
-tracks and makes the global route on the technology's pitch: global route
-has no overflow and meets setup (+0.214 ns) and hold (+0.126 ns slow,
-+0.050 ns fast) after repair, and the router ended at 791 violations
-after 13 iterations in 2 h 35 min on 9 threads (fifth pass 3,661), most
-of them upright Metal5 jogs crossing other nets along the banks' pin edges
-beside the channel's west mouth. It still does not converge: about 480
-nets cross rows B and C west of the channel, where TopMetal1 offers about 410 tracks
-and is the only upright layer (runs: TopMetal1 tracks). The final
-revision, with a pipelined read generator, reaches the same point (global
-route +0.092 ns after repair, router 1,113 after 13 iterations). The base's
-antenna stage, with every placed cell locked while diodes go in, took the
-antenna nets from 415 to 4, and its first round's reroute brought the
-router to 526 (its second ended at 974). Neither revision has a
-sign-off run of the frozen outline.
+the base's sixth routed pass, carried through the antenna, ECO and final
+stages with the flow of ed0ab19 and recorded in `runs/signoff.csv`: 22
+groups pass, antennas, hold (+0.039 ns) and clock slew among them, and it
+fails on setup (-0.677 ns), port-register skew (1.271 ns), routing (405
+markers), the rule deck (37 markers), LVS (5 shorts) and slew and
+capacitance, each listed in `signoff/pending` with its cause (runs:
+TopMetal1 tracks). The router does not converge on this floorplan: it
+stops at a few hundred violations over rows B and C, where global routing
+puts three TopMetal1 wires in gcells that hold 2.19, and the router moves
+the third sideways on Metal5. The worst setup path spends 0.66 ns on one
+such detour. The
+final revision reaches global route with no overflow and setup met, and
+its router stops at a similar count; it has no sign-off run.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, each made at the
 commit named there. "CI" means the CI script run on a clean clone of commit
-51d1705 (passed, 18 minutes, beside two router runs). "Sign-off" means the complete sign-off run
-with `--record` on the database rebuilt at commit f960174, whose flow is
-that of 4441f84 (runs: first routed database); its figures are in
-`runs/signoff.csv`. "Fourth pass" is the base flow at 98f5491 to 2f1f912
-in the frozen outline (runs: band N). "Fifth pass" is the base flow at
+51d1705 (passed, 18 minutes, beside two router runs). "Sign-off of the
+sixth pass" means the complete sign-off run with `--record` on the GDS of
+the sixth pass, built with the flow of ed0ab19 through the antenna, ECO
+and final stages; its figures are in `runs/signoff.csv` (committed at
+15c46f0). "Sign-off of f960174" is the earlier recorded run on the
+database rebuilt at f960174, whose flow is that of 4441f84 (runs: first
+routed database). "Fourth pass" is the base flow at 98f5491 to 2f1f912 in
+the frozen outline (runs: band N). "Fifth pass" is the base flow at
 8653074 from the fourth pass's tree database (runs: detours round the bank
 rows). "Sixth pass" is the base flow rebuilt from the floorplan at 774cc5d
 with the global-route stage of 0a767d7, and "final, third pass" the final
@@ -65,24 +59,26 @@ revision's likewise (runs: TopMetal1 tracks).
 
 | target (specification) | measured | run |
 |---|---|---|
-| `clk_core` 100.571 MHz, setup at the slow corner, 5% OCV, extracted | sixth pass: +0.214 ns at global route after repair (fitted layer values), not yet extracted. Fifth pass: +0.202 ns there. Fourth pass: -2.477 ns extracted, -1.132 ns after the ECO's sizing; sign-off of f960174: -5.785 ns | sixth and fifth passes (global route); fourth pass (ECO stage); sign-off |
-| hold at the slow and fast corners, extracted | sixth pass: +0.126 ns slow, +0.050 ns fast at global route after repair (fifth: +0.146 / +0.051). Fourth pass: +0.038 / -0.192 ns extracted; sign-off of f960174: -0.035 / -0.263 ns | sixth and fifth passes (global route); fourth pass (ECO stage); sign-off |
+| `clk_core` 100.571 MHz, setup at the slow corner, 5% OCV, extracted | sign-off of the sixth pass: -0.677 ns, 722 endpoints (worst path 0.66 ns on one net that the router moved sideways over row C). Sixth pass: -0.611 ns extracted before the ECO stage, +0.007 ns after it (new nets estimated), +0.214 ns at global route. Sign-off of f960174: -5.785 ns | sign-off of the sixth pass (flow of ed0ab19); sixth pass; sign-off of f960174 |
+| hold at the slow and fast corners, extracted | sign-off of the sixth pass: +0.039 ns (worst of both modes and three corners). Sign-off of f960174: -0.263 ns | sign-off of the sixth pass (flow of ed0ab19); sign-off of f960174 |
 | throughput: one cell per 11 cycles per channel, four channels | 11.000 cycles per cell (worst channel) | bench workload run, CI |
 | read latency, request to output register, at most 7 cycles | 5 cycles, held by an RTL assertion on every read | every bench run |
 | bench, coverage 90% lines and branches | 12 of 12 runs pass; 99.1% lines, 97.5% branches | CI |
 | mutants | 29 of 30, 20 of 20 control | CI |
 | gate-level simulation, RTL and netlist equivalence | pass (synthesized and final netlists) | sign-off |
 | about 61,000 logic cells base (estimate, corrected at the first synthesis), PLP_DEPTH 4 to 8 | 60,933 logic cells after synthesis at PLP_DEPTH 4 | synthesis at f098ce5 (runs: sizing), repeated at 98f5491 |
-| utilization 48% over the L less the SRAMs, 60% per band | 44.7% placed; bands S 51.8%, N 52.2%, W 49.6%, notch strip 52.3%. Routed at f960174 (old outline): 51.2%, notch strip 63.8% | own floorplan check on the placement of 51d1705, CI; routed database of f960174 |
+| utilization 48% over the L less the SRAMs, 60% per band | 44.7% placed; bands S 51.8%, N 52.2%, W 49.6%, notch strip 52.3%. Routed (sixth pass): bands S 56.8%, N 57.1%, W 54.7%, notch strip 57.0% | own floorplan check on the placement of 51d1705, CI; on the routed database of the sixth pass (flow of ed0ab19) |
 | outline: 3:2 box, northeast notch 45% by 40%; die box at most 8,755,000 um2 (goal) | 3624.00 x 2415.42 um die, 8,753,482 um2, ratio 1.500, notch 44.9% by 39.9% | own floorplan check, fourth pass |
 | no overflow at the bank-row crossings (review R7) | 0 at global route (sixth and fifth passes); with TopMetal1 at its real two tracks to a gcell the global route left the layer over the banks empty, overflowed by 153 and detoured (-5.5 ns before repair). About 480 nets cross rows B and C west of the channel against about 410 TopMetal1 tracks there (23 overflow in the fourth pass, 1,178 at f960174) | sixth pass; fourth pass; congestion |
 | detailed route converges in about an hour | sixth pass: 791 violations after 13 iterations in 2 h 35 min on 9 threads (the thirteenth took 53 min), 568 on Metal5, mostly upright jogs crossing other nets along rows B's and C's pin edges at x = 1,000 to 1,400 um; 415 nets over the antenna ratio before repair; antenna stage: 526 after its first round (iterations of 1 to 5 minutes), 974 after its second, 4 antenna nets left (fifth pass: 3,661 in 3 h 44 min). Fourth pass, with the detours: 67 after 12 iterations in 55 min; 1,347 after two antenna rounds | sixth pass (0a767d7, antenna stage 51d1705); fifth pass; fourth pass |
 | SRAM clock about 0.9 ns ahead of the bank-port registers (review R10) | 0.64 (bank 4) to 1.27 ns slow, 0.28 to 0.52 ns fast | clock report at global route, sixth pass |
-| port registers within the sign-off skew bound | -0.30 to +0.41 ns of the mean, slow | clock report at global route, sixth pass |
+| port registers within the sign-off skew bound (0.5 ns) | sign-off of the sixth pass: 1.271 ns slow, 3 of 422 port registers over (shadow registers behind their clock gate, 1.27 ns early). Own report at global route: -0.30 to +0.41 ns of the mean over 408 port registers, which leaves the shadow registers out | sign-off of the sixth pass (flow of ed0ab19); clock report at global route, sixth pass |
+| clock slew at the register pins, 150 ps typical | pass (3 pins at 252 ps at f960174) | sign-off of the sixth pass (flow of ed0ab19); sign-off of f960174 |
+| slew, capacitance and fanout within the libraries' limits | slow corner 89 pins over the slew limit, 47 over capacitance; 8 (typical) and 3 (fast) SRAM data inputs over the SRAM's own slew limit. f960174: 823 and 270 pins | sign-off of the sixth pass (flow of ed0ab19); sign-off of f960174 |
 | static IR drop 3% per rail | 0.18% VDD, 0.22% VSS (estimate, typical SRAM power) | sign-off |
 | scan: eight chains by domain | 7 on `clk_core` (1,349 to 1,352 flops), 1 on `clk_ring` (141), all 9,602 scan flops on chains | own floorplan and scan shift checks, CI |
 | constraints, crossings, structure | pass in both modes | sign-off |
-| routing, antennas, DRC, LVS | sign-off of f960174: 7,443 router violations, 443 antenna nets, LVS 16 shorts, 100,578 rule-deck markers. Fourth pass: 4 antenna nets after repair, router violations above | sign-off; fourth pass |
+| routing, antennas, DRC, LVS | sign-off of the sixth pass: antennas pass; 405 routing markers (831 router violations); 37 rule-deck markers; LVS 5 shorts. Sign-off of f960174: 7,443 router violations, 443 antenna nets, LVS 16 shorts, 100,578 rule-deck markers | sign-off of the sixth pass (flow of ed0ab19); sign-off of f960174 |
 
 ### Final revision
 
@@ -103,37 +99,37 @@ store ordering, full RTL at PLP_DEPTH 4, the top-level bench with mutants and
 coverage, constraints of both modes with their crossings, synthesis,
 floorplan, power grid (static IR drop passes), scan, placement, clock trees
 by band with the SRAM clock lead. For the final revision: its
-specification, model, cases, RTL (with the pipelined read generator) and bench patches, and its function
-sign-off groups. Global route of both revisions: no overflow, setup and hold met on the fitted layer values (sixth pass of the base, third of the final).
+specification, model, cases, RTL (with the pipelined read generator) and
+bench patches, and its function sign-off groups. Global route of both
+revisions: no overflow, setup and hold met on the fitted layer values
+(sixth pass of the base, third of the final). In the sign-off of the
+sixth pass: antennas, hold, clock slew, IR drop, power, equivalence,
+crossings and the band densities after routing (own check).
 
 The block is flat, one level, so there is no separate flat timing across a
 hierarchy and no IR-drop budget shared between levels.
 
-Open:
-- base and final detailed routing (review R7): with TopMetal1 on legal
-  3.28 um tracks and the global route on the technology's pitch, the
-  router ends at 791 violations on the base after the stage's 13
-  iterations (the final 1,113), most of them upright
-  Metal5 jogs crossing other nets along the pin edges of rows B and C
-  beside the channel's west mouth (x = 1,000 to 1,400 um). About 480 nets cross the bank
-  rows west of the channel, where TopMetal1 is the only upright layer
-  and offers about 410 tracks. Next step: fewer nets across rows B and C
-  (the bank returns merged by bank group before the channel, read
-  latency 6) or more upright room beside the banks (runs: TopMetal1
+Open (each with its figure and cause in `signoff/pending`):
+- base and final detailed routing (review R7): the router stops at 791
+  violations on the base after 13 iterations (the final 1,113), and at
+  831 after the ECO stage, most of them Metal5 and TopMetal1 markers over
+  rows B and C at x = 1,000 to 1,400 um. Global routing counts three
+  TopMetal1 tracks in a 7.2 um gcell over the banks where the router can
+  use 2.19, and fills about 2,200 gcells there to three or four; on the
+  legal tracks it avoids the layer and detours instead (runs: TopMetal1
   tracks);
+- setup (-0.677 ns) from those detours, and the slow-corner slew and
+  capacitance misses; the SRAM data inputs' own slew limit at the
+  typical and fast corners is not seen by the flow's repair;
+- port-register skew: the shadow-register clock gates are not balanced
+  against their band's tree;
+- the rule deck (37 markers) and LVS (5 shorts) follow the router's
+  unfinished regions;
 - the router's last iterations use two or three of its nine threads (a
   few hard regions), and its thirteenth took 53 minutes;
-- antenna stage: its second round made the route worse (526 to 974
-  after 11 diodes) and the stage keeps the last round; it should keep
-  the better one. A restarted router's iterations take 1 to 5 minutes
-  where the first route's last ones take up to 53 (base) or 84 (final);
-- post-route ECO, GDS and sign-off of the frozen outline for
-  both revisions, the rule deck, LVS, the band check after routing and
-  `runs/signoff.csv` for it: not run. `signoff/pending` holds the
-  figures of the recorded run of f960174, each row with the latest
-  pass's figure and cause beside it;
 - views of both revisions and the final's `[frozen]` comparison of pins
-  need the routed databases;
+  need a signed-off routed database; the final revision has no ECO, GDS
+  or sign-off run;
 - release 1.0 is not tagged.
 
 ## Tools
