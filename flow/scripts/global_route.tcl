@@ -110,10 +110,17 @@ foreach inst [$block getInsts] {
 # at, and the stage then stops unless ROUTE_OVERFLOW_LIMIT allows it. Long
 # nets are taken to the upper layers, whose lower resistance the crossbar's
 # bank-to-hub nets need.
+file delete -force $reports/congestion_groute.rpt
 global_route -congestion_report_file $reports/congestion_groute.rpt -congestion_iterations 20 -allow_congestion -verbose -resistance_aware
-set handle [open $reports/congestion_groute.rpt]
-set overflows [regexp -all -line {^violation type} [read $handle]]
-close $handle
+# The global router writes the report only when some gcell is over its
+# capacity; an earlier run's report is removed first, so that a missing
+# file means none.
+set overflows 0
+if {[file exists $reports/congestion_groute.rpt]} {
+    set handle [open $reports/congestion_groute.rpt]
+    set overflows [regexp -all -line {^violation type} [read $handle]]
+    close $handle
+}
 set overflow_limit [expr {[info exists ::env(ROUTE_OVERFLOW_LIMIT)] ? $::env(ROUTE_OVERFLOW_LIMIT) : 0}]
 puts "congested cells: $overflows, limit $overflow_limit"
 if {$overflows > $overflow_limit} {
