@@ -16,46 +16,43 @@ proc drc_count {file} {
 
 # ANTENNA REPAIR AND ROUTING CLEAN-UP
 # The detailed-route stage stops after a fixed number of iterations, so that
-# its database is saved. Each round here puts diodes next to the gates of
-# each net over the ratio, and the router then resumes on the routed
-# database: it reroutes the nets that changed, with jumpers to upper layers
-# where a diode is not enough, and works on the violations that remain.
-# Each round starts the router's first passes again, so the rounds stop once
-# both the antenna check and the router's report are clean, or after
-# two rounds of eight iterations, which keep the stage within an hour.
+# its database is saved. Diodes go next to the gates of each net over the
+# ratio, and the router then resumes on the routed database: it reroutes
+# the nets that changed, with jumpers to upper layers where a diode is not
+# enough, and works on the violations that remain.
+#
+# Each repair restarts the router's first passes, so the stage runs one
+# round. In the sixth pass a second round, for 11 diodes on the 8 nets that
+# the first left, restarted the router at 1,724 violations and ended at 974
+# against the first round's 526. The ECO stage checks the antennas again
+# after its own reroute.
 set_thread_count $::env(ROUTE_THREADS)
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set drc_report $reports/route_drc.rpt
-set round 0
-while {$round < 2} {
-    set antennas [check_antennas -report_file $reports/antenna_round$round.txt]
-    set violations [drc_count $drc_report]
-    puts "round $round: $antennas nets over the antenna ratio, $violations routing violations"
-    if {$antennas == 0 && $violations == 0} break
-    incr round
-    if {$antennas > 0} {
-        # The diodes' legalization moved routed cells in the fourth pass,
-        # and the router's restarts then ended with 1,347 violations where
-        # the first route had left 67. Every placed cell is locked while
-        # the diodes go in, so that only the diodes take free sites.
-        set locked {}
-        foreach inst [$block getInsts] {
-            if {[$inst getPlacementStatus] eq "PLACED"} {
-                $inst setPlacementStatus LOCKED
-                lappend locked $inst
-            }
+set antennas [check_antennas -report_file $reports/antenna_round0.txt]
+puts "routed database: $antennas nets over the antenna ratio, [drc_count $drc_report] routing violations"
+if {$antennas > 0} {
+    # The diodes' legalization moved routed cells in the fourth pass, and
+    # the router's restarts then ended with 1,347 violations where the
+    # first route had left 67. Every placed cell is locked while the diodes
+    # go in, so that only the diodes take free sites.
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
-        repair_antennas -iterations 5 -ratio_margin 10
-        foreach inst $locked {
-            $inst setPlacementStatus PLACED
-        }
-        check_placement -verbose
     }
-    set drc_report $reports/antenna_drc$round.rpt
+    repair_antennas -iterations 5 -ratio_margin 10
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    set drc_report $reports/antenna_drc1.rpt
     detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1
 }
 set antennas [check_antennas -report_file $reports/antenna_repair.txt]
-puts "antenna stage: $round rounds, $antennas nets over the ratio, [drc_count $drc_report] routing violations"
+puts "antenna stage: $antennas nets over the ratio, [drc_count $drc_report] routing violations"
 
 write_db $build/11_antenna.odb.tmp
 

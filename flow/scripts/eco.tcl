@@ -80,8 +80,19 @@ detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 12 -verbose 1
 # ANTENNAS AFTER THE ECO
 # Rerouted long nets can break the ratio again: one more round of diodes
 # and an incremental route.
+# Placed cells are locked while the diodes go in, as in the antenna stage.
 if {[check_antennas -report_file $reports/antenna_eco.txt] > 0} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
     repair_antennas -iterations 5 -ratio_margin 10
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
     detailed_route -output_drc $reports/eco_antenna_drc.rpt -droute_end_iter 8 -verbose 1
     check_antennas -report_file $reports/antenna_eco2.txt
 }
