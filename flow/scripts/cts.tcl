@@ -280,6 +280,76 @@ detailed_placement
 estimate_parasitics -placement
 sta::find_timing 1
 
+# GATED BRANCHES
+# Each shadow-register gate hangs near the top of its band's tree, and the
+# tree builder does not balance the gate's subtree against the band's: in
+# the sixth pass the shadow registers clocked 1.3 ns before their band's
+# mean, and three of them are port registers (sign-off port skew 1.27 ns
+# against 0.5). Delay cells ahead of each gate bring its registers' mean
+# to within 0.08 ns of the band's.
+set register_pins [dict create]
+foreach pin [all_registers -clock clk_core -clock_pins] {
+    dict set register_pins [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] $pin
+}
+
+proc gate_leaves {net} {
+    set leaves {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[dict exists $::register_pins [$inst getName]]} {
+            lappend leaves [dict get $::register_pins [$inst getName]]
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend leaves {*}[gate_leaves [$output getNet]]
+            }
+        }
+    }
+    return $leaves
+}
+
+proc leaves_mean {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [clock_arrival $pin slow]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+foreach gate [$block getInsts] {
+    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set box [$gate getBBox]
+    set band [band_of [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set leaves [gate_leaves [[$gate findITerm GCLK] getNet]]
+    if {[llength $leaves] == 0} {
+        error "clock gate [$gate getName] drives no registers"
+    }
+    for {set trims 0} {$trims < 8} {incr trims} {
+        set gate_arrival [leaves_mean $leaves]
+        set short [expr {$band_arrival($band) - $gate_arrival}]
+        puts [format "clock gate %s: %d registers, mean arrival %.3f ns, band %s %.3f ns" \
+            [$gate getName] [llength $leaves] $gate_arrival $band $band_arrival($band)]
+        if {$short < 0.08} break
+        set delay [odb::dbInst_create $block [$db findMaster [delay_cell $short]] [$gate getName]_delay$trims]
+        set net [odb::dbNet_create $block [$gate getName]_delay${trims}_clk]
+        $net setSigType CLOCK
+        set clock_pin [$gate findITerm CLK]
+        [$delay findITerm A] connect [$clock_pin getNet]
+        [$delay findITerm X] connect $net
+        $clock_pin disconnect
+        $clock_pin connect $net
+        $delay setLocation {*}[$gate getLocation]
+        $delay setPlacementStatus PLACED
+        estimate_parasitics -placement
+        sta::find_timing 1
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+sta::find_timing 1
+
 # TIMING WITH THE TREE
 set ::clock_tree_built 1
 read_sdc $root/flow/constraints/tifb.sdc
