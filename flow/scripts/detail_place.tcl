@@ -14,14 +14,6 @@ check_placement -verbose
 report_worst_slack -max
 report_tns
 
-# The channel buffers, locked at their sites by the repair stage while the
-# other cells were legalized round them, are free from here on.
-foreach inst [$block getInsts] {
-    if {[string match channel_* [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-
 # SUPPLIES
 require_supplies $block {}
 

@@ -1,6 +1,5 @@
 set stage_input $::env(FLOW_BUILD)/5_global_place.odb
 source [file dirname [info script]]/load.tcl
-source [file dirname [info script]]/channel_buffers.tcl
 
 # TIMING REPAIR
 estimate_parasitics -placement
@@ -28,18 +27,6 @@ if {[llength $chained] > 0} {
 }
 report_worst_slack -max
 report_tns
-
-# The nets through the channel are left free for the later stages' repairs.
-# A channel buffer that the repair resized no longer fits its site, and is
-# left to the legalizer.
-foreach net $channel_nets {
-    $net setDoNotTouch 0
-}
-foreach inst [$block getInsts] {
-    if {[string match channel_* [$inst getName]] && [[$inst getMaster] getName] ne $channel_buffer_cell} {
-        $inst setPlacementStatus PLACED
-    }
-}
 
 write_db $build/6_repair.odb.tmp
 file rename -force $build/6_repair.odb.tmp $build/6_repair.odb
