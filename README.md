@@ -117,12 +117,18 @@ Open (each with its figure and cause in `signoff/pending`):
   TopMetal1 tracks in a 7.2 um gcell over the banks where the router can
   use 2.19, and fills about 2,200 gcells there to three or four; on the
   legal tracks it avoids the layer and detours instead (runs: TopMetal1
-  tracks);
+  tracks). Buffer pairs at the channel's mouths for the 759 nets that can
+  cross in the channel (b1ad021) left the global route's crossings over
+  the banks unchanged (193 west, 257 east) and the router 20 to 40%
+  worse, and were taken out again (runs: channel buffers);
 - setup (-0.677 ns) from those detours, and the slow-corner slew and
   capacitance misses; the SRAM data inputs' own slew limit at the
   typical and fast corners is not seen by the flow's repair;
-- port-register skew: the shadow-register clock gates are not balanced
-  against their band's tree;
+- port-register skew: the shadow-register clock gates were not balanced
+  against their band's tree. The clock-tree stage now adds delay cells
+  ahead of each gate (289fa21), which on a placement of the same
+  netlist raised the earliest slow arrival from 1.768 to 2.983 ns; not
+  yet routed or signed off;
 - the rule deck (37 markers) and LVS (5 shorts) follow the router's
   unfinished regions;
 - the router's last iterations use two or three of its nine threads (a
