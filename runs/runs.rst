@@ -62,6 +62,14 @@ a97e705 detailed route (final)  n/a    n/a      n/a    n/a      5,795   n/a  fin
 ed0ab19 ECO stage, extracted    -0.611 -105.834 -0.019 n/a      n/a     n/a  TopMetal1 tracks
 ed0ab19 ECO stage, repaired     0.007  0.000    0.100  n/a      831     n/a  TopMetal1 tracks
 ed0ab19 sign-off, extracted     -0.677 -185.5   0.039  n/a      37      1.44 TopMetal1 tracks
+b1ad021 clock tree              -0.242 -1.962   0.050  n/a      n/a     n/a  channel buffers
+b1ad021 global route            -0.132 -3.312   -0.132 0        n/a     n/a  channel buffers
+b1ad021 global route, repaired  0.201  0.000    0.050  n/a      n/a     n/a  channel buffers
+b1ad021 detailed route, stopped n/a    n/a      n/a    n/a      2,289   n/a  channel buffers
+b1ad021 clock tree (final)      -0.027 -0.264   0.050  n/a      n/a     n/a  channel buffers
+b1ad021 global route (final)    -0.170 -4.303   -0.162 0        n/a     n/a  channel buffers
+b1ad021 global route, repaired  0.184  0.000    0.050  n/a      n/a     n/a  channel buffers
+289fa21 clock tree              -0.239 -1.860   0.051  n/a      n/a     n/a  channel buffers
 ======= ======================= ====== ======== ====== ======== ======= ==== =====================
 
 The rows of 774cc5d and 0a767d7 are the base's sixth pass and the final
@@ -71,7 +79,11 @@ that commit: the ECO stage's first row is extracted from the antenna
 stage's wires, its second has the new nets estimated, and its DRC count
 is the router's after the stage's antenna round. The sign-off row's DRC
 is the rule deck's marker count and its hold the worst of both modes and
-three corners. The final's repaired row at
+three corners. The rows of b1ad021 are the seventh pass, from the sixth
+pass's global placement with the channel buffers (runs: channel buffers);
+its detailed route was stopped in iteration 7, and 2,289 is the count
+after iteration 6. The clock-tree row of 289fa21 is the clock-gate
+balance on the seventh pass's placement. The final's repaired row at
 774cc5d is the final revision's; the base's global route there was stopped
 in its repair. The clock-tree rows are from 774cc5d's placement, which
 0a767d7 reuses.
