@@ -144,3 +144,34 @@ Other changes on the way
   at the registers then span 2.983 to 3.735 ns (1.768 to 3.735 before),
   and the stage's repair ends at setup -0.239 ns and hold +0.127 / +0.051
   ns (-0.242, +0.124 / +0.050 without). Not yet routed or signed off.
+
+Two more trials on the router's shortfall
+-----------------------------------------
+
+- Router restarted on the sixth pass's routed database (791 violations),
+  8 iterations more on 9 threads with nothing changed: 803 after its
+  first iteration and 706 after the last, in 17 minutes (iterations of
+  under 2 minutes). Restarts are fast but clear little.
+- Global route with TopMetal1 over every bank derated by 0.2, so that a
+  gcell of three tracks there counts two and one of four counts three
+  (2.2 on average, against the router's 2.19), on the eighth pass's tree
+  database below: TopMetal1 demand fell from 60,114 to 35,007, overflow
+  145 (122 congested gcells), setup -7.179 ns before repair. Like the
+  legal tracks, any cut in the layer's capacity over the banks makes the
+  global router leave it and detour. Stopped before repair.
+
+Clock-gate balance on the sixth pass's placement (eighth pass)
+--------------------------------------------------------------
+
+The flow of 83b96d7 (the sixth pass's placement and repair stages, the
+clock-gate balance, one antenna round) was started again from the sixth
+pass's placed database. After the clock-tree stage's repair, setup is
+-0.005 ns (sixth pass -0.094) and hold +0.122 / +0.050 ns, and the slow
+arrivals at the registers span 2.984 to 3.735 ns (1.768 to 3.735 in the
+sixth pass's clock-tree stage).
+
+Its global route: overflow 0 with no congested gcell, setup -0.154 ns
+before repair and +0.217 ns after, hold +0.127 / +0.051 ns, slow
+arrivals 2.449 to 3.331 ns (sixth pass 1.503 to 3.330), and 2,496
+TopMetal1 gcells over the banks at three or four wires (sixth pass
+2,207). Its detailed route had not started when this record was written.

@@ -70,6 +70,9 @@ b1ad021 clock tree (final)      -0.027 -0.264   0.050  n/a      n/a     n/a  cha
 b1ad021 global route (final)    -0.170 -4.303   -0.162 0        n/a     n/a  channel buffers
 b1ad021 global route, repaired  0.184  0.000    0.050  n/a      n/a     n/a  channel buffers
 289fa21 clock tree              -0.239 -1.860   0.051  n/a      n/a     n/a  channel buffers
+83b96d7 clock tree              -0.005 -0.013   0.050  n/a      n/a     n/a  channel buffers
+83b96d7 global route            -0.154 -0.347   -0.035 0        n/a     n/a  channel buffers
+83b96d7 global route, repaired  0.217  0.000    0.051  n/a      n/a     n/a  channel buffers
 ======= ======================= ====== ======== ====== ======== ======= ==== =====================
 
 The rows of 774cc5d and 0a767d7 are the base's sixth pass and the final
@@ -83,7 +86,8 @@ three corners. The rows of b1ad021 are the seventh pass, from the sixth
 pass's global placement with the channel buffers (runs: channel buffers);
 its detailed route was stopped in iteration 7, and 2,289 is the count
 after iteration 6. The clock-tree row of 289fa21 is the clock-gate
-balance on the seventh pass's placement. The final's repaired row at
+balance on the seventh pass's placement, and the rows of 83b96d7 the
+eighth pass (the sixth pass's placement with the clock-gate balance). The final's repaired row at
 774cc5d is the final revision's; the base's global route there was stopped
 in its repair. The clock-tree rows are from 774cc5d's placement, which
 0a767d7 reuses.
