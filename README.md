@@ -120,15 +120,19 @@ Open (each with its figure and cause in `signoff/pending`):
   tracks). Buffer pairs at the channel's mouths for the 759 nets that can
   cross in the channel (b1ad021) left the global route's crossings over
   the banks unchanged (193 west, 257 east) and the router 20 to 40%
-  worse, and were taken out again (runs: channel buffers);
+  worse, and were taken out again. A restart of the router on the
+  routed database took 791 to 706 in 17 minutes, and TopMetal1 derated
+  over the banks to the router's capacity made global routing detour
+  again (overflow 145, setup -7.18 ns) (runs: channel buffers);
 - setup (-0.677 ns) from those detours, and the slow-corner slew and
   capacitance misses; the SRAM data inputs' own slew limit at the
   typical and fast corners is not seen by the flow's repair;
 - port-register skew: the shadow-register clock gates were not balanced
   against their band's tree. The clock-tree stage now adds delay cells
-  ahead of each gate (289fa21), which on a placement of the same
-  netlist raised the earliest slow arrival from 1.768 to 2.983 ns; not
-  yet routed or signed off;
+  ahead of each gate (289fa21). On the sixth pass's placement (eighth
+  pass, 83b96d7) the earliest slow arrival at global route rose from
+  1.503 to 2.449 ns, with overflow 0, setup +0.217 ns and hold +0.127 /
+  +0.051 ns after repair; not yet routed or signed off;
 - the rule deck (37 markers) and LVS (5 shorts) follow the router's
   unfinished regions;
 - the router's last iterations use two or three of its nine threads (a
