@@ -119,13 +119,21 @@ Violations after each iteration::
 
 The seventh pass stayed 20 to 40% above the sixth from iteration 3 on,
 and it was stopped in iteration 7, after 1 h 44 min, with no database
-written. The channel buffers do not help the router: the global route
-still crosses the west pair 193 times and the east pair 257 times, and
-1,547 gcells over the banks still hold three or four TopMetal1 wires
-where the router can use 2.19. The change is therefore taken out of the
-flow again. The crossing count over the bank rows was the wrong measure:
-what the router cannot absorb is the global route's use of three
-TopMetal1 tracks per gcell, wherever the nets cross.
+written. The final revision's router, with the same change, ran the
+other way, 10 to 20% below its third pass from iteration 3::
+
+    iteration       3      4      5      6      7      8      9
+    seventh, final  2,328  1,542  1,339  1,259  1,165  1,122  1,074
+    third, final    2,497  1,764  1,687  1,573  1,447  1,418  1,290
+
+So the router's count moves by tens of percent between passes for the
+same cause, and neither result shows that the channel buffers remove
+it: the global route still crosses the west pair 193 times and the east
+pair 257 times, and 1,547 gcells over the banks still hold three or four
+TopMetal1 wires where the router can use 2.19. The change is taken out
+of the flow again. The crossing count over the bank rows was the wrong
+measure: what the router cannot absorb is the global route's use of
+three TopMetal1 tracks per gcell, wherever the nets cross.
 
 Other changes on the way
 ------------------------

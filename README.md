@@ -119,8 +119,9 @@ Open (each with its figure and cause in `signoff/pending`):
   legal tracks it avoids the layer and detours instead (runs: TopMetal1
   tracks). Buffer pairs at the channel's mouths for the 759 nets that can
   cross in the channel (b1ad021) left the global route's crossings over
-  the banks unchanged (193 west, 257 east) and the router 20 to 40%
-  worse, and were taken out again. A restart of the router on the
+  the banks unchanged (193 west, 257 east); the base's router did 20 to
+  40% worse and the final's 10 to 20% better, and the buffers were taken
+  out again. A restart of the router on the
   routed database took 791 to 706 in 17 minutes, and TopMetal1 derated
   over the banks to the router's capacity made global routing detour
   again (overflow 145, setup -7.18 ns) (runs: channel buffers);
