@@ -183,3 +183,27 @@ before repair and +0.217 ns after, hold +0.127 / +0.051 ns, slow
 arrivals 2.449 to 3.331 ns (sixth pass 1.503 to 3.330), and 2,496
 TopMetal1 gcells over the banks at three or four wires (sixth pass
 2,207). Its detailed route had not started when this record was written.
+
+Columns over the legal tracks
+-----------------------------
+
+Counted per 7.2 um gcell column against the legal TopMetal1 tracks
+(3.28 um apart) that keep clear of the supply stripes, rather than per
+gcell against the global router's capacity, the eighth pass's global
+route puts 44 crossing wires too many over rows B and C (own script on
+its database)::
+
+    use histogram (wires, legal tracks): (1,0) 10, (1,1) 13, (1,2) 177,
+      (1,3) 36, (2,0) 3, (2,1) 8, (2,2) 86, (2,3) 23, (3,2) 20, (3,3) 2
+
+Of the 41 columns over their tracks, 20 hold three wires on two tracks
+and 21 hold one or two wires where a supply stripe leaves fewer tracks
+or none. Eight of them are in the channel, where Metal2 and Metal4 are
+free as well (8 wires). Those over the banks (36 wires) lie at x = 1,094
+to 1,396 um and 2,426 to 3,333 um, which is where the sign-off of the sixth pass found its
+routing markers (x = 1,000 to 1,400 um and 2,800 to 3,000 um). The same
+script moved each excess wire's TopMetal1 guide to the nearest bank
+column with a free legal track, extending the Metal5 guides at its ends
+(36 wires, 11 of them by one column and the farthest by 11), and the
+router was started on that database beside the eighth pass's own. Both
+were still running when this record was written.
