@@ -115,9 +115,11 @@ Open (each with its figure and cause in `signoff/pending`):
   831 after the ECO stage, most of them Metal5 and TopMetal1 markers over
   rows B and C at x = 1,000 to 1,400 um. Global routing counts three
   TopMetal1 tracks in a 7.2 um gcell over the banks where the router can
-  use 2.19, and fills about 2,200 gcells there to three or four; on the
-  legal tracks it avoids the layer and detours instead (runs: TopMetal1
-  tracks). Buffer pairs at the channel's mouths for the 759 nets that can
+  use 2.19, and in the eighth pass it put 36 crossing wires over the
+  legal tracks clear of the supply stripes in gcell columns over the
+  banks, at x = 1,094 to 1,396 um and 2,426 to 3,333 um, where the
+  markers lie; on the legal tracks it avoids the layer and detours
+  instead (runs: TopMetal1 tracks; channel buffers). Buffer pairs at the channel's mouths for the 759 nets that can
   cross in the channel (b1ad021) left the global route's crossings over
   the banks unchanged (193 west, 257 east); the base's router did 20 to
   40% worse and the final's 10 to 20% better, and the buffers were taken
