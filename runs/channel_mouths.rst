@@ -120,11 +120,12 @@ Violations after each iteration::
 The seventh pass stayed 20 to 40% above the sixth from iteration 3 on,
 and it was stopped in iteration 7, after 1 h 44 min, with no database
 written. The final revision's router, with the same change, ran the
-other way, 10 to 20% below its third pass from iteration 3::
+other way, 7 to 37% below its third pass from iteration 3 (its last
+iteration was still running at the last commit)::
 
-    iteration       3      4      5      6      7      8      9
-    seventh, final  2,328  1,542  1,339  1,259  1,165  1,122  1,074
-    third, final    2,497  1,764  1,687  1,573  1,447  1,418  1,290
+    iteration       3      4      5      6      7      8      9     10   11
+    seventh, final  2,328  1,542  1,339  1,259  1,165  1,122  1,074  799  730
+    third, final    2,497  1,764  1,687  1,573  1,447  1,418  1,290  1,185 1,162
 
 So the router's count moves by tens of percent between passes for the
 same cause, and neither result shows that the channel buffers remove

@@ -90,7 +90,7 @@ revision's likewise (runs: TopMetal1 tracks).
 | about 65,000 logic cells (estimate) | 64,126 (64,312 before the read generator's pipeline stage); PLP table, reader and frame builder +12.5% against the plan's 8% at 3e055cc | synthesis at a97e705 (runs: final revision, second pass) |
 | utilization 52% over the L less the SRAMs, 60% per band | 46.2% placed; bands S 53.2%, N 55.0%, W 50.8%, notch strip 53.4% | own floorplan check on the placement of a97e705 |
 | same outline, pins and pin order as the base | same scripts and frozen outline; the `[frozen]` check has not run | none |
-| setup, hold, routing, layout sign-off | third pass: tree setup -0.003 ns; global route: overflow 0, setup +0.092 ns, hold +0.163 ns slow and +0.050 ns fast after repair; router 1,113 after 13 iterations on 6 threads (stage 11,149 s), mostly TopMetal1 and Metal5 over the west pair of rows B and C; 341 antenna nets; no ECO, GDS or sign-off | runs: TopMetal1 tracks (774cc5d, 0a767d7) |
+| setup, hold, routing, layout sign-off | seventh pass (channel buffers): tree setup -0.027 ns; global route: overflow 0, setup +0.184 ns, hold +0.116 ns slow and +0.050 ns fast after repair; router 730 after 12 iterations on 6 threads (iteration 12 still running at the last commit). Third pass: router 1,113 after 13 iterations (stage 11,149 s), 341 antenna nets. No ECO, GDS or sign-off | runs: channel buffers (b1ad021); TopMetal1 tracks (774cc5d, 0a767d7) |
 
 ## What is closed and open
 
@@ -122,7 +122,7 @@ Open (each with its figure and cause in `signoff/pending`):
   instead (runs: TopMetal1 tracks; channel buffers). Buffer pairs at the channel's mouths for the 759 nets that can
   cross in the channel (b1ad021) left the global route's crossings over
   the banks unchanged (193 west, 257 east); the base's router did 20 to
-  40% worse and the final's 10 to 20% better, and the buffers were taken
+  40% worse and the final's 7 to 37% better, and the buffers were taken
   out again. A restart of the router on the
   routed database took 791 to 706 in 17 minutes, and TopMetal1 derated
   over the banks to the router's capacity made global routing detour
