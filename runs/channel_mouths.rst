@@ -208,3 +208,17 @@ column with a free legal track, extending the Metal5 guides at its ends
 (36 wires, 11 of them by one column and the farthest by 11), and the
 router was started on that database beside the eighth pass's own. Both
 were still running when this record was written.
+
+At the last commit the two routers stood at (iterations 0 to 6)::
+
+    iteration            0       1       2       3      4      5      6
+    eighth, 9 threads    53,656  17,623  16,873  3,328  2,194  1,909  1,750
+    eighth, moved guides 53,659  17,613  16,933  3,612
+      (6 threads)
+    sixth, 9 threads     52,880  17,963  16,762  3,494  2,291  2,099  1,908
+
+The moved guides do not show in the first four iterations, which work on
+the whole die; the columns they free are a small part of it. Neither
+run had reached the iterations where the sixth pass's last violations
+stayed, and the run on moved guides uses another thread count, so its
+counts are not strictly comparable with the eighth pass's own.
