@@ -7,16 +7,56 @@ set reports $build/reports
 # PARASITICS
 # The antenna stage extracted the routed wires after it wrote its database.
 # Extraction in this session would drop the router's patches from the
-# wires that the ECO leaves alone, so the SPEF is read instead. Nets that
-# the repairs change are estimated from placement until they are routed.
-# The placement estimate goes in first: read_spef then replaces it on every
-# extracted net, and the repairs estimate the nets that they make or change
-# from placement. Without it the repairs had no estimate for their new nets
-# (EST-0027): setup repair could not buffer (RSZ-0075) and new nets counted
-# as wireless. On the sixth pass's antenna-stage database this took the
-# slew and capacitance misses after repair_design from 75 to 19 pins and
-# setup after repair from +0.007 to +0.110 ns (own trial, same SPEF).
-estimate_parasitics -placement
+# wires that the ECO leaves alone, so the SPEF is read instead. The SPEF
+# replaces every estimate on the nets that it holds.
+#
+# Nets that the repairs make or change lose their extracted values and are
+# estimated until they are routed. They were estimated from placement
+# (f710e70), which draws a net between bands S and N straight over the
+# banks. The router takes many of them round through the channel: on the
+# eighth pass the net from place32737 to wire37922 (730 um apart) was
+# routed over 1,780 um of Metal3 to Metal5 with 70 vias (0.42 pF,
+# 2.19 kohm extracted), and it alone sat on 207 of the 655 paths that
+# missed setup at sign-off. The ECO estimated +0.037 ns and sign-off
+# measured -0.598 ns. The changed nets are therefore estimated from the
+# global route, which keeps such detours: the incremental global route
+# starts first and follows every edit.
+global_route -start_incremental
+# The platform's RC script gives each via a tenth of the resistance that
+# the via definitions of the kit's technology LEF give (2 against 20 ohms
+# for Via1 to Via4), and extraction counts the LEF's value. The estimates
+# take the LEF's value of each cut layer, read from the LEF. On the eighth
+# pass's antenna-stage database this moved the global route's estimate of
+# setup from +0.218 to +0.044 ns (extracted: -0.530 ns; own trial).
+proc lef_cut_resistance {lef_file} {
+    set handle [open $lef_file]
+    set values [dict create]
+    set layer ""
+    set cut 0
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+            set cut 0
+        } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            dict set values $layer $ohms
+        } elseif {$layer ne "" && [regexp "^\\s*END\\s+$layer\\s*\$" $line]} {
+            set layer ""
+        }
+    }
+    close $handle
+    return $values
+}
+set cut_ohms [lef_cut_resistance $platform/lef/sg13g2_tech.lef]
+foreach via {Via1 Via2 Via3 Via4 TopVia1 TopVia2} {
+    if {![dict exists $cut_ohms $via]} {
+        error "no resistance for $via in the technology LEF"
+    }
+    set_layer_rc -via $via -resistance [expr {[dict get $cut_ohms $via] / 1000.0}]
+}
+puts "via resistance for the estimates (ohm): $cut_ohms"
+estimate_parasitics -global_routing
 foreach scene {slow fast} {
     read_spef -corner $scene $build/11_antenna.spef
 }
@@ -29,20 +69,21 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 # hold at both corners. The flow's constraints leave scan_en and test_mode
 # free, so the shift paths are repaired with the functional ones. Hold gets
 # 0.1 ns of margin, because 0.03 ns left nothing at sign-off. The
-# incremental global route starts before the edits, so that it sees every
-# net that they change.
+# incremental global route started before the edits (above), so that it
+# sees every net that they change.
 set placed [dict create]
 foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
-global_route -start_incremental
 # The nets that the router reroutes after the repairs come out longer than
 # their estimate (the sixth pass: +0.007 ns estimated, -0.677 ns extracted
 # at sign-off; 89 slow-corner slew misses, SRAM data inputs among them, on
 # nets rerouted after the repair), so slew and capacitance get 20% of
-# margin and setup 0.1 ns.
+# margin. Setup gets 0.2 ns, as at the global route: estimated from the
+# global route with the LEF's vias, the eighth pass's antenna-stage routes
+# still read 0.57 ns better than extracted (+0.044 against -0.530 ns).
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -repair_tns 100 -setup_margin 0.1
+repair_timing -setup -repair_tns 100 -setup_margin 0.2
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5
 
 # LEGALIZATION
