@@ -1,7 +1,6 @@
 set stage_input $::env(FLOW_BUILD)/11_antenna.odb
 set clock_tree_built 1
 source [file dirname [info script]]/corners.tcl
-source [file dirname [info script]]/layer_rc.tcl
 set reports $build/reports
 
 # PARASITICS
@@ -16,8 +15,9 @@ set reports $build/reports
 # banks. The router takes many of them round through the channel: on the
 # eighth pass the net from place32737 to wire37922 (730 um apart) was
 # routed over 1,780 um of Metal3 to Metal5 with 70 vias (0.42 pF,
-# 2.19 kohm extracted), and it alone sat on 207 of the 655 paths that
-# missed setup at sign-off. The ECO estimated +0.037 ns and sign-off
+# 2.19 kohm extracted), and it alone sat on the paths of 207 of the 655
+# endpoints that miss setup on sign-off's parasitics under the flow's
+# constraints (own timing run). The ECO estimated +0.037 ns and sign-off
 # measured -0.598 ns. The changed nets are therefore estimated from the
 # global route, which keeps such detours: the incremental global route
 # starts first and follows every edit.
@@ -25,9 +25,7 @@ global_route -start_incremental
 # The platform's RC script gives each via a tenth of the resistance that
 # the via definitions of the kit's technology LEF give (2 against 20 ohms
 # for Via1 to Via4), and extraction counts the LEF's value. The estimates
-# take the LEF's value of each cut layer, read from the LEF. On the eighth
-# pass's antenna-stage database this moved the global route's estimate of
-# setup from +0.218 to +0.044 ns (extracted: -0.530 ns; own trial).
+# take the LEF's value of each cut layer, read from the LEF.
 proc lef_cut_resistance {lef_file} {
     set handle [open $lef_file]
     set values [dict create]
@@ -56,6 +54,32 @@ foreach via {Via1 Via2 Via3 Via4 TopVia1 TopVia2} {
     set_layer_rc -via $via -resistance [expr {[dict get $cut_ohms $via] / 1000.0}]
 }
 puts "via resistance for the estimates (ohm): $cut_ohms"
+# The layers' values (layer_rc.tcl, fitted for the global route) are scaled
+# to the extraction of routed wires. rc_fit.py compared the global route's
+# estimate of the eighth pass's antenna-stage database (with the LEF's
+# vias) with its extracted SPEF: over 8,837 nets of at least 0.05 pF the
+# median ratio extracted/estimated was 1.197 for capacitance and 0.758 for
+# resistance. Estimated from the same global route, slow-corner setup read
+# +0.218 ns with the platform's vias, +0.044 with the LEF's, and -0.654 ns
+# (TNS -129.7) with the LEF's vias and both ratios, against -0.530 ns
+# (TNS -110.3) extracted (own trials). The scaled estimate errs on the
+# pessimistic side by 0.12 ns.
+set rc_scale {resistance 0.758 capacitance 1.197}
+rename set_layer_rc set_layer_rc_unscaled
+proc set_layer_rc {args} {
+    set scaled {}
+    foreach {option value} $args {
+        switch -- $option {
+            -resistance { set value [expr {$value * [dict get $::rc_scale resistance]}] }
+            -capacitance { set value [expr {$value * [dict get $::rc_scale capacitance]}] }
+        }
+        lappend scaled $option $value
+    }
+    set_layer_rc_unscaled {*}$scaled
+}
+source [file dirname [info script]]/layer_rc.tcl
+rename set_layer_rc {}
+rename set_layer_rc_unscaled set_layer_rc
 estimate_parasitics -global_routing
 foreach scene {slow fast} {
     read_spef -corner $scene $build/11_antenna.spef
@@ -79,11 +103,10 @@ foreach inst [$block getInsts] {
 # their estimate (the sixth pass: +0.007 ns estimated, -0.677 ns extracted
 # at sign-off; 89 slow-corner slew misses, SRAM data inputs among them, on
 # nets rerouted after the repair), so slew and capacitance get 20% of
-# margin. Setup gets 0.2 ns, as at the global route: estimated from the
-# global route with the LEF's vias, the eighth pass's antenna-stage routes
-# still read 0.57 ns better than extracted (+0.044 against -0.530 ns).
+# margin, and setup 0.1 ns (the scaled estimate above already errs on the
+# pessimistic side).
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -repair_tns 100 -setup_margin 0.2
+repair_timing -setup -repair_tns 100 -setup_margin 0.1
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5
 
 # LEGALIZATION
