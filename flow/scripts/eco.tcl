@@ -64,25 +64,57 @@ puts "via resistance for the estimates (ohm): $cut_ohms"
 # (TNS -129.7) with the LEF's vias and both ratios, against -0.530 ns
 # (TNS -110.3) extracted (own trials). The scaled estimate errs on the
 # pessimistic side by 0.12 ns.
+#
+# Sign-off times the slow corner with maximum and the fast corner with
+# minimum capacitance: its SPEF of the eighth pass is this flow's
+# extraction to the byte, but for the header's unit of capacitance, 1.12 pF
+# at the slow corner and 0.88 pF at the fast (typical 1). Each corner's
+# estimates and SPEF here take the same factor. On the eighth pass's
+# antenna-stage database, extracted slow-corner setup reads -1.089 ns
+# (TNS -516.8) with the factor and -0.530 ns (TNS -110.3) without; the
+# scaled global-route estimate of the same routes reads -1.350 ns.
 set rc_scale {resistance 0.758 capacitance 1.197}
+set corner_cap {slow 1.12 fast 0.88}
 rename set_layer_rc set_layer_rc_unscaled
 proc set_layer_rc {args} {
-    set scaled {}
-    foreach {option value} $args {
-        switch -- $option {
-            -resistance { set value [expr {$value * [dict get $::rc_scale resistance]}] }
-            -capacitance { set value [expr {$value * [dict get $::rc_scale capacitance]}] }
+    foreach {scene factor} $::corner_cap {
+        set scaled {}
+        foreach {option value} $args {
+            switch -- $option {
+                -resistance { set value [expr {$value * [dict get $::rc_scale resistance]}] }
+                -capacitance { set value [expr {$value * [dict get $::rc_scale capacitance] * $factor}] }
+            }
+            lappend scaled $option $value
         }
-        lappend scaled $option $value
+        set_layer_rc_unscaled {*}$scaled -corner $scene
     }
-    set_layer_rc_unscaled {*}$scaled
 }
 source [file dirname [info script]]/layer_rc.tcl
 rename set_layer_rc {}
 rename set_layer_rc_unscaled set_layer_rc
 estimate_parasitics -global_routing
-foreach scene {slow fast} {
-    read_spef -corner $scene $build/11_antenna.spef
+# The antenna stage's SPEF is copied for each corner with its unit of
+# capacitance scaled.
+foreach {scene factor} $corner_cap {
+    set source [open $build/11_antenna.spef]
+    set copy [open $build/11_antenna_$scene.spef w]
+    set scaled 0
+    while {[gets $source line] >= 0} {
+        if {[regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)\s*$} $line -> unit name]} {
+            puts $copy "*C_UNIT [expr {$unit * $factor}] $name"
+            set scaled 1
+            break
+        }
+        puts $copy $line
+    }
+    if {!$scaled} {
+        error "no *C_UNIT line in $build/11_antenna.spef"
+    }
+    fcopy $source $copy
+    close $source
+    close $copy
+    read_spef -corner $scene $build/11_antenna_$scene.spef
+    file delete $build/11_antenna_$scene.spef
 }
 set before_eco [corner_summary]
 puts $before_eco
