@@ -26,6 +26,7 @@ signoff-function:
 
 include flow/flow.mk
 include flow/route.mk
+include flow/timing.mk
 include flow/views.mk
 include tests/checks.mk
 include eco/final.mk

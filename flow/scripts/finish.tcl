@@ -26,14 +26,14 @@ check_antennas -report_file $reports/antenna_final.txt
 write_def $build/6_final.def
 write_db $build/6_final.odb.tmp
 
-# FINAL TIMING
-# Parasitics are extracted from the routed wires at each corner's rules.
+# PARASITICS
+# Extracted from the routed wires (nominal rules) and written for the final
+# timing, which reads them in a session of its own (final_timing.tcl):
+# timed in this session after extraction, the eighth pass read +1.437 ns of
+# setup where sign-off read -0.598 ns.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set summary [open $reports/timing_final.txt w]
-puts $summary [corner_summary]
-close $summary
-set clock_report $reports/clock_final.txt
-source [file dirname [info script]]/clock_report.tcl
+write_spef $build/6_final.spef.tmp
+file rename -force $build/6_final.spef.tmp $build/6_final.spef
 
 file rename -force $build/6_final.odb.tmp $build/6_final.odb
