@@ -138,7 +138,10 @@ foreach inst [$block getInsts] {
 # margin, and setup 0.1 ns (the scaled estimate above already errs on the
 # pessimistic side).
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -repair_tns 100 -setup_margin 0.1
+# Buffer removal is left out: in the final revision's first run of this
+# stage (05b98d8) it stopped the incremental global route when it merged
+# two nets (GRT-0013, net39542 not present when merged with net31169).
+repair_timing -setup -repair_tns 100 -setup_margin 0.1 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5
 
 # LEGALIZATION
