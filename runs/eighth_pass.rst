@@ -93,6 +93,9 @@ slow) does not agree with sign-off: it read the same +1.437 ns on the
 sixth pass, where sign-off found -0.677 ns. Its single-corner extraction
 is not applied to both corners as the summary assumes; the summary is not
 used as a figure here and is listed as a weakness.
+Correction (runs: ECO parasitics): timing in the extracting session is
+wrong; a fresh session that reads the SPEF gives sign-off's figure, and
+the final timing is now read that way.
 
 The router's antenna rounds stop after iteration 8, and in every ECO
 stage so far the antenna round has doubled what the ECO's own route left
@@ -101,6 +104,10 @@ while that route still gained most in its iterations 9 to 11 (eighth:
 449 -> 356 -> 334; final: 288 -> 216 -> 196 -> 176) and the antenna
 round had levelled off (final: 354, 352, 351, 351, 351, 350). Not changed
 in these runs.
+
+Correction (runs: ECO parasitics): the antenna round's report lists every
+marker of the ECO's own route again, so its count does not double what
+that route left; the distinct markers were 424 (eighth), 205 (final).
 
 Final revision, fourth pass (flow of f710e70)
 ---------------------------------------------

@@ -189,6 +189,10 @@ global_route -end_incremental -resistance_aware -congestion_iterations 20 -allow
 # that the stage ends within a session, and what it leaves is reported.
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 11 -verbose 1
+# The routed database is saved before the antenna round, so that a failure
+# there loses no routing (the final revision's first run of 810e964 lost
+# 55 minutes of it).
+write_db $build/12_eco_route.odb
 
 # ANTENNAS AFTER THE ECO
 # Rerouted long nets can break the ratio again: one more round of diodes
@@ -206,10 +210,32 @@ if {[check_antennas -report_file $reports/antenna_eco.txt] > 0} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    # The reroute restarts the whole die: after iteration 8 the antenna
-    # round had doubled what the ECO's own route left (sixth pass 432 -> 831,
-    # eighth 334 -> 621, final revision 176 -> 350), while that route gained
-    # most in iterations 9 to 11. It runs to iteration 11 as well.
+    # repair_antennas saves the guides of the nets that it changes, and
+    # where the incremental global route above ended with congestion
+    # (allowed, GRT-0115) it marks them congested. The router then refuses
+    # them (DRT-0352, the final revision's run of 810e964), although the
+    # first route of this session took the same congestion. Those guides
+    # are made again, unmarked, with their layers, boxes and flags.
+    set remade 0
+    foreach net [$block getNets] {
+        foreach guide [$net getGuides] {
+            if {![$guide isCongested]} continue
+            set layer [$guide getLayer]
+            set via_layer [$guide getViaLayer]
+            set box [$guide getBox]
+            set jumper [$guide isJumper]
+            set to_term [$guide isConnectedToTerm]
+            odb::dbGuide_destroy $guide
+            set copy [odb::dbGuide_create $net $layer $via_layer $box 0]
+            $copy setIsJumper $jumper
+            $copy setIsConnectedToTerm $to_term
+            incr remade
+        }
+    }
+    puts "guides marked congested, made again unmarked: $remade"
+    # The router lists the markers of this session's first route again in
+    # its report of this one (runs: ECO parasitics); sign-off's routing
+    # check counts what is left. It runs to iteration 11 as well.
     detailed_route -output_drc $reports/eco_antenna_drc.rpt -droute_end_iter 11 -verbose 1
     check_antennas -report_file $reports/antenna_eco2.txt
 }
