@@ -71,7 +71,7 @@ signoff-final: final-gds gds
 	exit $$status
 
 final-gds: final-src
-	$(FINAL_MAKE) $(FINAL_FLOW_BUILD)/6_final.gds
+	$(FINAL_MAKE) gds
 
 # HAND-OFF VIEWS OF BOTH REVISIONS
 views: views-one views-final

@@ -246,3 +246,50 @@ The flow's final timing (-0.290 ns) equals sign-off's slow-corner setup.
 Own checks on the same database pass: scan shift through 8 chains,
 floorplan (utilization 48.8%; bands S 56.7, N 57.1, W 54.5, notch strip
 56.5%) and the four-state check.
+
+Sign-off of the final revision's fourth pass with the ECO stage of 75ad7b0
+--------------------------------------------------------------------------
+
+`signoff run --record` on the GDS of that run (about 54 minutes, its
+first 23 beside the base's sign-off): SIGNOFF FAIL, 24 groups pass,
+`[frozen]` among them (pins, pin order and outline against the base's
+routed database of 810e964). Its only failed item is the pending row of
+the electrical rules, which no longer fails and is removed::
+
+    figure                        f710e70          75ad7b0
+    setup, slow corner            -0.819 ns        -0.186 ns (3 endpoints,
+                                  (567 endpoints)  -0.306 ns in all)
+    hold, worst                   +0.035 ns        +0.042 ns
+    port-register skew            0.389 ns         0.360 ns
+    clock slew                    94 ps            94 ps
+    electrical rules              5 SRAM inputs,   pass
+                                  31 cap pins
+    antenna nets                  1 (ratio 317.1)  1 (rd_ret_data[33],
+                                                   ratio 268.9)
+    routing markers               166              182 (99 TopMetal1 and
+                                                   48 Metal5 shorts; 18
+                                                   TopMetal1, 17 Metal5
+                                                   spacing)
+    rule deck markers             35               31 (16 TM1.b, 15 M5.b)
+    LVS shorts                    9                11
+    cell area                     1.479 mm2        1.488 mm2
+    wire length                   8.61 m           8.60 m
+
+The flow's final timing (-0.186 ns) equals sign-off's slow-corner setup.
+Own checks on the same database pass: scan shift through 8 chains,
+floorplan (utilization 50.4% against the specification's 52%; bands
+S 58.5, N 59.9, W 55.2, notch strip 57.9%) and the four-state check.
+
+What is left
+------------
+
+Setup is down to 27 (base) and 3 (final) endpoints, and the electrical
+rules pass on both revisions. Routing is what remains, and the ECO made
+it worse on the base (232 -> 385 markers) by changing and rerouting
+1,916 nets through the columns where TopMetal1 is short. Not tried: the
+global route's -critical_nets_percentage, so that the nets between bands
+S and N that carry critical paths get the TopMetal1 tracks first; the
+global-route stage with the kit's via resistance and sign-off's
+slow-corner capacitance, so that the repairs there see what the ECO now
+sees and leave it less to do; and a floorplan or netlist change that
+takes nets off the banks at x = 1,200 to 1,400 um.

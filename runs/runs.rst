@@ -88,6 +88,14 @@ f710e70 detailed route (final)  n/a    n/a      n/a    n/a      113     n/a  eig
 f710e70 antenna stage (final)   n/a    n/a      n/a    n/a      191     n/a  eighth pass
 f710e70 ECO stage (final), ext. -1.053 -40.066  -0.037 n/a      n/a     n/a  eighth pass
 f710e70 ECO stage, repaired     0.067  0.000    0.100  n/a      350     n/a  eighth pass
+207c5b1 antenna stage (final)   n/a    n/a      n/a    n/a      84      n/a  ECO parasitics
+810e964 ECO stage, extracted    -1.089 -516.814 -0.046 n/a      n/a     n/a  ECO parasitics
+810e964 ECO stage, repaired     0.100  0.000    0.100  n/a      893     n/a  ECO parasitics
+810e964 final timing            -0.290 -1.761   0.074  n/a      n/a     n/a  ECO parasitics
+810e964 sign-off, extracted     -0.290 -1.758   0.040  n/a      45      1.44 ECO parasitics
+75ad7b0 ECO stage (final), ext. -1.705 -401.001 -0.032 n/a      n/a     n/a  ECO parasitics
+75ad7b0 ECO stage, repaired     -0.248 -5.799   0.100  n/a      418     n/a  ECO parasitics
+75ad7b0 final timing (final)    -0.186 -0.306   0.070  n/a      n/a     n/a  ECO parasitics
 ======= ======================= ====== ======== ====== ======== ======= ==== =====================
 
 The rows of f710e70 are the base's eighth pass from the global route of
@@ -134,3 +142,13 @@ corners before repair and the fast corner after it.
 The clock-tree and global-route rows at 8465497 started from the placement
 of 7d5c510, before the routing channels. The congestion record also lists two rejected floorplan variants (7,974 and
 11,228 overflow).
+
+The rows of 810e964 are the base's eighth pass from the antenna stage of
+207c5b1, and those of 75ad7b0 the final revision's fourth pass from its
+antenna stage rerun at 207c5b1 (runs: ECO parasitics). Their extracted
+ECO rows read the SPEF at sign-off's slow-corner capacitance (1.12), their
+repaired rows estimate the changed nets from the global route, and their
+DRC is the router's listed count after the antenna round, which repeats
+the ECO route's markers. The final-timing rows are the flow's own timing
+of the final database at sign-off's corner factors; their hold is the
+fast corner's.

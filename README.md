@@ -11,8 +11,8 @@ the PLP tables and frame parameters. The block is flat, one level named
 
 ![Routed layout](doc/images/layout_routed.png)
 
-*Routed layout of the eighth pass after the ECO and final stages (flow of
-207c5b1), drawn from its GDS by `flow/scripts/route_picture.py` (`make
+*Routed layout of the eighth pass after the ECO stage of 810e964 and the
+final stage, drawn from its GDS by `flow/scripts/route_picture.py` (`make
 routed-picture`): SRAMs grey-blue, the block's own wires over them, Metal3
 light blue, Metal4 light green, Metal5 red, TopMetal1 orange. Bands S, N
 and W are the red strips of Metal5 between the bank rows, the channels
@@ -24,75 +24,84 @@ doc/images/layout_placed.png.*
 Two revisions share one outline and one pin list: `base`, and `final`,
 which adds type-2 PLPs with sub-slicing as a patch in `eco/final/`.
 **Neither revision is signed off.** The last complete sign-off run of the
-base is of its eighth routed pass, carried through the antenna, ECO and
-final stages with the flow of 207c5b1 and recorded in `runs/signoff.csv`:
-SIGNOFF OPEN, 23 groups pass, hold (+0.029 ns), port-register skew
-(0.378 ns) and clock slew among them, and every miss is listed in
-`signoff/pending` with its cause: setup (-0.598 ns), routing (232
-markers), the rule deck (23 markers), LVS (7 shorts), two antenna nets and
-slew and capacitance (runs: eighth pass). The same pass on the flow of
-f710e70 (antenna rounds stopped at iteration 8) gave -0.637 ns, 291, 38
-and 7, and one antenna net. The router does not converge on this floorplan: it
-stops at a few hundred violations over rows B and C, most of them at
-x = 1,000 to 1,400 um, and every restart of the router (antenna diodes,
-ECO) reroutes the whole die and moves nets that the ECO had repaired.
-The final revision's fourth pass, on the same flow and in the same
-outline, has its first recorded sign-off: 24 groups pass, the `[frozen]`
-comparison of pins, pin order and outline against the base's routed
-database among them, and it fails on setup (-0.819 ns), routing (166
-markers), the rule deck (35), LVS (9 shorts), one antenna net and slew
-and capacitance. The hand-off views of both revisions were built with
-`make views` from the routed databases of the base's eighth pass
-(f710e70 run) and the final's fourth pass. Release 1.0 is not tagged.
+base is of its eighth routed pass, carried through the antenna stage of
+207c5b1 and the ECO stage of 810e964 and recorded in `runs/signoff.csv`:
+SIGNOFF FAIL, 23 groups pass; hold (+0.040 ns), port-register skew
+(0.374 ns), clock slew and now the electrical rules among them. Its only
+failed item was the pending row of the electrical rules, which no longer
+fails and has been removed; every other miss is listed in
+`signoff/pending` with its cause: setup (-0.290 ns at 27 endpoints,
+against -0.598 ns at 550 before), routing (385 markers), the rule deck
+(45), LVS (5 shorts) and four antenna nets (runs: ECO parasitics). The
+ECO stage now repairs against sign-off's view: the extracted SPEF at
+sign-off's slow-corner capacitance (1.12) and the nets it changes
+estimated from the global route, scaled to extraction. It changes twice
+as many nets as before, and the router, which never converged on this
+floorplan, leaves more violations where TopMetal1 is short over the banks
+(x = 1,200 to 1,400 um).
+The final revision's fourth pass, in the same outline and through the
+same antenna and ECO stages (75ad7b0), has a recorded sign-off: SIGNOFF
+FAIL, 24 groups pass, the `[frozen]` comparison of pins, pin order and
+outline against the base's routed database and the electrical rules
+among them (its electrical pending row, no longer failing, has been
+removed); it misses setup (-0.186 ns at 3 endpoints, against -0.819 ns
+at 567 before), routing (182 markers), the rule deck (31), LVS (11
+shorts) and one antenna net.
+The hand-off views of both revisions were built with `make views` from
+the routed databases named in the tables below. Release 1.0 is not
+tagged.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, each made at the
 commit named there. "CI" means the CI script run on a clean clone of commit
-10e2baa (passed, about 16 minutes, beside a sign-off run). "Sign-off of
-the eighth pass" means the complete sign-off run with `--record` on the
-GDS of the eighth pass (the sixth pass's placement with the clock-gate
-balance at 83b96d7 to global route, detailed route at f710e70, then the
-antenna, ECO and final stages with the flow of 207c5b1); its figures are
-in `runs/signoff.csv` (runs: eighth pass). "Eighth pass, f710e70" is the
-same pass's earlier run through those stages with the flow of f710e70,
-also signed off. "Sign-off of the
-sixth pass" means the complete sign-off run with `--record` on the GDS of
-the sixth pass, built with the flow of ed0ab19 through the antenna, ECO
-and final stages; its figures are in `runs/signoff.csv` (committed at
-15c46f0). "Sign-off of f960174" is the earlier recorded run on the
-database rebuilt at f960174, whose flow is that of 4441f84 (runs: first
-routed database). "Fourth pass" is the base flow at 98f5491 to 2f1f912 in
-the frozen outline (runs: band N). "Fifth pass" is the base flow at
-8653074 from the fourth pass's tree database (runs: detours round the bank
-rows). "Sixth pass" is the base flow rebuilt from the floorplan at 774cc5d
-with the global-route stage of 0a767d7, and "final, third pass" the final
-revision's likewise (runs: TopMetal1 tracks).
+CI_COMMIT. "Sign-off of the eighth pass" means the complete sign-off run
+with `--record` on the GDS of the eighth pass (the sixth pass's placement
+with the clock-gate balance at 83b96d7 to global route, detailed route at
+f710e70, antenna stage of 207c5b1, ECO stage of 810e964, final stage and
+final timing of 015e70e); its figures are in `runs/signoff.csv` (runs: ECO
+parasitics). "Eighth pass, 207c5b1" and "eighth pass, f710e70" are the
+same pass's earlier runs through the antenna, ECO and final stages with
+those flows, both signed off (runs: eighth pass). "Final timing" is the
+flow's own timing of a routed database from its extracted SPEF at
+sign-off's corner factors (`make final-timing`), which read sign-off's
+slow-corner setup to the picosecond on both eighth-pass runs that were
+checked. "Sign-off of the sixth pass" means the complete sign-off run with
+`--record` on the GDS of the sixth pass, built with the flow of ed0ab19
+through the antenna, ECO and final stages (committed at 15c46f0). "Sign-off
+of f960174" is the earlier recorded run on the database rebuilt at
+f960174, whose flow is that of 4441f84 (runs: first routed database).
+"Fourth pass" is the base flow at 98f5491 to 2f1f912 in the frozen outline
+(runs: band N). "Fifth pass" is the base flow at 8653074 from the fourth
+pass's tree database (runs: detours round the bank rows). "Sixth pass" is
+the base flow rebuilt from the floorplan at 774cc5d with the global-route
+stage of 0a767d7, and "final, third pass" the final revision's likewise
+(runs: TopMetal1 tracks).
 
 ### Base revision
 
 | target (specification) | measured | run |
 |---|---|---|
-| `clk_core` 100.571 MHz, setup at the slow corner, 5% OCV, extracted | sign-off of the eighth pass: -0.598 ns, 550 endpoints (worst from `u_regs.cfg_addr[3]` to channel 0's PLP-table read data; most misses end in the read and write generators), against -0.530 ns extracted before its ECO stage and +0.037 ns estimated after it (f710e70: -0.637 ns). Sign-off of the sixth pass: -0.677 ns, 722 endpoints (worst path 0.66 ns on one net that the router moved sideways over row C). Sixth pass: -0.611 ns extracted before the ECO stage, +0.007 ns after it (new nets estimated), +0.214 ns at global route. Sign-off of f960174: -5.785 ns | sign-off of the eighth pass (flow of 207c5b1); eighth pass, f710e70; sign-off of the sixth pass (flow of ed0ab19); sixth pass; sign-off of f960174 |
-| hold at the slow and fast corners, extracted | sign-off of the eighth pass: +0.029 ns (fast corner, worst of both modes and three corners). Sixth pass +0.039 ns; f960174 -0.263 ns | sign-off of the eighth pass (flow of 207c5b1); of the sixth pass (ed0ab19); of f960174 |
+| `clk_core` 100.571 MHz, setup at the slow corner, 5% OCV, extracted | sign-off of the eighth pass: -0.290 ns, 27 of 21,209 endpoints, -1.758 ns in all (worst inside channel 2's write generator, `fill_active` to `sel_index[9]`); the ECO stage repaired -1.089 ns (extracted at sign-off's slow-corner capacitance) to +0.100 ns estimated; final timing -0.290 ns. Eighth pass, 207c5b1: -0.598 ns, 550 endpoints, the ECO having repaired on nominal capacitance and placement estimates (-0.530 -> +0.037 ns); f710e70: -0.637 ns. Sign-off of the sixth pass: -0.677 ns, 722 endpoints. Sign-off of f960174: -5.785 ns | sign-off of the eighth pass (ECO 810e964); eighth pass, 207c5b1 and f710e70; sign-off of the sixth pass (flow of ed0ab19); sign-off of f960174 |
+| hold at the slow and fast corners, extracted | sign-off of the eighth pass: +0.040 ns (worst of both modes and three corners); 207c5b1 +0.029 ns; sixth pass +0.039 ns; f960174 -0.263 ns | sign-off of the eighth pass (ECO 810e964); eighth pass, 207c5b1; of the sixth pass (ed0ab19); of f960174 |
 | throughput: one cell per 11 cycles per channel, four channels | 11.000 cycles per cell (worst channel) | bench workload run, CI |
 | read latency, request to output register, at most 7 cycles | 5 cycles, held by an RTL assertion on every read | every bench run |
 | bench, coverage 90% lines and branches | 12 of 12 runs pass; 99.1% lines, 97.5% branches | CI |
 | mutants | 29 of 30, 20 of 20 control | CI |
 | gate-level simulation, RTL and netlist equivalence | pass (synthesized and final netlists) | sign-off |
 | about 61,000 logic cells base (estimate, corrected at the first synthesis), PLP_DEPTH 4 to 8 | 60,933 logic cells after synthesis at PLP_DEPTH 4 | synthesis at f098ce5 (runs: sizing), repeated at 98f5491 |
-| utilization 48% over the L less the SRAMs, 60% per band | 44.7% placed; bands S 51.8%, N 52.2%, W 49.6%, notch strip 52.3%. Routed (eighth pass): 48.5%; bands S 56.3%, N 56.5%, W 54.3%, notch strip 56.5% | own floorplan check on the placement of 51d1705, CI; on the routed database of the eighth pass (flow of 207c5b1) |
+| utilization 48% over the L less the SRAMs, 60% per band | 44.7% placed; bands S 51.8%, N 52.2%, W 49.6%, notch strip 52.3%. Routed (eighth pass, ECO 810e964): 48.8%; bands S 56.7%, N 57.1%, W 54.5%, notch strip 56.5% | own floorplan check on the placement of 51d1705, CI; on the routed database of the eighth pass (ECO 810e964) |
 | outline: 3:2 box, northeast notch 45% by 40%; die box at most 8,755,000 um2 (goal) | 3624.00 x 2415.42 um die, 8,753,482 um2, ratio 1.500, notch 44.9% by 39.9% | own floorplan check, fourth pass |
 | no overflow at the bank-row crossings (review R7) | 0 at global route (sixth and fifth passes); with TopMetal1 at its real two tracks to a gcell the global route left the layer over the banks empty, overflowed by 153 and detoured (-5.5 ns before repair). About 480 nets cross rows B and C west of the channel against about 410 TopMetal1 tracks there (23 overflow in the fourth pass, 1,178 at f960174) | sixth pass; fourth pass; congestion |
-| detailed route converges in about an hour | eighth pass: 524 violations after 12 iterations in 76 min on 9 threads (416 Metal5, 95 TopMetal1; 467 at x = 1,000 to 1,400 um over and beside rows B and C); antenna stage 212 (384 when it stopped at iteration 8); ECO stage 245, then 485 after its antenna round (334 and 621 on f710e70; each restart reroutes the whole die); sign-off counts 232 markers. Sixth pass: 791 violations after 13 iterations in 2 h 35 min on 9 threads (the thirteenth took 53 min), 568 on Metal5, mostly upright jogs crossing other nets along rows B's and C's pin edges at x = 1,000 to 1,400 um; 415 nets over the antenna ratio before repair; antenna stage: 526 after its first round (iterations of 1 to 5 minutes), 974 after its second, 4 antenna nets left (fifth pass: 3,661 in 3 h 44 min). Fourth pass, with the detours: 67 after 12 iterations in 55 min; 1,347 after two antenna rounds | eighth pass (route stage f710e70, later stages 207c5b1); sixth pass (0a767d7, antenna stage 51d1705); fifth pass; fourth pass |
-| SRAM clock about 0.9 ns ahead of the bank-port registers (review R10) | 0.56 (bank 4) to 1.14 ns slow | clock report of the final stage, eighth pass, f710e70 |
-| port registers within the sign-off skew bound (0.5 ns) | sign-off of the eighth pass: 0.378 ns, pass (the clock-gate balance of 289fa21). Sixth pass: 1.271 ns, shadow registers behind their clock gate 1.27 ns early | sign-off of the eighth pass (flow of 207c5b1); of the sixth pass (ed0ab19) |
-| clock slew at the register pins, 150 ps typical | pass, 79 ps (3 pins at 252 ps at f960174) | sign-off of the eighth pass (flow of 207c5b1); sign-off of f960174 |
-| slew, capacitance and fanout within the libraries' limits | slow corner 24 pins over the slew limit (worst 3.39 ns against 2.51 on a net that the router took 983 um for 484 um of half perimeter), 32 over capacitance; typical corner 6 over capacitance; no SRAM input over its limit. Sixth pass: 89 and 47 pins; f960174: 823 and 270 | sign-off of the eighth pass (flow of 207c5b1); of the sixth pass (ed0ab19); of f960174 |
+| detailed route converges in about an hour | does not converge. Eighth pass: 524 violations after 12 iterations in 76 min on 9 threads (467 at x = 1,000 to 1,400 um over and beside rows B and C); antenna stage 212; ECO stage of 810e964: its route 490 after iteration 11, its antenna round 893 listed, 652 distinct (the router lists the first route's markers again in the same session); sign-off counts 385 markers. ECO stage of 207c5b1: 245, then 485 listed (299 distinct); sign-off 232. Sixth pass: 791 violations after 13 iterations in 2 h 35 min on 9 threads; fifth pass 3,661 in 3 h 44 min; fourth pass, with the detours: 67 after 12 iterations in 55 min | eighth pass (route stage f710e70, antenna stage 207c5b1, ECO 810e964 and 207c5b1); sixth pass; fifth pass; fourth pass |
+| SRAM clock about 0.9 ns ahead of the bank-port registers (review R10) | 0.68 (bank 4) to 1.35 ns (bank 12) slow | final timing's clock report, eighth pass, ECO 810e964 |
+| port registers within the sign-off skew bound (0.5 ns) | sign-off of the eighth pass: 0.374 ns, pass (the clock-gate balance of 289fa21). Sixth pass: 1.271 ns, shadow registers behind their clock gate 1.27 ns early | sign-off of the eighth pass (ECO 810e964); of the sixth pass (ed0ab19) |
+| clock slew at the register pins, 150 ps typical | pass, 78 ps (3 pins at 252 ps at f960174) | sign-off of the eighth pass (ECO 810e964); sign-off of f960174 |
+| slew, capacitance and fanout within the libraries' limits | pass (the ECO now repairs at sign-off's slow-corner capacitance). Eighth pass, 207c5b1: 24 slew and 32 capacitance pins at the slow corner, 6 at the typical; sixth pass 89 and 47; f960174 823 and 270 | sign-off of the eighth pass (ECO 810e964); eighth pass, 207c5b1; of the sixth pass (ed0ab19); of f960174 |
 | static IR drop 3% per rail | 0.18% VDD, 0.22% VSS (estimate, typical SRAM power) | sign-off |
 | scan: eight chains by domain | 7 on `clk_core` (1,349 to 1,352 flops), 1 on `clk_ring` (141), all 9,602 scan flops on chains | own floorplan and scan shift checks, CI |
 | constraints, crossings, structure | pass in both modes | sign-off |
-| routing, antennas, DRC, LVS | sign-off of the eighth pass: 2 antenna nets (ratios 333 and 587 against 200); 232 routing markers (485 router violations); 23 rule-deck markers (14 TM1.b, 9 M5.b); LVS 7 shorts. Eighth pass, f710e70: 1 antenna net, 291, 38, 7. Sixth pass: antennas pass; 405 routing markers; 37 rule-deck markers; LVS 5 shorts. Sign-off of f960174: 7,443 router violations, 443 antenna nets, LVS 16 shorts, 100,578 rule-deck markers | sign-off of the eighth pass (flow of 207c5b1); eighth pass, f710e70; of the sixth pass (ed0ab19); of f960174 |
+| routing, antennas, DRC, LVS | sign-off of the eighth pass: 4 antenna nets (ratios 599, 246, 206 and one more against 200); 385 routing markers; 45 rule-deck markers (29 TM1.b, 16 M5.b); LVS 5 shorts. Eighth pass, 207c5b1: 2, 232, 23, 7; f710e70: 1, 291, 38, 7. Sixth pass: antennas pass; 405, 37, 5. Sign-off of f960174: 443 antenna nets, 100,578 rule-deck markers, LVS 16 shorts | sign-off of the eighth pass (ECO 810e964); eighth pass, 207c5b1 and f710e70; of the sixth pass (ed0ab19); of f960174 |
 
 ### Final revision
 
@@ -102,12 +111,12 @@ revision's likewise (runs: TopMetal1 tracks).
 | bench and coverage, 90% lines and branches | 12 of 12 runs pass; 99.2% lines, 97.7% branches | same |
 | mutants | 29 of 30 (the survivor argued equivalent), 20 of 20 control | same |
 | about 65,000 logic cells (estimate) | 64,126 (64,312 before the read generator's pipeline stage); PLP table, reader and frame builder +12.5% against the plan's 8% at 3e055cc | synthesis at a97e705 (runs: final revision, second pass) |
-| utilization 52% over the L less the SRAMs, 60% per band | 46.2% placed; bands S 53.2%, N 55.0%, W 50.8%, notch strip 53.4%. Routed (fourth pass): 50.1%; bands S 57.9%, N 59.6%, W 54.9%, notch strip 57.8% | own floorplan check on the placement of a97e705; on the final's routed database, fourth pass (flow of f710e70) |
-| same outline, pins and pin order as the base | `[frozen]` pass: pins, pin order and outline equal to the base's routed database | sign-off of the final's fourth pass (flow of f710e70) |
-| setup at the slow corner, hold, extracted | sign-off of the fourth pass: setup -0.819 ns, 567 of 22,280 endpoints (worst from `u_regs.cfg_addr[2]` to channel 2's PLP-table read data); hold +0.035 ns; -1.053 ns extracted before its ECO stage, +0.067 ns estimated after | sign-off of the final's fourth pass (flow of f710e70) |
-| clocks: port-register skew, clock slew | pass: 0.389 ns, 94 ps | same |
-| slew and capacitance | slow corner 5 SRAM data inputs over the SRAM's slew limit (0.614 ns against 0.595) and 31 pins over capacitance; typical 8 over capacitance | same |
-| routing, antennas, DRC, LVS | router 113 after the route stage (4,142 s on 6 threads; third pass 1,113 in 11,149 s), 191 after the antenna stage, 176 after the ECO's route and 350 after its antenna round; sign-off: 166 routing markers, 1 antenna net, 35 rule-deck markers, 9 LVS shorts | runs: eighth pass; sign-off of the final's fourth pass |
+| utilization 52% over the L less the SRAMs, 60% per band | 46.2% placed; bands S 53.2%, N 55.0%, W 50.8%, notch strip 53.4%. Routed (fourth pass, ECO 75ad7b0): 50.4%; bands S 58.5%, N 59.9%, W 55.2%, notch strip 57.9% | own floorplan check on the placement of a97e705; on the final's routed database, fourth pass (ECO 75ad7b0) |
+| same outline, pins and pin order as the base | `[frozen]` pass: pins, pin order and outline equal to the base's routed database | sign-off of the final's fourth pass (ECO 75ad7b0) |
+| setup at the slow corner, hold, extracted | sign-off of the fourth pass: setup -0.186 ns, 3 of 22,280 endpoints, -0.306 ns in all (worst inside channel 3's frame builder, `aux_gap[1]` to `aux_gap[21]`); hold +0.042 ns; final timing -0.186 ns; the ECO repaired -1.705 ns (extracted at sign-off's slow-corner capacitance) to -0.248 ns estimated. ECO of f710e70: -0.819 ns, 567 endpoints; hold +0.035 ns | sign-off of the final's fourth pass (ECO 75ad7b0); the same pass with the flow of f710e70 |
+| clocks: port-register skew, clock slew | pass: 0.360 ns, 94 ps | sign-off of the final's fourth pass (ECO 75ad7b0) |
+| slew, capacitance and fanout | pass. With the flow of f710e70: 5 SRAM data inputs over the SRAM's slew limit and 31 pins over capacitance at the slow corner, 8 at the typical | sign-off of the final's fourth pass (ECO 75ad7b0; f710e70) |
+| routing, antennas, DRC, LVS | router 113 after the route stage (4,142 s on 6 threads), 84 after the antenna stage of 207c5b1 (191 on f710e70), 227 after the ECO's route, 418 listed (270 distinct) after its antenna round; sign-off: 182 routing markers, 1 antenna net (ratio 269 against 200), 31 rule-deck markers, 11 LVS shorts. With the flow of f710e70: 166, 1, 35, 9 | runs: ECO parasitics; sign-off of the final's fourth pass (ECO 75ad7b0; f710e70) |
 
 ## What is closed and open
 
@@ -119,41 +128,40 @@ by band with the SRAM clock lead. For the final revision: its
 specification, model, cases, RTL (with the pipelined read generator) and
 bench patches, and its function sign-off groups. Global route of both
 revisions: no overflow, setup and hold met on the fitted layer values.
-In the recorded sign-offs of both revisions (base eighth pass, flow of
-207c5b1; final fourth pass, flow of f710e70): hold, port-register skew, clock slew, IR
-drop, power, equivalence, crossings, gate-level simulation, scan shift
-(own check) and the band densities after routing (own check); for the
-final, the `[frozen]` comparison of pins, pin order and outline with the
-base. The hand-off views of both revisions were built (`make views`)
-from the base's eighth pass (f710e70 run) and the final's fourth pass.
+In the recorded sign-offs of both revisions (base eighth pass, ECO stage
+of 810e964; final fourth pass, ECO stage of 75ad7b0): hold, port-register
+skew, clock slew, the electrical rules, IR drop, power, equivalence,
+crossings, gate-level simulation, scan shift (own check) and the band
+densities after routing (own check); for the final, the `[frozen]`
+comparison of pins, pin order and outline with the base. The flow's final
+timing reads sign-off's slow-corner setup. The hand-off views of both
+revisions were built (`make views`) from the same databases.
 
 The block is flat, one level, so there is no separate flat timing across a
 hierarchy and no IR-drop budget shared between levels.
 
 Open (each with its figure and cause in `signoff/pending`):
-- detailed routing of both revisions (review R7): the router stops at a
-  few hundred violations over rows B and C (base 524 after the route
-  stage, 485 after the ECO stage; final 113 and 350), most of them
-  Metal5 and TopMetal1 markers at x = 1,000 to 1,400 um on the base and
-  over both bank pairs on the final. Global routing counts three
+- detailed routing of both revisions (review R7): the router never
+  converges on this floorplan. It stops at a few hundred violations where
+  the nets between bands S and N cross the bank rows and TopMetal1 is
+  short (base: x = 1,200 to 1,400 um at the pin edges of banks 5 and 9;
+  final: over the west and east bank pairs). Global routing counts three
   TopMetal1 tracks in a 7.2 um gcell over the banks where the router can
-  use 2.19; on the legal tracks it avoids the layer and detours instead
-  (runs: TopMetal1 tracks; channel buffers). Every restart of the router
-  (the antenna stage, the ECO stage and its antenna round) reroutes the
-  whole die: the ECO's antenna round doubled what the ECO's own route
-  had left on every pass, and run to iteration 11 (207c5b1) it still ends
-  about 240 above it (runs: eighth pass). Attempts recorded: legal
-  TopMetal1 tracks for both routers, channel buffers at the mouths,
-  TopMetal1 derated over the banks, guides moved to free legal columns,
-  a plain restart of the router;
-- setup (base -0.598 ns, final -0.819 ns): paths that the ECO repaired on
-  extracted and estimated parasitics come out longer after its reroutes;
-  and the slew and capacitance misses on nets the router took far round;
-- antenna nets (base 2, final 1), the rule deck (base 23, final 35
-  markers) and LVS (7 and 9 shorts) follow the router's unfinished
-  regions;
-- the final stage's own timing summary does not match sign-off (it
-  extracts at one corner) and is not used as a figure;
+  use 2.19, and the router moves the excess onto upright Metal5 jogs. The
+  ECO stage of 810e964 changes twice as many nets as before and its route
+  leaves more (base 385 markers at sign-off, 232 before). Attempts
+  recorded: legal TopMetal1 tracks for both routers, channel buffers at
+  the mouths, TopMetal1 derated over the banks, guides moved to free legal
+  columns, restarts of the router, antenna rounds to iteration 11;
+- setup (base -0.290 ns at 27 endpoints, final -0.186 ns at 3): the paths
+  that still miss run through nets that the ECO's route lengthened;
+- antenna nets (base 4, final 1), the rule deck (base 45, final
+  31 markers) and LVS (base 5, final 11 shorts) follow the
+  router's unfinished regions;
+- the global-route stage and the stages before it still estimate with the
+  platform's 2-ohm vias and nominal capacitance at the slow corner (the
+  ECO and final timing use the kit's 20 ohms and sign-off's factor 1.12);
+  changing them means routing both revisions again;
 - release 1.0 is not tagged: it needs `make signoff` from a clean
   checkout, which takes longer than the remaining session allowed.
 
@@ -175,6 +183,7 @@ SG13G2 kit (`$PDK_ROOT`). `make model` also needs rumur (Debian package).
 | `make views` | the hand-off views of both revisions from their routed databases: LEF abstract, pin file, netlist, SPEF, a timing model per corner and the SDC of both modes |
 | `make final-src` | the final revision's sources: copies `rtl/` and `tb/` to `build/final/src` and applies `eco/final/` |
 | `make eco` | the base flow through detailed route, antenna repair and the post-route ECO stage (`ROUTE_THREADS` sets the router's threads, 12 by default) |
+| `make final-timing` | the flow's own timing of the routed database from its extracted SPEF at sign-off's corner factors (part of `make gds`) |
 | `make signoff` | both revisions: clock tree, routing, GDS, the full sign-off run and the own checks on each routed database (scan shift, floorplan and utilization, four-state check); `make signoff-base` or `make signoff-final` for one (several hours each) |
 
 Build outputs go to `build/`.
