@@ -285,11 +285,20 @@ What is left
 
 Setup is down to 27 (base) and 3 (final) endpoints, and the electrical
 rules pass on both revisions. Routing is what remains, and the ECO made
-it worse on the base (232 -> 385 markers) by changing and rerouting
-1,916 nets through the columns where TopMetal1 is short. Not tried: the
-global route's -critical_nets_percentage, so that the nets between bands
-S and N that carry critical paths get the TopMetal1 tracks first; the
-global-route stage with the kit's via resistance and sign-off's
-slow-corner capacitance, so that the repairs there see what the ECO now
+it worse on the base (232 -> 385 markers): it changed and rerouted 1,916
+nets (905 before), and the markers sit in the same columns where
+TopMetal1 is short.
+
+Trial: the global route with -critical_nets_percentage 10, so that the
+nets between bands S and N that carry critical paths would get the
+TopMetal1 tracks first, on the eighth pass's tree database (own script,
+the global-route stage's settings up to its first global route). Its log
+and result equal those without the option: the same guides for
+net32737, net38081, net27605 and net27608 (net32737 still 1,313 um of
+Metal4 and 810 um of Metal5 round through the channel) and the same
+setup estimate before repair (-0.154 ns). Not pursued.
+
+Not tried: the global-route stage with the kit's via resistance and
+sign-off's slow-corner capacitance, so that the repairs there see what the ECO now
 sees and leave it less to do; and a floorplan or netlist change that
 takes nets off the banks at x = 1,200 to 1,400 um.
