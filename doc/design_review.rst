@@ -81,7 +81,10 @@ First review
      - Banks abutted in rows; the crossbar crosses them on TopMetal1 between
        the grid's stripes; the bank port returns only the 28-bit cell.
      - global route at placement; open: 26,817 overflow over rows B and C
-       at commit 7d5c510
+       at commit 7d5c510, none at global route since the sixth pass, but
+       detailed routing does not converge over the banks: 385 (base) and
+       182 (final) routing markers at the recorded sign-offs of the ECO
+       stages of 810e964 and 75ad7b0
    * - R8
      - serious
      - One band held two channel engines, two input stages and two bank ports,

@@ -39,24 +39,29 @@ estimated from the global route, scaled to extraction. It changes twice
 as many nets as before, and the router, which never converged on this
 floorplan, leaves more violations where TopMetal1 is short over the banks
 (x = 1,200 to 1,400 um).
-The final revision's fourth pass, in the same outline and through the
-same antenna and ECO stages (75ad7b0), has a recorded sign-off: SIGNOFF
+
+The final revision's fourth pass, in the same outline, through the
+antenna stage of 207c5b1 and the ECO stage of 75ad7b0, has a recorded
+sign-off: SIGNOFF
 FAIL, 24 groups pass, the `[frozen]` comparison of pins, pin order and
 outline against the base's routed database and the electrical rules
 among them (its electrical pending row, no longer failing, has been
 removed); it misses setup (-0.186 ns at 3 endpoints, against -0.819 ns
 at 567 before), routing (182 markers), the rule deck (31), LVS (11
-shorts) and one antenna net.
+shorts) and one antenna net. The ECO stage of 75ad7b0 differs from that
+of 810e964 only in saving its routed database before its antenna round
+and in making again the guides that repair_antennas marks congested; the
+base's run met no congestion there (runs: ECO parasitics).
+
 The hand-off views of both revisions were built with `make views` from
-the routed databases named in the tables below. Release 1.0 is not
-tagged.
+these two routed databases. Release 1.0 is not tagged.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, each made at the
 commit named there. "CI" means the CI script run on a clean clone of commit
-CI_COMMIT. "Sign-off of the eighth pass" means the complete sign-off run
-with `--record` on the GDS of the eighth pass (the sixth pass's placement
+ea7e096 (passed, about 15 minutes; the later commits change records
+only). "Sign-off of the eighth pass" means the complete sign-off run with `--record` on the GDS of the eighth pass (the sixth pass's placement
 with the clock-gate balance at 83b96d7 to global route, detailed route at
 f710e70, antenna stage of 207c5b1, ECO stage of 810e964, final stage and
 final timing of 015e70e); its figures are in `runs/signoff.csv` (runs: ECO
