@@ -298,7 +298,16 @@ net32737, net38081, net27605 and net27608 (net32737 still 1,313 um of
 Metal4 and 810 um of Metal5 round through the channel) and the same
 setup estimate before repair (-0.154 ns). Not pursued.
 
-Not tried: the global-route stage with the kit's via resistance and
-sign-off's slow-corner capacitance, so that the repairs there see what the ECO now
-sees and leave it less to do; and a floorplan or netlist change that
-takes nets off the banks at x = 1,200 to 1,400 um.
+Trial: the same global route (no repair) estimated two ways. With the
+stage's values (layer_rc.tcl, the platform's 2-ohm vias, capacitance at 1)
+slow-corner setup reads -0.154 ns (TNS -0.35); with the kit's vias, the
+fitted scale and sign-off's corner factors, as the ECO stage now
+estimates, it reads -1.644 ns (TNS -1,283). The global-route stage
+repairs against the first view, so most of the repair falls to the ECO
+stage, which must reroute every net that it changes.
+
+Not tried: the global-route stage with the ECO stage's estimates, so that
+the repairs happen before detailed routing and leave the ECO less to
+reroute (it means routing both revisions again); and a floorplan or
+netlist change that takes nets off the banks at x = 1,200 to 1,400 um.
+

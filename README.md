@@ -165,8 +165,11 @@ Open (each with its figure and cause in `signoff/pending`):
   router's unfinished regions;
 - the global-route stage and the stages before it still estimate with the
   platform's 2-ohm vias and nominal capacitance at the slow corner (the
-  ECO and final timing use the kit's 20 ohms and sign-off's factor 1.12);
-  changing them means routing both revisions again;
+  ECO and final timing use the kit's 20 ohms and sign-off's factor 1.12):
+  the eighth pass's global route reads -0.154 ns before repair with the
+  stage's values and -1.644 ns with the ECO's, so most of the repair
+  falls to the ECO, which must reroute what it changes. Changing them
+  means routing both revisions again;
 - release 1.0 is not tagged: it needs `make signoff` from a clean
   checkout, which takes longer than the remaining session allowed.
 
