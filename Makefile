@@ -38,6 +38,7 @@ FINAL_FLOW_THREADS ?= 5
 include flow/flow.mk
 include flow/route.mk
 include flow/timing.mk
+include flow/crossings.mk
 include flow/views.mk
 include tests/checks.mk
 include eco/final.mk
