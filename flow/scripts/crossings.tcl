@@ -43,9 +43,10 @@ set window_width 100.0
 set mouth_clearance 400.0
 
 # BANKS AND WALLS
-# A wall is a row of banks, or rows abutted back to back (rows B and C).
-# Its columns are the banks' x ranges, and a gap between columns that holds
-# no standard-cell row is a channel.
+# Banks that abut side by side or back to back form a block. Blocks level
+# with each other form a wall, and rows are lettered south to north by the
+# banks stacked in each wall. A gap between two blocks of a wall that holds
+# no standard-cell row is a channel; its mouths are where both sides end.
 set banks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -61,45 +62,71 @@ if {[llength $banks] == 0} {
     exit 2
 }
 set tolerance 0.01
-set rows {}
-foreach bank [lsort -real -index 2 $banks] {
-    lassign $bank index x0 y0 x1 y1
-    set found 0
-    for {set i 0} {$i < [llength $rows]} {incr i} {
-        lassign [lindex $rows $i] members row_y0 row_y1
-        if {abs($row_y0 - $y0) < $tolerance} {
-            lset rows $i 0 [lappend members $bank]
-            set found 1
+proc abut {a b} {
+    lassign $a index ax0 ay0 ax1 ay1
+    lassign $b index bx0 by0 bx1 by1
+    set side [expr {(abs($ax1 - $bx0) < $::tolerance || abs($bx1 - $ax0) < $::tolerance) && [overlap $ay0 $ay1 $by0 $by1] > 0}]
+    set back [expr {(abs($ay1 - $by0) < $::tolerance || abs($by1 - $ay0) < $::tolerance) && [overlap $ax0 $ax1 $bx0 $bx1] > 0}]
+    return [expr {$side || $back}]
+}
+set block_of {}
+for {set i 0} {$i < [llength $banks]} {incr i} {
+    dict set block_of $i $i
+}
+proc root {i} {
+    while {[dict get $::block_of $i] != $i} {
+        set i [dict get $::block_of $i]
+    }
+    return $i
+}
+for {set i 0} {$i < [llength $banks]} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < [llength $banks]} {incr j} {
+        if {[abut [lindex $banks $i] [lindex $banks $j]]} {
+            dict set block_of [root $j] [root $i]
         }
     }
-    if {!$found} {
-        lappend rows [list [list $bank] $y0 $y1]
-    }
 }
-set letters {A B C D E F G H}
+set bank_blocks {}
+for {set i 0} {$i < [llength $banks]} {incr i} {
+    dict lappend bank_blocks [root $i] [lindex $banks $i]
+}
+set blocks {}
+foreach members [dict values $bank_blocks] {
+    set x0 [tcl::mathfunc::min {*}[lmap bank $members {lindex $bank 1}]]
+    set y0 [tcl::mathfunc::min {*}[lmap bank $members {lindex $bank 2}]]
+    set x1 [tcl::mathfunc::max {*}[lmap bank $members {lindex $bank 3}]]
+    set y1 [tcl::mathfunc::max {*}[lmap bank $members {lindex $bank 4}]]
+    set levels [llength [lsort -unique -real [lmap bank $members {format %.2f [lindex $bank 2]}]]]
+    set indices [lsort -integer [lmap bank $members {lindex $bank 0}]]
+    lappend blocks [dict create x0 $x0 y0 $y0 x1 $x1 y1 $y1 levels $levels name "banks [join $indices ,]"]
+}
+
+# Blocks that overlap over half the height of the lower one share a wall.
 set walls {}
-set previous_top ""
-set row_number 0
-foreach row $rows {
-    lassign $row members row_y0 row_y1
-    set letter [lindex $letters $row_number]
-    incr row_number
-    set row_x0 [tcl::mathfunc::min {*}[lmap bank $members {lindex $bank 1}]]
-    set row_x1 [tcl::mathfunc::max {*}[lmap bank $members {lindex $bank 3}]]
-    if {$previous_top ne "" && abs($row_y0 - $previous_top) < $tolerance
-        && [overlap $row_x0 $row_x1 [dict get [lindex $walls end] x0] [dict get [lindex $walls end] x1]] > 0} {
-        set wall [lindex $walls end]
-        dict lappend wall letters $letter
-        dict set wall banks [concat [dict get $wall banks] $members]
-        dict set wall y1 $row_y1
-        dict set wall x0 [expr {min([dict get $wall x0], $row_x0)}]
-        dict set wall x1 [expr {max([dict get $wall x1], $row_x1)}]
-        lset walls end $wall
-    } else {
-        lappend walls [dict create letters [list $letter] banks $members x0 $row_x0 x1 $row_x1 y0 $row_y0 y1 $row_y1]
+foreach candidate [lsort -real -index 2 [lsort -real -index 1 [lmap b $blocks {list $b [dict get $b x0] [dict get $b y0]}]]] {
+    set candidate [lindex $candidate 0]
+    set joined 0
+    for {set w 0} {$w < [llength $walls]} {incr w} {
+        set wall [lindex $walls $w]
+        set shared [overlap [dict get $wall y0] [dict get $wall y1] [dict get $candidate y0] [dict get $candidate y1]]
+        set lower [expr {min([dict get $wall y1] - [dict get $wall y0], [dict get $candidate y1] - [dict get $candidate y0])}]
+        if {$shared > 0.5 * $lower} {
+            dict lappend wall groups $candidate
+            foreach {key pick} {x0 min y0 min x1 max y1 max} {
+                dict set wall $key [tcl::mathfunc::$pick [dict get $wall $key] [dict get $candidate $key]]
+            }
+            lset walls $w $wall
+            set joined 1
+            break
+        }
     }
-    set previous_top $row_y1
+    if {!$joined} {
+        lappend walls [dict create groups [list $candidate] x0 [dict get $candidate x0] y0 [dict get $candidate y0] \
+            x1 [dict get $candidate x1] y1 [dict get $candidate y1]]
+    }
 }
+set walls [lsort -real -index 1 [lmap wall $walls {list $wall [dict get $wall y0]}]]
+set walls [lmap entry $walls {lindex $entry 0}]
 
 set row_boxes {}
 foreach row [$block getRows] {
@@ -116,50 +143,36 @@ proc holds_rows {x0 y0 x1 y1} {
     return 0
 }
 
-for {set i 0} {$i < [llength $walls]} {incr i} {
-    set wall [lindex $walls $i]
-    set letters_here [dict get $wall letters]
-    dict set wall name [expr {[llength $letters_here] == 1 ? "row $letters_here" : "rows [join $letters_here { and }]"}]
-    set columns {}
-    foreach bank [dict get $wall banks] {
-        lassign $bank index x0 y0 x1 y1
-        set key [format %.3f $x0]
-        if {[dict exists $columns $key]} {
-            dict set columns $key banks [lappend [dict get $columns $key banks] $index]
-        } else {
-            dict set columns $key [dict create x0 $x0 x1 $x1 banks [list $index]]
-        }
-    }
-    set column_list {}
-    foreach key [lsort -real [dict keys $columns]] {
-        lappend column_list [dict get $columns $key]
-    }
-    # Abutted columns form one bank group; a gap between groups is a channel
-    # when it holds no rows.
-    set groups {}
+set letters {A B C D E F G H I J}
+set letter_index 0
+for {set w 0} {$w < [llength $walls]} {incr w} {
+    set wall [lindex $walls $w]
+    set groups [lsort -real -index 1 [lmap g [dict get $wall groups] {list $g [dict get $g x0]}]]
+    set groups [lmap entry $groups {lindex $entry 0}]
+    set levels [tcl::mathfunc::max {*}[lmap g $groups {dict get $g levels}]]
+    set wall_letters [lrange $letters $letter_index [expr {$letter_index + $levels - 1}]]
+    incr letter_index $levels
+    dict set wall name [expr {$levels == 1 ? "row $wall_letters" : "rows [join $wall_letters { and }]"}]
     set gaps {}
-    foreach column $column_list {
-        if {[llength $groups] > 0 && abs([dict get $column x0] - [dict get [lindex $groups end] x1]) < $tolerance} {
-            set group [lindex $groups end]
-            dict set group x1 [dict get $column x1]
-            dict set group banks [concat [dict get $group banks] [dict get $column banks]]
-            lset groups end $group
-        } else {
-            if {[llength $groups] > 0} {
-                set gap_x0 [dict get [lindex $groups end] x1]
-                set gap_x1 [dict get $column x0]
-                set kind [expr {[holds_rows $gap_x0 [dict get $wall y0] $gap_x1 [dict get $wall y1]] ? "gap" : "channel"}]
-                lappend gaps [dict create x0 $gap_x0 x1 $gap_x1 kind $kind]
-            }
-            lappend groups [dict create x0 [dict get $column x0] x1 [dict get $column x1] banks [dict get $column banks]]
-        }
-    }
-    for {set g 0} {$g < [llength $groups]} {incr g} {
-        lset groups $g [dict replace [lindex $groups $g] name "banks [join [lsort -integer [dict get [lindex $groups $g] banks]] ,]"]
+    for {set g 1} {$g < [llength $groups]} {incr g} {
+        set west [lindex $groups $g-1]
+        set east [lindex $groups $g]
+        set gap_x0 [dict get $west x1]
+        set gap_x1 [dict get $east x0]
+        set gap_y0 [expr {max([dict get $west y0], [dict get $east y0])}]
+        set gap_y1 [expr {min([dict get $west y1], [dict get $east y1])}]
+        if {$gap_x1 - $gap_x0 < 1.0 || $gap_y1 - $gap_y0 < 1.0} continue
+        set kind [expr {[holds_rows $gap_x0 $gap_y0 $gap_x1 $gap_y1] ? "gap" : "channel"}]
+        lappend gaps [dict create x0 $gap_x0 x1 $gap_x1 y0 $gap_y0 y1 $gap_y1 kind $kind]
     }
     dict set wall groups $groups
     dict set wall gaps $gaps
-    lset walls $i $wall
+    # Crossings are taken on the line halfway through the height that every
+    # block of the wall shares.
+    set shared_y0 [tcl::mathfunc::max {*}[lmap g $groups {dict get $g y0}]]
+    set shared_y1 [tcl::mathfunc::min {*}[lmap g $groups {dict get $g y1}]]
+    dict set wall middle [expr {$shared_y1 > $shared_y0 ? ($shared_y0 + $shared_y1) / 2.0 : ([dict get $wall y0] + [dict get $wall y1]) / 2.0}]
+    lset walls $w $wall
 }
 
 # OUTLINE
@@ -207,11 +220,11 @@ note [format "%-16s %-22s %9s %9s %9s %9s" wall "banks or gap" x0 x1 y0 y1]
 foreach wall $walls {
     foreach group [dict get $wall groups] {
         note [format "%-16s %-22s %9.2f %9.2f %9.2f %9.2f" [dict get $wall name] [dict get $group name] \
-            [dict get $group x0] [dict get $group x1] [dict get $wall y0] [dict get $wall y1]]
+            [dict get $group x0] [dict get $group x1] [dict get $group y0] [dict get $group y1]]
     }
     foreach gap [dict get $wall gaps] {
         note [format "%-16s %-22s %9.2f %9.2f %9.2f %9.2f" [dict get $wall name] [dict get $gap kind] \
-            [dict get $gap x0] [dict get $gap x1] [dict get $wall y0] [dict get $wall y1]]
+            [dict get $gap x0] [dict get $gap x1] [dict get $gap y0] [dict get $gap y1]]
     }
 }
 
@@ -221,10 +234,10 @@ for {set i 0} {$i < [llength $walls]} {incr i} {
     set wall [lindex $walls $i]
     foreach gap [dict get $wall gaps] {
         if {[dict get $gap kind] ne "channel"} continue
-        foreach side {south north} direction {-1 1} edge [list [dict get $wall y0] [dict get $wall y1]] {
+        foreach side {south north} direction {-1 1} edge [list [dict get $gap y0] [dict get $gap y1]] {
             set span [band_span [dict get $gap x0] [dict get $gap x1] $edge $direction]
             if {[lindex $span 1] - [lindex $span 0] < 1.0} continue
-            lappend mouths [dict create wall $i side $side x0 [dict get $gap x0] x1 [dict get $gap x1] \
+            lappend mouths [dict create wall $i gap $gap side $side x0 [dict get $gap x0] x1 [dict get $gap x1] \
                 y0 [lindex $span 0] y1 [lindex $span 1] edge $edge name "[dict get $wall name] $side"]
         }
     }
@@ -492,8 +505,13 @@ proc pin_side {wall pin} {
     lassign $pin x y kind
     if {$y < [dict get $wall y0]} { return south }
     if {$y > [dict get $wall y1]} { return north }
-    if {$kind eq "macro" && $x >= [dict get $wall x0] && $x <= [dict get $wall x1]} {
-        return [expr {$y - [dict get $wall y0] < [dict get $wall y1] - $y ? "south" : "north"}]
+    foreach group [dict get $wall groups] {
+        if {$x < [dict get $group x0] || $x > [dict get $group x1]} continue
+        if {$y < [dict get $group y0]} { return south }
+        if {$y > [dict get $group y1]} { return north }
+        if {$kind eq "macro"} {
+            return [expr {$y - [dict get $group y0] < [dict get $group y1] - $y ? "south" : "north"}]
+        }
     }
     return none
 }
@@ -560,24 +578,28 @@ if {$stage eq "global route"} {
 
     for {set w 0} {$w < $wall_count} {incr w} {
         set wall [lindex $walls $w]
-        set middle [nearest $centres_y [expr {([dict get $wall y0] + [dict get $wall y1]) / 2.0 * $dbu}]]
-        dict set wall line $middle
-        set wall_rows {}
-        foreach centre $centres_y {
-            if {$centre > [dict get $wall y0] * $dbu && $centre < [dict get $wall y1] * $dbu} {
-                lappend wall_rows $centre
+        dict set wall line [nearest $centres_y [expr {[dict get $wall middle] * $dbu}]]
+        set groups [dict get $wall groups]
+        for {set g 0} {$g < [llength $groups]} {incr g} {
+            set group [lindex $groups $g]
+            set group_rows {}
+            foreach centre $centres_y {
+                if {$centre > [dict get $group y0] * $dbu && $centre < [dict get $group y1] * $dbu} {
+                    lappend group_rows $centre
+                }
             }
+            lset groups $g [dict replace $group rows $group_rows]
         }
-        dict set wall rows $wall_rows
+        dict set wall groups $groups
         lset walls $w $wall
     }
     for {set m 0} {$m < [llength $mouths]} {incr m} {
         set mouth [lindex $mouths $m]
-        set wall [lindex $walls [dict get $mouth wall]]
+        set gap [dict get $mouth gap]
         # Mouth line: the first gcell row wholly inside the channel.
         set inside {}
         foreach centre $centres_y {
-            if {$centre > [dict get $wall y0] * $dbu && $centre < [dict get $wall y1] * $dbu} {
+            if {$centre > [dict get $gap y0] * $dbu && $centre < [dict get $gap y1] * $dbu} {
                 lappend inside $centre
             }
         }
@@ -610,10 +632,16 @@ if {$stage eq "global route"} {
                         set gx1 [expr {[dict get $group x1] * $dbu}]
                         if {$x > $gx0 && $x < $gx1} {
                             set window [expr {int(($x - $gx0) / ($window_width * $dbu))}]
-                            foreach row [dict get $wall rows] {
+                            set over_bank 0
+                            foreach row [dict get $group rows] {
                                 if {$row > $y0 && $row < $y1} {
                                     incr tm1_use($w,$g,$window,$row)
+                                    set over_bank 1
                                 }
+                            }
+                            if {!$over_bank} {
+                                incr g
+                                continue
                             }
                             foreach gap [dict get $wall gaps] {
                                 if {[dict get $gap kind] ne "channel"} continue
@@ -777,7 +805,7 @@ array set planned {}
 array set planned_beside {}
 for {set w 0} {$w < $wall_count} {incr w} {
     set wall [lindex $walls $w]
-    set middle [expr {([dict get $wall y0] + [dict get $wall y1]) / 2.0}]
+    set middle [dict get $wall middle]
     set core_x0 [lindex $core_box 0]
     set core_x1 [expr {$notch ne "" && $middle > [lindex $notch 1] ? [lindex $notch 0] : [lindex $core_box 2]}]
     set passages [lmap gap [dict get $wall gaps] {list [dict get $gap x0] [dict get $gap x1] [dict get $gap kind]}]
@@ -859,7 +887,7 @@ for {set m 0} {$m < [llength $mouths]} {incr m} {
             set used 0
             foreach layer {Metal3 Metal5} {
                 if {![info exists mouth_cut_use($m,$cut,$layer)]} continue
-                foreach index [lsort -integer -unique $mouth_cut_use($m,$cut,$layer)] {
+                foreach index $mouth_cut_use($m,$cut,$layer) {
                     if {![info exists mouth_nets($m,$index)]} {
                         incr used
                     }
@@ -874,7 +902,7 @@ for {set m 0} {$m < [llength $mouths]} {incr m} {
         set use $use_placed
     }
     set left [expr {$tracks - $use}]
-    set budget [expr {int(floor($budget_share * $left))}]
+    set budget [expr {max(0, int(floor($budget_share * $left)))}]
     set result [expr {$demand <= $budget ? "pass" : "FAIL"}]
     if {$demand == 0} {
         set result FAIL
@@ -897,7 +925,7 @@ for {set w 0} {$w < $wall_count} {incr w} {
     set wall [lindex $walls $w]
     foreach gap [dict get $wall gaps] {
         if {[dict get $gap kind] ne "channel"} continue
-        lassign [list [dict get $gap x0] [dict get $wall y0] [dict get $gap x1] [dict get $wall y1]] x0 y0 x1 y1
+        lassign [list [dict get $gap x0] [dict get $gap y0] [dict get $gap x1] [dict get $gap y1]] x0 y0 x1 y1
         set counts {}
         foreach layer {Metal2 Metal4 TopMetal1} {
             set tracks [expr {$layer eq "TopMetal1" ? [legal_tm1_tracks $x0 $x1] : [layer_tracks $layer x $x0 $x1]}]
@@ -946,7 +974,7 @@ if {$stage eq "global route"} {
         set worst 0
         set g 0
         foreach group [dict get $wall groups] {
-            set stripes [supply_spans TopMetal1 x [dict get $group x0] [dict get $wall y0] [dict get $group x1] [dict get $wall y1]]
+            set stripes [supply_spans TopMetal1 x [dict get $group x0] [dict get $group y0] [dict get $group x1] [dict get $group y1]]
             for {set k 0} {[dict get $group x0] + $k * $window_width < [dict get $group x1] - $tolerance} {incr k} {
                 set wx0 [expr {[dict get $group x0] + $k * $window_width}]
                 set wx1 [expr {min($wx0 + $window_width, [dict get $group x1])}]
