@@ -548,8 +548,9 @@ foreach entry $signal_nets {
 }
 
 # GUIDES ACROSS THE WALLS AND MOUTHS
-# Lines run through gcell centres, so a guide crosses a line when it
-# reaches past it on both sides or covers the gcell on it.
+# Lines run through gcell centres. A net crosses a line in a gcell column
+# when its upright guides there reach the gcells on both sides of the
+# line; a guide that ends in the gcell on the line is a turn.
 array set route_crossing {}
 array set mouth_nets {}
 array set mouth_cut_use {}
@@ -566,6 +567,7 @@ if {$stage eq "global route"} {
     for {set k 1} {$k < [llength $grid_y]} {incr k} {
         lappend centres_y [expr {([lindex $grid_y $k-1] + [lindex $grid_y $k]) / 2.0}]
     }
+    set gcell_half [expr {([lindex $grid_y 1] - [lindex $grid_y 0]) / 2.0}]
     proc nearest {centres value} {
         set best [lindex $centres 0]
         foreach centre $centres {
@@ -622,7 +624,9 @@ if {$stage eq "global route"} {
                     set wall [lindex $walls $w]
                     set line [dict get $wall line]
                     if {$y0 < $line && $y1 > $line} {
-                        lappend route_crossing($w,$net_index) [list [place_of $wall [expr {$x / $dbu}]] $layer $x]
+                        set reach($w,$x) [expr {[info exists reach($w,$x)] ? $reach($w,$x) : 0}]
+                        if {$y0 < $line - $gcell_half} { set reach($w,$x) [expr {$reach($w,$x) | 1}] }
+                        if {$y1 > $line + $gcell_half} { set reach($w,$x) [expr {$reach($w,$x) | 2}] }
                     }
                     if {$layer ne "TopMetal1"} continue
                     if {$y1 <= [dict get $wall y0] * $dbu || $y0 >= [dict get $wall y1] * $dbu} continue
@@ -658,7 +662,9 @@ if {$stage eq "global route"} {
                     set mouth [lindex $mouths $m]
                     set line [dict get $mouth line]
                     if {$y0 < $line && $y1 > $line && $x > [dict get $mouth x0] * $dbu && $x < [dict get $mouth x1] * $dbu} {
-                        lappend mouth_nets($m,$net_index) $layer
+                        set reach(m$m,$x) [expr {[info exists reach(m$m,$x)] ? $reach(m$m,$x) : 0}]
+                        if {$y0 < $line - $gcell_half} { set reach(m$m,$x) [expr {$reach(m$m,$x) | 1}] }
+                        if {$y1 > $line + $gcell_half} { set reach(m$m,$x) [expr {$reach(m$m,$x) | 2}] }
                     }
                 }
             } elseif {$layer in $horizontal_layers} {
@@ -675,6 +681,17 @@ if {$stage eq "global route"} {
                 }
             }
         }
+        foreach key [array names reach] {
+            if {$reach($key) != 3} continue
+            lassign [split $key ,] line_key x
+            if {[string index $line_key 0] eq "m"} {
+                lappend mouth_nets([string range $line_key 1 end],$net_index) $x
+            } else {
+                set wall [lindex $walls $line_key]
+                lappend route_crossing($line_key,$net_index) [list [place_of $wall [expr {$x / $dbu}]] $x]
+            }
+        }
+        array unset reach
         incr net_index
     }
 }
@@ -701,8 +718,16 @@ for {set w 0} {$w < $wall_count} {incr w} {
     foreach key [array names pin_crossing "$w,*"] {
         lappend indices [lindex [split $key ,] 1]
     }
+    # A net that only passes beside the wall, with no pins on both sides,
+    # is traffic along the open core (the notch strip), not a crossing.
     foreach key [array names route_crossing "$w,*"] {
-        lappend indices [lindex [split $key ,] 1]
+        set index [lindex [split $key ,] 1]
+        if {![info exists pin_crossing($w,$index)]
+            && [lsearch -exact -not [lmap crossing $route_crossing($key) {lindex $crossing 0}] beside] < 0} {
+            unset route_crossing($key)
+            continue
+        }
+        lappend indices $index
     }
     set indices [lsort -integer -unique $indices]
     set pin_total 0
@@ -936,7 +961,7 @@ for {set w 0} {$w < $wall_count} {incr w} {
             set wires 0
             foreach key [array names route_crossing "$w,*"] {
                 foreach crossing $route_crossing($key) {
-                    set x [expr {[lindex $crossing 2] / $dbu}]
+                    set x [expr {[lindex $crossing 1] / $dbu}]
                     if {$x > $x0 && $x < $x1} {
                         incr wires
                     }
