@@ -401,7 +401,7 @@ proc net_class {net source far_ends} {
     if {[$net getSigType] eq "CLOCK" || [lsearch -regexp $far_pins {^(CLK|A_CLK|GATE)$}] >= 0} {
         return clock
     }
-    if {$source eq "scan ports" || $far_units eq "scan ports" || ($far_pins ne "" && [llength [lsearch -all -inline -regexp -not $far_pins {^(SCD|SCE)$}]] == 0)} {
+    if {$source eq "scan ports" || $far_units eq [list "scan ports"] || ($far_pins ne "" && [llength [lsearch -all -inline -regexp -not $far_pins {^(SCD|SCE)$}]] == 0)} {
         return scan
     }
     if {$source in {core_reset ring_reset} || ($far_pins ne "" && [llength [lsearch -all -inline -regexp -not $far_pins {^(RESET_B|SET_B)$}]] == 0)} {
