@@ -131,6 +131,8 @@ module tifb_tb;
   int errors = 0;
   bit core_armed = 1'b0;                           // a clock edge has passed in reset
   bit ring_armed = 1'b0;
+  string case_name = "";                           // case being played, for its verdict
+  int case_errors = 0;                             // failures before it
 
   function automatic void fail(string reason);
     $display("BENCH FAIL %s (at %0.1f ns)", reason, $realtime);
@@ -310,6 +312,29 @@ module tifb_tb;
     return 1'b1;
   endfunction
 
+  // Names a wrong cell by where it belongs, so that a lost, repeated or swapped cell is
+  // told from a corrupted or merged one. Dummy and zero cells repeat, so they are not
+  // looked up.
+  localparam int SEARCH_CELLS = 16;
+
+  function automatic string misplaced(int c, logic [27:0] value);
+    int index = out_index[c];
+    if (expected[c][index][27:0] == value)
+      return "only the flags differ";
+    if (value == 28'h2000000 || value == 28'h0)
+      return "a generated dummy or zero cell";
+    for (int d = 1; d <= SEARCH_CELLS; d++) begin
+      if (index + d < out_count[c] && expected[c][index + d][27:0] == value)
+        return $sformatf("it is expected cell %0d, %0d further on, so cells are missing or reordered",
+                         index + d, d);
+      if (index >= d && expected[c][index - d][27:0] == value)
+        return $sformatf("it is expected cell %0d, so a cell is repeated or reordered",
+                         index - d);
+    end
+    return $sformatf("it is none of the %0d expected cells either side, so it is corrupted or merged",
+                     SEARCH_CELLS);
+  endfunction
+
   for (genvar c = 0; c < CHANNELS; c++) begin : monitor
     always @(posedge clk_core) begin
       if (core_armed && out_valid[c] && out_ready[c] && rst_core_n) begin
@@ -317,11 +342,11 @@ module tifb_tb;
           fail($sformatf("ch%0d extra output cell %07h (fs %0d ss %0d) after the %0d expected",
                          c, out_data[c], out_frame_start[c], out_symbol_start[c], out_count[c]));
         else if (out_cell(c) != expected[c][out_index[c]][29:0])
-          fail($sformatf("ch%0d output cell %0d (frame %0d): expected %07h fs %0d ss %0d, got %07h fs %0d ss %0d",
+          fail($sformatf("ch%0d output cell %0d (frame %0d): expected %07h fs %0d ss %0d, got %07h fs %0d ss %0d; %s",
                          c, out_index[c], frames_seen[c] - (out_frame_start[c] ? 0 : 1),
                          expected[c][out_index[c]][27:0], expected[c][out_index[c]][29],
                          expected[c][out_index[c]][28], out_data[c], out_frame_start[c],
-                         out_symbol_start[c]));
+                         out_symbol_start[c], misplaced(c, out_data[c])));
         if (out_index[c] == 0)
           first_out_cycle[c] = core_cycle;
         if (out_index[c] < TIMED_CELLS)
@@ -797,6 +822,9 @@ module tifb_tb;
   task automatic load_case(string name);
     string folder = {case_root, "/", name, "/"};
 
+    case_name = name;
+    case_errors = errors;
+
     for (int s = 0; s < STREAMS; s++)
       source_active[s] = 1'b0;
     @(posedge clk_core);
@@ -952,6 +980,11 @@ module tifb_tb;
       if (source_next[s] < source_count[s])
         $display("note: %s input of ch%0d holds %0d cells that were not taken",
                  s < CHANNELS ? "cell" : "L1  ", s % CHANNELS, source_count[s] - source_next[s]);
+    if (errors == case_errors)
+      $display("case %s, rotation %0d: PASS", case_name, rotation);
+    else
+      $display("case %s, rotation %0d: FAIL, %0d failures", case_name, rotation,
+               errors - case_errors);
   endtask
 
   task automatic run_case(string name);
