@@ -11,9 +11,10 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from tifb_model import (  # noqa: E402
     AUX_START, BASE, C_DATA, COMMON, CONTROL, DROPS, FEC_ERRORS, FILLERS, FINAL, FRAMES, ID,
-    L1_ERRORS, L_DATA, N_AUX, NORMAL, PLP_CFG, PLP_DEPTH, PLP_STATE, QAM16, QAM256, QAM64, SHORT, STATUS,
-    SUB_SLICES, TYPE1, TYPE2, ChannelRun, FrameParams, ModelError, PlpConfig, PlpPlan, flatten,
-    l1_share, l1_stream, legal_order, register_address, release_order)
+    L1_ERRORS, L_DATA, N_AUX, NORMAL, PLP_CFG, PLP_DEPTH, PLP_STATE, QAM16, QAM256, QAM64, QPSK,
+    SHORT, STATUS, SUB_SLICES, TYPE1, TYPE2, ChannelRun, FrameParams, ModelError, PlpConfig,
+    PlpPlan, flatten, l1_share, l1_stream, legal_order, output_cell, region_address,
+    register_address, release_order)
 
 CHANNELS = 4
 SCHEDULES = ("greedy", "lazy", "timed")
@@ -690,6 +691,101 @@ def case_place_b():
     return case_placement("place_b", 5)
 
 
+# ONE BANK
+
+def case_one_bank():
+    """Four channels with one configuration and one cell order, so that every request of
+    every channel meets the same request of the other three on one bank in one cycle.
+    Only the payloads differ, so a return given to the wrong channel shows."""
+    channels = []
+    for c in range(CHANNELS):
+        rng = random.Random(1200 + c)
+        params = frame(l_data=4, c_data=1200)
+        plps = {0: plp(COMMON, base=0), 1: plp(TYPE1, QAM64, nfec_max=2, base=2025)}
+        channel = ChannelPlan(params, plps)
+        plans = [PlpPlan(0, nfec=[1] * 4), PlpPlan(1, QAM64, nfec=[1] * 4)]
+        channel.cells = flatten(legal_order(plans, 4, rng))
+        channel.l1 = l1_stream(rng, shares_for(params, 3), lead=1)
+        enable_at_end(channel, 1, 2, plp(TYPE1, base=6000))
+        channel.features += ["256-QAM (R 405) and 64-QAM (R 540, N_FEC,max 2) PLPs, P_I 1",
+                             "three frames in place", "same configuration, cell order and "
+                             "pace on every channel"]
+        channels.append(channel)
+    first = channels[0]
+    for channel in channels[1:]:
+        if (channel.frame != first.frame or channel.plps != first.plps
+                or [cell & 0xF for cell in channel.cells] != [cell & 0xF for cell in first.cells]
+                or [cell & 0xF for cell in channel.l1] != [cell & 0xF for cell in first.l1]
+                or channel.events != first.events):
+            raise ModelError("one_bank: the channels differ in more than their payloads")
+    return Case("one_bank", channels, paced=True)
+
+
+# WALL CROSSINGS
+
+# pairs of consecutive reads inside one PLP, and from the last read of a PLP to the first
+# of the next
+INSIDE_PAIRS = {(5, 9), (9, 14), (9, 5)}
+BETWEEN_PAIRS = {(9, 14), (14, 9)}
+
+
+def read_banks(channel):
+    """Banks of a frame's reads, one list a PLP, for PLPs of P_I 1 that carry their first
+    TI-block."""
+    banks = []
+    for index in sorted(channel.plps):
+        config = channel.plps[index]
+        rows = config.rows
+        banks.append([(config.base + region_address(output_cell(n, rows, 5 * config.nfec), 0,
+                                                    rows, config.size)) % 16
+                      for n in range(config.n_cells * config.nfec)])
+    return banks
+
+
+def case_walls():
+    """One TI-block a PLP, read at full pace in the first frame with no write of the
+    channel in flight. The strides put consecutive reads on banks in different rows, and
+    the bases put a read of bank 5 just before one of bank 9, and 9 before 14, inside a
+    PLP and between two PLPs."""
+    layouts = [
+        # QPSK (R 1620, banks +4): row 0 reads banks 5, 9, 13, 1, 5
+        {0: plp(COMMON, QPSK, base=85)},
+        # 256-QAM (R 405, banks +5) ending on bank 9, then 64-QAM (R 540, banks -4) from 14
+        {0: plp(COMMON, base=1), 1: plp(TYPE1, QAM64, base=2030)},
+        # 16-QAM (R 810, banks -6) ending on bank 14, then 256-QAM from bank 9
+        {0: plp(COMMON, QAM16, base=13), 1: plp(TYPE1, base=4073)},
+        # 256-QAM normal (R 1620) from bank 9
+        {0: plp(COMMON, QAM256, base=73, fec_length=NORMAL)},
+    ]
+    channels = []
+    inside = set()
+    between = set()
+    for c, plps in enumerate(layouts):
+        rng = random.Random(1300 + c)
+        cells = sum(config.n_cells for config in plps.values())
+        # the P2 symbol carries 160 data cells after its 40 L1 cells
+        params = frame(l_data=2, c_data=(cells - 160 + 1) // 2 + 40)
+        channel = ChannelPlan(params, plps)
+        plans = [PlpPlan(index, config.modulation, config.fec_length, nfec=[1])
+                 for index, config in sorted(plps.items())]
+        channel.cells = flatten(legal_order(plans, 1, rng))
+        channel.l1 = l1_stream(rng, shares_for(params, 1), lead=1)
+        banks = read_banks(channel)
+        pairs = set()
+        for reads in banks:
+            pairs |= set(zip(reads, reads[1:]))
+        edges = {(first[-1], second[0]) for first, second in zip(banks, banks[1:])}
+        inside |= pairs
+        between |= edges
+        channel.features += ["reads of banks %s" % ", ".join(
+            "%d then %d" % pair for pair in sorted((pairs & INSIDE_PAIRS) | (edges & BETWEEN_PAIRS)))]
+        channels.append(channel)
+    if not INSIDE_PAIRS <= inside or not BETWEEN_PAIRS <= between:
+        raise ModelError("walls: no reads of banks %s" % sorted((INSIDE_PAIRS - inside)
+                                                                 | (BETWEEN_PAIRS - between)))
+    return Case("walls", channels)
+
+
 # FINAL REVISION
 
 def release_cells(channel, segments, late=()):
@@ -999,6 +1095,7 @@ def case_drops_final():
 
 CASES = [case_workload, case_order, case_resync, case_reconfig, case_shapes, case_drops,
          case_stalls, case_reset_a, case_reset_b, case_restart, case_place_a, case_place_b,
+         case_one_bank, case_walls,
          case_drops_final, case_workload_type2, case_subslices, case_subslice_limits,
          case_type_switch, case_order_type2, case_reset_type2]
 
