@@ -1019,6 +1019,56 @@ module tifb_tb;
     check_reset_values();
   endtask
 
+  // ONE BANK
+  // Every channel has the same configuration and cell order and starts in the same
+  // cycle, so the read and write ports of all four meet on one bank at once. It runs
+  // at the workload pace and must still deliver one cell per 11 cycles on every channel.
+  localparam real ONE_BANK_LIMIT = 11.0;
+  int one_bank_test = 0;
+  real one_bank_mean [CHANNELS] = '{default: 0.0};
+
+  task automatic run_one_bank();
+    pace_t run_pace = pace;
+
+    pace = PACE_WORKLOAD;
+    rotation = 0;
+    run_case("one_bank");
+    for (int c = 0; c < CHANNELS; c++) begin
+      one_bank_mean[c] = real'(last_out_cycle[c] - first_out_cycle[c]) / real'(out_count[c] - 1);
+      $display("one_bank ch%0d: %0d cells in %0d cycles, %.3f cycles per cell, %0d sink slots missed",
+               c, out_count[c], last_out_cycle[c] - first_out_cycle[c], one_bank_mean[c],
+               missed_slots[c]);
+      if (missed_slots[c] != 0 || one_bank_mean[c] > ONE_BANK_LIMIT)
+        fail($sformatf("one_bank ch%0d: %.3f cycles per cell with %0d sink slots missed, above %.1f",
+                       c, one_bank_mean[c], missed_slots[c], ONE_BANK_LIMIT));
+    end
+    reset_between_cases();
+    pace = run_pace;
+  endtask
+
+  // WALL CROSSINGS
+  // One TI-block a PLP, read at full pace with no write of the channel in flight, so
+  // consecutive reads go to banks on both sides of a wall as close together as the
+  // channel can issue them. Each rotation of the run plays it once.
+  int wall_test = 0;
+
+  task automatic run_walls();
+    pace_t run_pace = pace;
+
+    pace = PACE_FULL;
+    for (int i = 0; i < rotations.len(); i++) begin
+      rotation = rotations[i] - "0";
+      if (rotation < 0 || rotation >= CHANNELS)
+        fatal({"rotation list ", rotations});
+      run_case("walls");
+      for (int c = 0; c < CHANNELS; c++)
+        $display("walls ch%0d: %0d cells in %0d cycles", c, out_count[c],
+                 last_out_cycle[c] - first_out_cycle[c]);
+      reset_between_cases();
+    end
+    pace = run_pace;
+  endtask
+
   // PLACEMENT
   // Both cases carry the same cells, with every region moved by a few cells in the
   // second, so every cell lies in another bank. Each bank arbitrates alike and a read
@@ -1063,6 +1113,9 @@ module tifb_tb;
       if (pace == PACE_WORKLOAD && missed_slots[c] != 0)
         fail($sformatf("ch%0d missed %0d sink slots at one cell per 11 cycles", c,
                        missed_slots[c]));
+      // the one-bank case counts toward the figure
+      if (one_bank_mean[c] > mean)
+        mean = one_bank_mean[c];
       if (mean > worst)
         worst = mean;
     end
@@ -1337,6 +1390,8 @@ module tifb_tb;
     void'($value$plusargs("cases=%s", case_root));
     if (!select_test())
       fatal({"unknown test ", test});
+    void'($value$plusargs("one_bank=%d", one_bank_test));
+    void'($value$plusargs("walls=%d", wall_test));
     void'($value$plusargs("case=%s", first_case));
     void'($value$plusargs("rotate=%s", rotations));
     void'($value$plusargs("registers=%d", register_test));
@@ -1368,6 +1423,10 @@ module tifb_tb;
     rst_ring_n = 1'b1;
     settle_after_core_reset();
     ring_checks();
+    if (one_bank_test)
+      run_one_bank();
+    if (wall_test)
+      run_walls();
     check_reset_values();
     if (register_test)
       check_shadow_registers();
