@@ -82,44 +82,47 @@ ends with bit 0 set, which the block drops after the reset.
 Runs
 ----
 
-The bench has 12 runs, all together about 16 seconds in Verilator. A mutant
+The bench has 12 runs. Together they take 13 seconds of simulation in
+Verilator, and the sign-off command's bench check 21 seconds. A mutant
 sits in one instance, so every channel must see every scenario. The runs
 marked with rotations play their case once per rotation r, with the case's
 channel k on channel (k + r) mod 4 and a core reset with a reset-value check
 between rotations.
 
-============================================== ==========================================================
-run                                            covers
-============================================== ==========================================================
-``test=workload``                              all four channels, sources and sinks at one cell per 11
-                                               cycles, one sink phase and one geometry on every channel so
-                                               all eight ports meet on each bank; fails on any missed sink
-                                               slot; prints ``FIGURE cycles_per_cell``; power activity
-``test=order +rotate=0123 +placement=1``       review R1: the deadlocking order flagged as an order error
-                                               without a hang, the legal order, the reversed slot order;
-                                               then the placement pair (below)
-``test=resync +rotate=0123``                   review R2: a missing and an early last-cell flag, L1 stream
-                                               errors and realignment
-``test=reconfig +rotate=0123``                 review R3, R4: a new PLP in mid-traffic, ``N_FEC`` changes
-                                               including zero, ``P_I`` of 3 and 4, frame parameter changes
-``test=shapes +rotate=0123``                   review R5, R6: ``N_P2`` of 2 and 16, a frame closing symbol,
-                                               auxiliary cells; disable with draining and re-enable with a
-                                               new geometry
-``test=drops +rotate=0123``                    review R11: cells of absent and off PLPs, refused commits,
-                                               frame overflow, ``CONTROL.clear``; then the case
-                                               ``restart`` (below) in each rotation
-``test=stalls +rotate=02``                     random source and sink stalls, ``P_I`` up to 4, skipped
-                                               columns across frame boundaries, three modulations
-``test=reset_core``                            ``rst_core_n`` alone in mid-frame and mid-FEC-block at its
-                                               minimum length, a cell offered in the first cycle after it
-``test=reset_ring``                            review R13: ``rst_ring_n`` at every ring cycle of a read,
-                                               with core traffic checked in full
-``test=reset_both +registers=1``               both resets together, alone and overlapping; a core reset at
-                                               every ring cycle of a write; read-back of every RW register
-                                               bit with two patterns
-``test=stalls +seed=2 +rotate=13``             a second seed of the stalls case
-``test=drops +seed=3 +pace=random +rotate=2``  the drops and restart cases at a random pace
-============================================== ==========================================================
+================================================== ==========================================================
+run                                                covers
+================================================== ==========================================================
+``test=workload +one_bank=1``                      the case ``one_bank`` (below), then all four channels,
+                                                   sources and sinks at one cell per 11 cycles, one sink phase
+                                                   and one geometry on every channel so all eight ports meet on
+                                                   each bank; fails on any missed sink slot; prints ``FIGURE
+                                                   cycles_per_cell``; power activity
+``test=order +rotate=0123 +placement=1 +walls=1``  the case ``walls`` (below) in each rotation; review R1:
+                                                   the deadlocking order flagged as an order error without a
+                                                   hang, the legal order, the reversed slot order; then the
+                                                   placement pair (below)
+``test=resync +rotate=0123``                       review R2: a missing and an early last-cell flag, L1 stream
+                                                   errors and realignment
+``test=reconfig +rotate=0123``                     review R3, R4: a new PLP in mid-traffic, ``N_FEC`` changes
+                                                   including zero, ``P_I`` of 3 and 4, frame parameter changes
+``test=shapes +rotate=0123``                       review R5, R6: ``N_P2`` of 2 and 16, a frame closing symbol,
+                                                   auxiliary cells; disable with draining and re-enable with a
+                                                   new geometry
+``test=drops +rotate=0123``                        review R11: cells of absent and off PLPs, refused commits,
+                                                   frame overflow, ``CONTROL.clear``; then the case
+                                                   ``restart`` (below) in each rotation
+``test=stalls +rotate=02``                         random source and sink stalls, ``P_I`` up to 4, skipped
+                                                   columns across frame boundaries, three modulations
+``test=reset_core``                                ``rst_core_n`` alone in mid-frame and mid-FEC-block at its
+                                                   minimum length, a cell offered in the first cycle after it
+``test=reset_ring``                                review R13: ``rst_ring_n`` at every ring cycle of a read,
+                                                   with core traffic checked in full
+``test=reset_both +registers=1``                   both resets together, alone and overlapping; a core reset at
+                                                   every ring cycle of a write; read-back of every RW register
+                                                   bit with two patterns
+``test=stalls +seed=2 +rotate=13``                 a second seed of the stalls case
+``test=drops +seed=3 +pace=random +rotate=2``      the drops and restart cases at a random pace
+================================================== ==========================================================
 
 Every run also checks the ring responses (source, tag, kind, error bit, answer
 within 40 ``clk_ring`` cycles), packets for other nodes passing whole,
@@ -130,6 +133,14 @@ outputs during and two cycles after ``rst_core_n``, and a watchdog. The read
 latency is checked in the RTL by an assertion that every read returns exactly
 four cycles after its grant, which gives five cycles from the request register
 to the output register.
+
+Each case played prints its own verdict (``case walls, rotation 2: PASS``, or
+``FAIL`` with its count of failures). A wrong output cell is named by where
+it belongs: when its value is one of the 16 expected cells before or after
+it, the failure says which one, so that a lost, repeated or swapped cell is
+told from a corrupted or merged one. Dummy and zero cells repeat, so they are
+not looked up. A cell that never comes stops the run at the watchdog, which
+prints every channel's count of output cells.
 
 The case ``restart`` has one channel with ring events and three without:
 
@@ -157,6 +168,76 @@ every region moved by 5 cells in ``place_b``, so that every cell lies in
 another bank. Every bank arbitrates alike and a read takes one fixed latency,
 so each output cell must leave in the same ``clk_core`` cycle after the start
 of traffic in both, and the run fails on the first cell that does not.
+
+Bank contention and wall crossings
+----------------------------------
+
+A channel's cell at address a lies in bank a[3:0] (interface specification,
+*Storage and time interleaving*). The first TI-block of a PLP keeps input
+cell i at the base plus i and is read row-wise, so consecutive reads of a row
+lie R cells apart, R mod 16 banks on. The last read of the TI-block is cell
+N - 1 at the base plus N - 1. Two cases are built on this, one for each of
+the crossing plan's faults that the bench can see (design review, second
+round, C2 and C4). The generator checks the property of each and refuses a
+case that loses it.
+
+The case ``one_bank`` gives every channel the same frame, the same table and
+the same cell order, and differs only in the payloads. Entry 0 is a common
+256-QAM PLP at base 0 and entry 1 a type-1 64-QAM PLP with ``N_FEC,max`` 2
+and ``N_FEC`` 1 at base 2,025, both with ``P_I`` 1, over three frames in place
+(15,000 output cells a channel). Sources and sinks start in one cycle at the
+workload pace, so each read and write of a channel goes to the same bank in
+the same cycle as those of the other three, and the write that reuses a place
+follows the read that frees it. Every channel must deliver one cell per 11
+cycles with no missed sink slot (interface specification, *Timing at the
+ports*), and the worst channel counts toward ``FIGURE cycles_per_cell``. A
+return given to another channel shows as a wrong cell.
+
+The case ``walls`` carries one TI-block for each PLP, so frame 0 reads it at
+full pace with no write of the channel in flight:
+
+============ ========================================== =========================================
+case channel PLPs (base)                                 reads
+============ ========================================== =========================================
+0            QPSK short, R 1,620 (85)                    4 banks on, row 0 reads banks 5, 9, 13, 1
+1            256-QAM short, R 405 (1), then 64-QAM       5 banks on, then 4 back; bank 9 then 14
+             short, R 540 (2,030)                        between the PLPs
+2            16-QAM short, R 810 (13), then 256-QAM      6 back, then 5 on; bank 14 then 9 between
+             short (4,073)                               the PLPs
+3            256-QAM normal, R 1,620 (73)                4 banks on from bank 9
+============ ========================================== =========================================
+
+Over the rows every bank is followed by the banks 4 and 5 on and 4 and 6
+back, so consecutive reads go between the bank rows in both directions. Among
+them are bank 5 then bank 9 (rows B and C, whose ports sit in bands S and N)
+and bank 9 then bank 14 (row C to row E, whose ports sit in band W). Each
+rotation plays the case once, so every channel meets every stride. Every
+output cell is compared with the model's, so a merged, lost, repeated or
+reordered return fails.
+
+Both cases were checked once against wrong expectations, in copies of the
+case folders given with ``+cases``, and the bench failed each time:
+
+===================================================== ===============================================
+wrong expectation                                     bench
+===================================================== ===============================================
+``walls``: cells 5,000 and 5,001 of case channel 0    FAIL in every rotation, the two cells named
+swapped                                               as each other's
+``walls``: a cell added before cell 5,000 of case     FAIL, the cell named as expected cell 5,001,
+channel 3 (the channel then misses one)               then every later cell, up to 20 failures
+``walls``: cell 3,001 of case channel 1 replaced by   FAIL in every rotation
+cell 3,000, and cell 5,000 of channel 2 by the OR of
+cells 5,000 and 5,001
+``one_bank``: cells 9,000 and 9,001 of channel 2      FAIL each, the swapped cells named as each
+swapped; one bit of cell 12,000 of channel 1 changed  other's and the changed one as corrupted
+the limit of 11.0 cycles per cell lowered to 10.9     FAIL on every channel (11.000 measured)
+0.5 added to the one-bank figure                      FAIL, and ``FIGURE cycles_per_cell 11.500``
+===================================================== ===============================================
+
+On the RTL of this branch, ``signoff run --only lock,design,bench`` passes
+all 12 runs, with ``FIGURE cycles_per_cell`` 11.000. ``one_bank`` delivers
+15,000 cells a channel in 164,989 cycles (11.000 cycles per cell, no missed
+slot), and ``walls`` passes in all four rotations.
 
 Final revision runs
 -------------------
@@ -435,6 +516,15 @@ that has been granted since the reset, so no output can differ.
 Gaps
 ----
 
+- The bench cannot see bank requests. That ``one_bank`` puts all four
+  channels on one bank at once follows from its construction and is not
+  measured.
+- At full pace this RTL outputs a ``walls`` channel's cells about two cycles
+  apart (8,220 cells in 16,342 cycles), so consecutive reads are about two
+  cycles apart. A latency one cycle longer on some banks then neither merges
+  nor reorders their returns in ``walls``. The placement pair catches it.
+- The final revision's design file does not pass ``+one_bank=1`` or
+  ``+walls=1``, so its runs do not play the two cases.
 - The bench cannot see the grant timing of a bank except through the
   placement pair. A change that delays grants by the same amount on every bank
   keeps both cases alike and is not found by it.
