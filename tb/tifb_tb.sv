@@ -131,6 +131,8 @@ module tifb_tb;
   int errors = 0;
   bit core_armed = 1'b0;                           // a clock edge has passed in reset
   bit ring_armed = 1'b0;
+  string case_name = "";                           // case being played, for its verdict
+  int case_errors = 0;                             // failures before it
 
   function automatic void fail(string reason);
     $display("BENCH FAIL %s (at %0.1f ns)", reason, $realtime);
@@ -310,6 +312,29 @@ module tifb_tb;
     return 1'b1;
   endfunction
 
+  // Names a wrong cell by where it belongs, so that a lost, repeated or swapped cell is
+  // told from a corrupted or merged one. Dummy and zero cells repeat, so they are not
+  // looked up.
+  localparam int SEARCH_CELLS = 16;
+
+  function automatic string misplaced(int c, logic [27:0] value);
+    int index = out_index[c];
+    if (expected[c][index][27:0] == value)
+      return "only the flags differ";
+    if (value == 28'h2000000 || value == 28'h0)
+      return "a generated dummy or zero cell";
+    for (int d = 1; d <= SEARCH_CELLS; d++) begin
+      if (index + d < out_count[c] && expected[c][index + d][27:0] == value)
+        return $sformatf("it is expected cell %0d, %0d further on, so cells are missing or reordered",
+                         index + d, d);
+      if (index >= d && expected[c][index - d][27:0] == value)
+        return $sformatf("it is expected cell %0d, so a cell is repeated or reordered",
+                         index - d);
+    end
+    return $sformatf("it is none of the %0d expected cells either side, so it is corrupted or merged",
+                     SEARCH_CELLS);
+  endfunction
+
   for (genvar c = 0; c < CHANNELS; c++) begin : monitor
     always @(posedge clk_core) begin
       if (core_armed && out_valid[c] && out_ready[c] && rst_core_n) begin
@@ -317,11 +342,11 @@ module tifb_tb;
           fail($sformatf("ch%0d extra output cell %07h (fs %0d ss %0d) after the %0d expected",
                          c, out_data[c], out_frame_start[c], out_symbol_start[c], out_count[c]));
         else if (out_cell(c) != expected[c][out_index[c]][29:0])
-          fail($sformatf("ch%0d output cell %0d (frame %0d): expected %07h fs %0d ss %0d, got %07h fs %0d ss %0d",
+          fail($sformatf("ch%0d output cell %0d (frame %0d): expected %07h fs %0d ss %0d, got %07h fs %0d ss %0d; %s",
                          c, out_index[c], frames_seen[c] - (out_frame_start[c] ? 0 : 1),
                          expected[c][out_index[c]][27:0], expected[c][out_index[c]][29],
                          expected[c][out_index[c]][28], out_data[c], out_frame_start[c],
-                         out_symbol_start[c]));
+                         out_symbol_start[c], misplaced(c, out_data[c])));
         if (out_index[c] == 0)
           first_out_cycle[c] = core_cycle;
         if (out_index[c] < TIMED_CELLS)
@@ -797,6 +822,9 @@ module tifb_tb;
   task automatic load_case(string name);
     string folder = {case_root, "/", name, "/"};
 
+    case_name = name;
+    case_errors = errors;
+
     for (int s = 0; s < STREAMS; s++)
       source_active[s] = 1'b0;
     @(posedge clk_core);
@@ -952,6 +980,11 @@ module tifb_tb;
       if (source_next[s] < source_count[s])
         $display("note: %s input of ch%0d holds %0d cells that were not taken",
                  s < CHANNELS ? "cell" : "L1  ", s % CHANNELS, source_count[s] - source_next[s]);
+    if (errors == case_errors)
+      $display("case %s, rotation %0d: PASS", case_name, rotation);
+    else
+      $display("case %s, rotation %0d: FAIL, %0d failures", case_name, rotation,
+               errors - case_errors);
   endtask
 
   task automatic run_case(string name);
@@ -984,6 +1017,56 @@ module tifb_tb;
     pulse_core_reset();
     settle_after_core_reset();
     check_reset_values();
+  endtask
+
+  // ONE BANK
+  // Every channel has the same configuration and cell order and starts in the same
+  // cycle, so the read and write ports of all four meet on one bank at once. It runs
+  // at the workload pace and must still deliver one cell per 11 cycles on every channel.
+  localparam real ONE_BANK_LIMIT = 11.0;
+  int one_bank_test = 0;
+  real one_bank_mean [CHANNELS] = '{default: 0.0};
+
+  task automatic run_one_bank();
+    pace_t run_pace = pace;
+
+    pace = PACE_WORKLOAD;
+    rotation = 0;
+    run_case("one_bank");
+    for (int c = 0; c < CHANNELS; c++) begin
+      one_bank_mean[c] = real'(last_out_cycle[c] - first_out_cycle[c]) / real'(out_count[c] - 1);
+      $display("one_bank ch%0d: %0d cells in %0d cycles, %.3f cycles per cell, %0d sink slots missed",
+               c, out_count[c], last_out_cycle[c] - first_out_cycle[c], one_bank_mean[c],
+               missed_slots[c]);
+      if (missed_slots[c] != 0 || one_bank_mean[c] > ONE_BANK_LIMIT)
+        fail($sformatf("one_bank ch%0d: %.3f cycles per cell with %0d sink slots missed, above %.1f",
+                       c, one_bank_mean[c], missed_slots[c], ONE_BANK_LIMIT));
+    end
+    reset_between_cases();
+    pace = run_pace;
+  endtask
+
+  // WALL CROSSINGS
+  // One TI-block a PLP, read at full pace with no write of the channel in flight, so
+  // consecutive reads go to banks on both sides of a wall as close together as the
+  // channel can issue them. Each rotation of the run plays it once.
+  int wall_test = 0;
+
+  task automatic run_walls();
+    pace_t run_pace = pace;
+
+    pace = PACE_FULL;
+    for (int i = 0; i < rotations.len(); i++) begin
+      rotation = rotations[i] - "0";
+      if (rotation < 0 || rotation >= CHANNELS)
+        fatal({"rotation list ", rotations});
+      run_case("walls");
+      for (int c = 0; c < CHANNELS; c++)
+        $display("walls ch%0d: %0d cells in %0d cycles", c, out_count[c],
+                 last_out_cycle[c] - first_out_cycle[c]);
+      reset_between_cases();
+    end
+    pace = run_pace;
   endtask
 
   // PLACEMENT
@@ -1030,6 +1113,9 @@ module tifb_tb;
       if (pace == PACE_WORKLOAD && missed_slots[c] != 0)
         fail($sformatf("ch%0d missed %0d sink slots at one cell per 11 cycles", c,
                        missed_slots[c]));
+      // the one-bank case counts toward the figure
+      if (one_bank_mean[c] > mean)
+        mean = one_bank_mean[c];
       if (mean > worst)
         worst = mean;
     end
@@ -1304,6 +1390,8 @@ module tifb_tb;
     void'($value$plusargs("cases=%s", case_root));
     if (!select_test())
       fatal({"unknown test ", test});
+    void'($value$plusargs("one_bank=%d", one_bank_test));
+    void'($value$plusargs("walls=%d", wall_test));
     void'($value$plusargs("case=%s", first_case));
     void'($value$plusargs("rotate=%s", rotations));
     void'($value$plusargs("registers=%d", register_test));
@@ -1335,6 +1423,10 @@ module tifb_tb;
     rst_ring_n = 1'b1;
     settle_after_core_reset();
     ring_checks();
+    if (one_bank_test)
+      run_one_bank();
+    if (wall_test)
+      run_walls();
     check_reset_values();
     if (register_test)
       check_shadow_registers();
