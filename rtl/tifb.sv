@@ -80,11 +80,11 @@ module tifb #(
   logic             core_rst_n;
   logic             ring_rst_n;
 
-  logic [3:0]       wr_req;
+  logic [3:0]       wr_issue;
   logic [3:0][12:0] wr_addr;
   logic [3:0][27:0] wr_data;
   logic [3:0]       wr_gnt;
-  logic [3:0]       rd_req;
+  logic [3:0]       rd_issue;
   logic [3:0][12:0] rd_addr;
   logic [3:0]       rd_gnt;
   logic [3:0]       rd_ret_valid;
@@ -139,11 +139,11 @@ module tifb #(
     .out_frame_start  (ch0_out_frame_start),
     .out_symbol_start (ch0_out_symbol_start),
     .out_ready        (ch0_out_ready),
-    .wr_req           (wr_req[0]),
+    .wr_issue         (wr_issue[0]),
     .wr_addr          (wr_addr[0]),
     .wr_data          (wr_data[0]),
     .wr_gnt           (wr_gnt[0]),
-    .rd_req           (rd_req[0]),
+    .rd_issue         (rd_issue[0]),
     .rd_addr          (rd_addr[0]),
     .rd_gnt           (rd_gnt[0]),
     .rd_ret_valid     (rd_ret_valid[0]),
@@ -175,11 +175,11 @@ module tifb #(
     .out_frame_start  (ch1_out_frame_start),
     .out_symbol_start (ch1_out_symbol_start),
     .out_ready        (ch1_out_ready),
-    .wr_req           (wr_req[1]),
+    .wr_issue         (wr_issue[1]),
     .wr_addr          (wr_addr[1]),
     .wr_data          (wr_data[1]),
     .wr_gnt           (wr_gnt[1]),
-    .rd_req           (rd_req[1]),
+    .rd_issue         (rd_issue[1]),
     .rd_addr          (rd_addr[1]),
     .rd_gnt           (rd_gnt[1]),
     .rd_ret_valid     (rd_ret_valid[1]),
@@ -211,11 +211,11 @@ module tifb #(
     .out_frame_start  (ch2_out_frame_start),
     .out_symbol_start (ch2_out_symbol_start),
     .out_ready        (ch2_out_ready),
-    .wr_req           (wr_req[2]),
+    .wr_issue         (wr_issue[2]),
     .wr_addr          (wr_addr[2]),
     .wr_data          (wr_data[2]),
     .wr_gnt           (wr_gnt[2]),
-    .rd_req           (rd_req[2]),
+    .rd_issue         (rd_issue[2]),
     .rd_addr          (rd_addr[2]),
     .rd_gnt           (rd_gnt[2]),
     .rd_ret_valid     (rd_ret_valid[2]),
@@ -247,11 +247,11 @@ module tifb #(
     .out_frame_start  (ch3_out_frame_start),
     .out_symbol_start (ch3_out_symbol_start),
     .out_ready        (ch3_out_ready),
-    .wr_req           (wr_req[3]),
+    .wr_issue         (wr_issue[3]),
     .wr_addr          (wr_addr[3]),
     .wr_data          (wr_data[3]),
     .wr_gnt           (wr_gnt[3]),
-    .rd_req           (rd_req[3]),
+    .rd_issue         (rd_issue[3]),
     .rd_addr          (rd_addr[3]),
     .rd_gnt           (rd_gnt[3]),
     .rd_ret_valid     (rd_ret_valid[3]),
@@ -270,11 +270,11 @@ module tifb #(
     .clk          (clk_core),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
-    .wr_req       (wr_req),
+    .wr_issue     (wr_issue),
     .wr_addr      (wr_addr),
     .wr_data      (wr_data),
     .wr_gnt       (wr_gnt),
-    .rd_req       (rd_req),
+    .rd_issue     (rd_issue),
     .rd_addr      (rd_addr),
     .rd_gnt       (rd_gnt),
     .rd_ret_valid (rd_ret_valid),

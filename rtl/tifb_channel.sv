@@ -26,13 +26,13 @@ module tifb_channel
   input  logic        out_ready,
 
   // memory hub write port
-  output logic        wr_req,
+  output logic        wr_issue,
   output logic [12:0] wr_addr,
   output logic [27:0] wr_data,
   input  logic        wr_gnt,
 
   // memory hub read port
-  output logic        rd_req,
+  output logic        rd_issue,
   output logic [12:0] rd_addr,
   input  logic        rd_gnt,
   input  logic        rd_ret_valid,
@@ -215,7 +215,7 @@ module tifb_channel
     .frame_blocked   (frame_blocked),
     .block_state     (block_state),
     .closing_busy    (closing_busy),
-    .wr_req          (wr_req),
+    .wr_issue        (wr_issue),
     .wr_addr         (wr_addr),
     .wr_data         (wr_data),
     .wr_gnt          (wr_gnt),
@@ -263,13 +263,14 @@ module tifb_channel
     .idle            (reader_idle),
     .read_allow      (read_allow),
     .read_issue      (read_issue),
-    .rd_req          (rd_req),
     .rd_addr         (rd_addr),
     .rd_gnt          (rd_gnt),
     .read_rank       (read_rank),
     .read_stride     (read_stride),
     .read_done       (read_done)
   );
+
+  assign rd_issue = read_issue;
 
   // FRAME BUILDER
 
@@ -323,7 +324,6 @@ module tifb_channel
     .read_done          (read_done),
     .read_allow         (read_allow),
     .read_issue         (read_issue),
-    .rd_req             (rd_req),
     .rd_gnt             (rd_gnt),
     .rd_ret_valid       (rd_ret_valid),
     .rd_ret_data        (rd_ret_data),

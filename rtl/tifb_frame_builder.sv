@@ -63,8 +63,7 @@ module tifb_frame_builder
   input  logic [PLP_DEPTH-1:0]          read_done,
   output logic                          read_allow,
   input  logic                          read_issue,
-  input  logic                          rd_req,
-  input  logic                          rd_gnt,
+  input  logic                          rd_gnt,       // registered, the cycle after the grant
   input  logic                          rd_ret_valid,
   input  logic [27:0]                   rd_ret_data,
 
@@ -546,18 +545,19 @@ module tifb_frame_builder
   logic        advance;
   logic        bypass;
 
-  // read tags, in grant order
+  // Read tags in grant order. The grant is seen a cycle late, so three stages remain of
+  // the four cycles from grant to return.
   logic        tag_keep;
   logic [SLOT_BITS-1:0] tag_slot;
-  logic [3:0]  track_valid;
-  logic [3:0]  track_keep;
-  logic [SLOT_BITS-1:0] track_slot [4];
+  logic [2:0]  track_valid;
+  logic [2:0]  track_keep;
+  logic [SLOT_BITS-1:0] track_slot [3];
   logic        return_keep;
 
   assign fifo_space  = !fifo_count[SLOT_BITS];
   assign allocate    = emit;
-  assign return_keep = track_valid[3] && track_keep[3];
-  assign bypass      = return_keep && (track_slot[3] == head_ptr);
+  assign return_keep = track_valid[2] && track_keep[2];
+  assign bypass      = return_keep && (track_slot[2] == head_ptr);
   assign advance     = (fifo_count != '0) && (fifo_filled[head_ptr] || bypass) && (!out_valid || out_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -566,7 +566,7 @@ module tifb_frame_builder
       tag_slot    <= '0;
       track_valid <= '0;
       track_keep  <= '0;
-      for (int s = 0; s < 4; s++) begin
+      for (int s = 0; s < 3; s++) begin
         track_slot[s] <= '0;
       end
     end else begin
@@ -574,13 +574,13 @@ module tifb_frame_builder
         tag_keep <= frame_state == FRAME_RUN;
         tag_slot <= alloc_ptr;
       end
-      track_valid <= {track_valid[2:0], rd_req && rd_gnt};
-      track_keep  <= {track_keep[2:0], tag_keep};
+      track_valid <= {track_valid[1:0], rd_gnt};
+      track_keep  <= {track_keep[1:0], tag_keep};
       track_slot[0] <= tag_slot;
-      for (int s = 1; s < 4; s++) begin
+      for (int s = 1; s < 3; s++) begin
         track_slot[s] <= track_slot[s-1];
       end
-      assert (rd_ret_valid == track_valid[3])
+      assert (rd_ret_valid == track_valid[2])
         else $error("read return out of step with the grant");
     end
   end
@@ -598,8 +598,8 @@ module tifb_frame_builder
     end else begin
       fifo_count <= fifo_count + (SLOT_BITS+1)'(allocate) - (SLOT_BITS+1)'(advance);
       if (return_keep) begin
-        fifo_data[track_slot[3]]   <= rd_ret_data;
-        fifo_filled[track_slot[3]] <= 1'b1;
+        fifo_data[track_slot[2]]   <= rd_ret_data;
+        fifo_filled[track_slot[2]] <= 1'b1;
       end
       if (allocate) begin
         fifo_data[alloc_ptr]   <= generated_data;

@@ -1,4 +1,4 @@
-// Bank arbiters, bank ports and read return select of the shared cell store.
+// Request registers, bank arbiters, bank ports and read return select of the shared cell store.
 module tifb_mem_hub #(
   parameter int RETIME_STAGES = 0
 ) (
@@ -7,15 +7,15 @@ module tifb_mem_hub #(
   input  logic             scan_en,
 
   // WRITE PORTS
-  input  logic [3:0]       wr_req,
+  input  logic [3:0]       wr_issue,
   input  logic [3:0][12:0] wr_addr,
   input  logic [3:0][27:0] wr_data,
-  output logic [3:0]       wr_gnt,
+  output logic [3:0]       wr_gnt,       // registered, the cycle after the grant
 
   // READ PORTS
-  input  logic [3:0]       rd_req,
+  input  logic [3:0]       rd_issue,
   input  logic [3:0][12:0] rd_addr,
-  output logic [3:0]       rd_gnt,
+  output logic [3:0]       rd_gnt,       // registered, the cycle after the grant
   output logic [3:0]       rd_ret_valid,
   output logic [3:0][27:0] rd_ret_data
 );
@@ -25,9 +25,16 @@ module tifb_mem_hub #(
   localparam int READ_RETURN = 4 + 2 * RETIME_STAGES;
   /* verilator lint_on UNUSEDPARAM */
 
+  logic [7:0]        port_issue;
+  logic [7:0][12:0]  issue_addr;
+  logic [7:0]        port_valid;
+  logic [7:0][12:0]  port_addr;
+  logic [3:0][27:0]  port_data;
   logic [7:0][8:0]   port_address;
+  logic [15:0][7:0]  bank_request;
   logic [15:0][7:0]  bank_grant;
   logic [7:0][15:0]  port_grant;
+  logic [7:0]        port_granted;
   logic [15:0][3:0]  bank_return_to;
   logic [15:0][27:0] bank_return_data;
   logic [3:0]        return_valid;
@@ -35,23 +42,51 @@ module tifb_mem_hub #(
 
   // PORT ORDER
   for (genvar channel = 0; channel < 4; channel++) begin : g_port
-    assign port_address[2 * channel] = wr_addr[channel][12:4];
-    assign port_address[2 * channel + 1] = rd_addr[channel][12:4];
+    assign port_issue[2 * channel] = wr_issue[channel];
+    assign port_issue[2 * channel + 1] = rd_issue[channel];
+    assign issue_addr[2 * channel] = wr_addr[channel];
+    assign issue_addr[2 * channel + 1] = rd_addr[channel];
+  end
+
+  // REQUEST REGISTERS
+  // A generator issues only after it has seen the registered grant of its previous
+  // request, so an issue always finds its register empty.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_valid <= '0;
+    end else begin
+      port_valid <= port_issue | (port_valid & ~port_granted);
+    end
+  end
+
+  // The payload is only read while its valid bit is set, so it has no reset.
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 8; port++) begin
+      if (port_issue[port]) begin
+        port_addr[port] <= issue_addr[port];
+      end
+    end
+    for (int channel = 0; channel < 4; channel++) begin
+      if (wr_issue[channel]) begin
+        port_data[channel] <= wr_data[channel];
+      end
+    end
+  end
+
+  for (genvar port = 0; port < 8; port++) begin : g_port_address
+    assign port_address[port] = port_addr[port][12:4];
   end
 
   // BANKS
   for (genvar bank = 0; bank < 16; bank++) begin : g_bank
-    logic [7:0] request;
-
-    for (genvar channel = 0; channel < 4; channel++) begin : g_request
-      assign request[2 * channel] = wr_req[channel] & (wr_addr[channel][3:0] == bank);
-      assign request[2 * channel + 1] = rd_req[channel] & (rd_addr[channel][3:0] == bank);
+    for (genvar port = 0; port < 8; port++) begin : g_request
+      assign bank_request[bank][port] = port_valid[port] & (port_addr[port][3:0] == bank);
     end
 
     tifb_bank_arbiter u_arbiter (
       .clk     (clk),
       .rst_n   (rst_n),
-      .request (request),
+      .request (bank_request[bank]),
       .grant   (bank_grant[bank])
     );
 
@@ -63,7 +98,7 @@ module tifb_mem_hub #(
       .scan_en      (scan_en),
       .grant        (bank_grant[bank]),
       .port_address (port_address),
-      .write_data   (wr_data),
+      .write_data   (port_data),
       .return_to    (bank_return_to[bank]),
       .return_data  (bank_return_data[bank])
     );
@@ -74,11 +109,19 @@ module tifb_mem_hub #(
     for (genvar bank = 0; bank < 16; bank++) begin : g_bank
       assign port_grant[port][bank] = bank_grant[bank][port];
     end
+    assign port_granted[port] = |port_grant[port];
   end
 
-  for (genvar channel = 0; channel < 4; channel++) begin : g_grant
-    assign wr_gnt[channel] = |port_grant[2 * channel];
-    assign rd_gnt[channel] = |port_grant[2 * channel + 1];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_gnt <= '0;
+      rd_gnt <= '0;
+    end else begin
+      for (int channel = 0; channel < 4; channel++) begin
+        wr_gnt[channel] <= port_granted[2 * channel];
+        rd_gnt[channel] <= port_granted[2 * channel + 1];
+      end
+    end
   end
 
   // RETURN SELECT

@@ -30,9 +30,8 @@ module tifb_ti_rd_agen
   // read issue
   input  logic                          read_allow,
   output logic                          read_issue,
-  output logic                          rd_req,
   output logic [12:0]                   rd_addr,
-  input  logic                          rd_gnt,
+  input  logic                          rd_gnt,       // registered, the cycle after the grant
 
   // position for the writer
   output logic [PLP_DEPTH-1:0][12:0]    read_rank,
@@ -138,6 +137,7 @@ module tifb_ti_rd_agen
   logic        step_at_last;
   logic        rank_real;
   logic        walking;
+  logic        read_pending;               // issued, its grant not yet seen
   logic        granted;
   logic        skip;
 
@@ -154,9 +154,9 @@ module tifb_ti_rd_agen
 
   assign rank_real  = work_cell < work_cells;
   assign walking    = (reader_state == READER_WALK) && (work_frame_left != 13'd0);
-  assign granted    = rd_req && rd_gnt;
-  assign skip       = walking && !rd_req && !rank_real;
-  assign read_issue = walking && !rd_req && rank_real && read_allow;
+  assign granted    = rd_gnt;
+  assign skip       = walking && !read_pending && !rank_real;
+  assign read_issue = walking && !read_pending && rank_real && read_allow;
 
   // SEQUENCE
 
@@ -199,7 +199,7 @@ module tifb_ti_rd_agen
           reader_state <= READER_WALK;
         end
         default: begin
-          if ((work_frame_left == 13'd0) && !rd_req) begin
+          if ((work_frame_left == 13'd0) && !read_pending) begin
             if (cur_last) begin
               reader_state <= READER_IDLE;
             end else begin
@@ -212,26 +212,28 @@ module tifb_ti_rd_agen
     end
   end
 
-  assign idle = (reader_state == READER_IDLE) && !rd_req;
+  assign idle = (reader_state == READER_IDLE) && !read_pending;
 
   // READ REQUEST
 
+  // The request goes straight into its register in the hub. The next one waits for the
+  // registered grant, so the rank and address have stepped before it is issued.
+  assign rd_addr = work_base + work_addr;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rd_req  <= 1'b0;
-      rd_addr <= '0;
+      read_pending <= 1'b0;
     end else if (read_issue) begin
-      rd_req  <= 1'b1;
-      rd_addr <= work_base + work_addr;
+      read_pending <= 1'b1;
     end else if (rd_gnt) begin
-      rd_req <= 1'b0;
+      read_pending <= 1'b0;
     end
   end
 
   // CONTEXT UPDATES
 
-  // The rank advances at the grant, never at the request, because the writer of the next
-  // TI-block may use a place as soon as its rank has passed.
+  // The rank advances when the registered grant arrives, never at the request, because the
+  // writer of the next TI-block may use a place as soon as its rank has passed.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       work_rank       <= '0;

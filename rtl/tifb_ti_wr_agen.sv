@@ -46,10 +46,10 @@ module tifb_ti_wr_agen
   output logic                          closing_busy,
 
   // memory hub write port
-  output logic                          wr_req,
+  output logic                          wr_issue,
   output logic [12:0]                   wr_addr,
   output logic [27:0]                   wr_data,
-  input  logic                          wr_gnt,
+  input  logic                          wr_gnt,       // registered, the cycle after the grant
 
   // status events
   output logic                          drop,
@@ -232,6 +232,7 @@ module tifb_ti_wr_agen
   logic do_drop;
   logic do_hold;
   logic cell_last;
+  logic write_pending;                     // issued, its grant not yet seen
 
   assign cell_last       = head_data[0];
   assign place_free      = sel_read_done || (sel_index < sel_rank);
@@ -245,7 +246,7 @@ module tifb_ti_wr_agen
     do_hold  = 1'b0;
     if (writer_state == WRITER_DECIDE) begin
       if (sel_filling) begin
-        do_write = can_write && !wr_req;
+        do_write = can_write && !write_pending;
         do_hold  = !can_write;
       end else if (!plp_takes_cells) begin
         do_drop = 1'b1;
@@ -253,7 +254,7 @@ module tifb_ti_wr_agen
         do_drop = frame_blocked;
         do_hold = !frame_blocked;
       end else begin
-        do_write = !wr_req;
+        do_write = !write_pending;
       end
     end
   end
@@ -294,17 +295,19 @@ module tifb_ti_wr_agen
 
   // WRITE REQUEST
 
+  // The request goes straight into its register in the hub, and the next one waits for
+  // the registered grant.
+  assign wr_issue = do_write;
+  assign wr_addr  = sel_base + sel_addr;
+  assign wr_data  = sel_filling ? CELL_ZERO : head_data[31:4];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      wr_req  <= 1'b0;
-      wr_addr <= '0;
-      wr_data <= '0;
+      write_pending <= 1'b0;
     end else if (do_write) begin
-      wr_req  <= 1'b1;
-      wr_addr <= sel_base + sel_addr;
-      wr_data <= sel_filling ? CELL_ZERO : head_data[31:4];
+      write_pending <= 1'b1;
     end else if (wr_gnt) begin
-      wr_req <= 1'b0;
+      write_pending <= 1'b0;
     end
   end
 

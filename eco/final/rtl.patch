@@ -67,7 +67,7 @@ diff -ruN a/rtl/tifb_channel.sv b/rtl/tifb_channel.sv
 +    .subslice_error  (subslice_error),
      .read_allow      (read_allow),
      .read_issue      (read_issue),
-     .rd_req          (rd_req),
+     .rd_addr         (rd_addr),
 diff -ruN a/rtl/tifb_pkg.sv b/rtl/tifb_pkg.sv
 --- a/rtl/tifb_pkg.sv
 +++ b/rtl/tifb_pkg.sv
@@ -304,7 +304,7 @@ diff -ruN a/rtl/tifb_ti_rd_agen.sv b/rtl/tifb_ti_rd_agen.sv
  
    // read issue
    input  logic                          read_allow,
-@@ -48,6 +51,7 @@
+@@ -47,6 +50,7 @@
    logic [12:0] ctx_addr [PLP_DEPTH];
    logic [12:0] ctx_stride [PLP_DEPTH];
    logic [2:0]  ctx_blocks [PLP_DEPTH];     // FEC blocks of the block
@@ -312,7 +312,7 @@ diff -ruN a/rtl/tifb_ti_rd_agen.sv b/rtl/tifb_ti_rd_agen.sv
  
    always_comb begin
      for (int p = 0; p < PLP_DEPTH; p++) begin
-@@ -62,56 +66,132 @@
+@@ -61,56 +65,132 @@
    typedef enum logic [2:0] {
      READER_IDLE,
      READER_SUM,
@@ -480,7 +480,7 @@ diff -ruN a/rtl/tifb_ti_rd_agen.sv b/rtl/tifb_ti_rd_agen.sv
  
    // WORKING CONTEXT
  
-@@ -121,10 +201,14 @@
+@@ -120,10 +200,14 @@
    logic [12:0] work_stride;
    logic [12:0] work_cells;
    logic        work_final;                 // last frame of the interleaving frame
@@ -502,16 +502,16 @@ diff -ruN a/rtl/tifb_ti_rd_agen.sv b/rtl/tifb_ti_rd_agen.sv
    assign rank_real  = work_cell < work_cells;
 -  assign walking    = (reader_state == READER_WALK) && (work_frame_left != 13'd0);
 +  assign walking    = reader_state == READER_WALK;
-   assign granted    = rd_req && rd_gnt;
-   assign skip       = walking && !rd_req && !rank_real;
-   assign read_issue = walking && !rd_req && rank_real && read_allow;
+   assign granted    = rd_gnt;
+   assign skip       = walking && !read_pending && !rank_real;
+   assign read_issue = walking && !read_pending && rank_real && read_allow;
  
 +  // SEGMENT END
 +
 +  // A sub-slice ends once the accumulator reaches D, a segment when its PLP's share is read.
-+  // Both are decided at the issue and kept in read_last, so the grant, which comes from the
-+  // arbitration of all four channels, only selects the next state. The next PLP is loaded in
-+  // READER_LOAD, in the cycle after that grant.
++  // Both are decided at the issue and kept in read_last, so the registered grant, which comes
++  // from the arbitration of all four channels, only selects the next state. The next PLP is
++  // loaded in READER_LOAD, in the cycle after that registered grant.
 +  logic share_last;
 +  logic sub_last;
 +  logic segment_last;
@@ -578,7 +578,7 @@ diff -ruN a/rtl/tifb_ti_rd_agen.sv b/rtl/tifb_ti_rd_agen.sv
 +          end
          end
          default: begin
--          if ((work_frame_left == 13'd0) && !rd_req) begin
+-          if ((work_frame_left == 13'd0) && !read_pending) begin
 -            if (cur_last) begin
 -              reader_state <= READER_IDLE;
 -            end else begin
@@ -592,23 +592,16 @@ diff -ruN a/rtl/tifb_ti_rd_agen.sv b/rtl/tifb_ti_rd_agen.sv
            end
          end
        endcase
-@@ -218,75 +315,109 @@
- 
+@@ -223,72 +320,106 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
--      rd_req  <= 1'b0;
--      rd_addr <= '0;
-+      rd_req    <= 1'b0;
-+      rd_addr   <= '0;
-+      read_last <= 1'b0;
+       read_pending <= 1'b0;
++      read_last    <= 1'b0;
      end else if (read_issue) begin
--      rd_req  <= 1'b1;
--      rd_addr <= work_base + work_addr;
-+      rd_req    <= 1'b1;
-+      rd_addr   <= work_base + work_addr;
-+      read_last <= segment_last;
+       read_pending <= 1'b1;
++      read_last    <= segment_last;
      end else if (rd_gnt) begin
-       rd_req <= 1'b0;
+       read_pending <= 1'b0;
      end
    end
  
@@ -654,8 +647,8 @@ diff -ruN a/rtl/tifb_ti_rd_agen.sv b/rtl/tifb_ti_rd_agen.sv
 +
    // CONTEXT UPDATES
  
-   // The rank advances at the grant, never at the request, because the writer of the next
-   // TI-block may use a place as soon as its rank has passed.
+   // The rank advances when the registered grant arrives, never at the request, because the
+   // writer of the next TI-block may use a place as soon as its rank has passed.
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
 -      work_rank       <= '0;
@@ -743,7 +736,7 @@ diff -ruN a/rtl/tifb_ti_rd_agen.sv b/rtl/tifb_ti_rd_agen.sv
          for (int p = 0; p < PLP_DEPTH; p++) begin
            if (cur == p[2:0]) begin
              ctx_rank[p] <= step_rank;
-@@ -298,13 +429,39 @@
+@@ -300,13 +431,39 @@
  
        // the block is read out with the last cell of its last frame
        if (granted) begin
