@@ -25,6 +25,10 @@ module tifb_mem_hub #(
   localparam int READ_RETURN = 4 + 2 * RETIME_STAGES;
   /* verilator lint_on UNUSEDPARAM */
 
+  // First bank of each band of the floorplan: S holds 0 to 7, N 8 to 13, W 14 and 15
+  localparam int BAND_N_FIRST = 8;
+  localparam int BAND_W_FIRST = 14;
+
   logic [7:0]        port_issue;
   logic [7:0][12:0]  issue_addr;
   logic [7:0]        port_valid;
@@ -125,26 +129,60 @@ module tifb_mem_hub #(
   end
 
   // RETURN SELECT
-  // A read port is granted at most once a cycle, so at most one bank returns to a channel.
+  // Returns are merged in the band of their banks first, then across the three bands,
+  // so one 28-bit bus per band and channel leaves each band.
   for (genvar channel = 0; channel < 4; channel++) begin : g_return
     logic [15:0] hit;
-    logic [27:0] data;
+    logic        south_hit;
+    logic        north_hit;
+    logic        west_hit;
+    logic [27:0] south_data;
+    logic [27:0] north_data;
+    logic [27:0] west_data;
 
     for (genvar bank = 0; bank < 16; bank++) begin : g_bank
       assign hit[bank] = bank_return_to[bank][channel];
     end
 
+    // BAND S
     always_comb begin
-      data = '0;
-      for (int bank = 0; bank < 16; bank++) begin
+      south_data = '0;
+      for (int bank = 0; bank < BAND_N_FIRST; bank++) begin
         if (hit[bank]) begin
-          data = data | bank_return_data[bank];
+          south_data = south_data | bank_return_data[bank];
         end
       end
     end
 
-    assign return_valid[channel] = |hit;
-    assign return_data[channel] = data;
+    assign south_hit = |hit[BAND_N_FIRST-1:0];
+
+    // BAND N
+    always_comb begin
+      north_data = '0;
+      for (int bank = BAND_N_FIRST; bank < BAND_W_FIRST; bank++) begin
+        if (hit[bank]) begin
+          north_data = north_data | bank_return_data[bank];
+        end
+      end
+    end
+
+    assign north_hit = |hit[BAND_W_FIRST-1:BAND_N_FIRST];
+
+    // BAND W
+    always_comb begin
+      west_data = '0;
+      for (int bank = BAND_W_FIRST; bank < 16; bank++) begin
+        if (hit[bank]) begin
+          west_data = west_data | bank_return_data[bank];
+        end
+      end
+    end
+
+    assign west_hit = |hit[15:BAND_W_FIRST];
+
+    // ACROSS THE BANDS
+    assign return_valid[channel] = south_hit | north_hit | west_hit;
+    assign return_data[channel] = south_data | north_data | west_data;
   end
 
   // RETURN REGISTER
