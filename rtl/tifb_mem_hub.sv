@@ -41,6 +41,7 @@ module tifb_mem_hub #(
   logic [7:0]        port_granted;
   logic [15:0][3:0]  bank_return_to;
   logic [15:0][27:0] bank_return_data;
+  logic [3:0][15:0]  return_hits;
   logic [3:0]        return_valid;
   logic [3:0][27:0]  return_data;
 
@@ -144,6 +145,8 @@ module tifb_mem_hub #(
       assign hit[bank] = bank_return_to[bank][channel];
     end
 
+    assign return_hits[channel] = hit;
+
     // BAND S
     always_comb begin
       south_data = '0;
@@ -193,6 +196,33 @@ module tifb_mem_hub #(
     end else begin
       rd_ret_valid <= return_valid;
       rd_ret_data <= return_data;
+    end
+  end
+
+  // CHECKS
+  // The wait counters feed only the assertions, so synthesis removes them.
+  logic [7:0][2:0] port_wait;              // cycles held without a grant
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_wait <= '0;
+    end else begin
+      for (int port = 0; port < 8; port++) begin
+        port_wait[port] <= (port_valid[port] && !port_granted[port]) ? port_wait[port] + 3'd1 : 3'd0;
+        assert (!(port_issue[port] && port_valid[port]))
+          else $error("request issued while the port still holds one");
+        assert (!port_valid[port] || port_granted[port] || (port_wait[port] != 3'd7))
+          else $error("request not granted within 8 cycles");
+      end
+      for (int bank = 0; bank < 16; bank++) begin
+        assert (((bank_request[bank] & (bank_request[bank] - 8'd1)) != '0) || (bank_grant[bank] == bank_request[bank]))
+          else $error("request alone at its bank not granted in its cycle");
+      end
+      // two returns in one cycle would be ORed into one corrupted cell
+      for (int channel = 0; channel < 4; channel++) begin
+        assert ((return_hits[channel] & (return_hits[channel] - 16'd1)) == '0)
+          else $error("two returns to one channel in one cycle");
+      end
     end
   end
 
