@@ -38,8 +38,12 @@ write_early_edit := s@passed > writer\[c\]\.taken@passed >= writer[c].taken@
 write_early_expect := overwritten before it was read
 
 rank_at_request_model := store_pipeline
-rank_at_request_edit := s@passed := reader\[c\]\.rank;@passed := reader[c].request ? reader[c].rank + 1 : reader[c].rank;@
+rank_at_request_edit := s@passed := reader\[c\]\.rank;@passed := reader[c].request != NONE ? reader[c].rank + 1 : reader[c].rank;@
 rank_at_request_expect := overwritten before it was read
+
+two_in_flight_model := store_pipeline
+two_in_flight_edit := s@elsif write_free & writer@elsif writer@
+two_in_flight_expect := read of an empty cell
 
 exponent_model := store_pipeline
 exponent_edit := s@if k <= block then@if k < block then@
@@ -125,7 +129,7 @@ no_drop_idle_model := input_order
 no_drop_idle_edit := s@head < stream_length & !frame_can_start()@false \& head < stream_length \& !frame_can_start()@;s@^  finished()$$@  true@
 no_drop_idle_expect := every case reaches its end
 
-MUTANTS := write_early rank_at_request exponent frame_early channel1_stuck both_stuck \
+MUTANTS := write_early rank_at_request two_in_flight exponent frame_early channel1_stuck both_stuck \
            channel0_stuck read_order short_block \
            no_settle no_drop start_early no_wait short_input slot_order \
            freed_rank complete_to_writer latch_to_sequencer held_kept double_complete small_queue \

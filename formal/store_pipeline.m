@@ -23,6 +23,9 @@ type
 
   op_t: enum { IDLE, WRITE, READ };
 
+  -- NONE, in the hub's request register, or granted with the grant not yet seen
+  request_t: enum { NONE, HELD, GRANTED };
+
   bank_op: record
     op: op_t;
     channel: channel_t;
@@ -33,13 +36,13 @@ type
   writer_t: record
     block: block_t;
     taken: rank_t;        -- cells taken from the input
-    request: boolean;     -- holds cell taken - 1
+    request: request_t;   -- for cell taken - 1
   end;
 
   reader_t: record
     block: block_t;
     rank: rank_t;
-    request: boolean;
+    request: request_t;
   end;
 
   output_t: record        -- next cell expected at the output
@@ -166,9 +169,9 @@ var
 begin
   c := port_channel(p);
   if is_read_port(p) then
-    return reader[c].request & bank_of(c, read_address(c)) = b;
+    return reader[c].request = HELD & bank_of(c, read_address(c)) = b;
   else
-    return writer[c].request & bank_of(c, write_address(c)) = b;
+    return writer[c].request = HELD & bank_of(c, write_address(c)) = b;
   end;
 end;
 
@@ -242,10 +245,10 @@ begin
   for c: channel_t do
     writer[c].block := 0;
     writer[c].taken := 0;
-    writer[c].request := false;
+    writer[c].request := NONE;
     undefine reader[c].block;
     reader[c].rank := region_cells(c);
-    reader[c].request := false;
+    reader[c].request := NONE;
     output[c].block := 0;
     output[c].row := 0;
     output[c].column := 0;
@@ -263,6 +266,9 @@ end;
 -- whether channel 0's frame builder takes a read. Channel 1's frame builder
 -- never stalls, because stalls on both read sides took the state count past
 -- what the liveness check finishes in a few minutes.
+-- A request issued in one cycle is in the hub's register in the next, where it
+-- can be granted. The generator sees that grant one cycle later through a
+-- register, and only then moves on and may issue again.
 
 ruleset source0: boolean; source1: boolean; sink0: boolean do
 rule "clock"
@@ -273,6 +279,8 @@ var
   found: boolean;
   start: boolean;
   passed: rank_t;
+  read_free: boolean;
+  write_free: boolean;
 begin
   -- bank pipelines
   for b: bank_t do
@@ -301,32 +309,38 @@ begin
 
   for c: channel_t do
     -- frame start, latch of the next TI-block
-    start := reader[c].rank = region_cells(c) & !reader[c].request
-           & writer[c].taken = block_cells(c) & !writer[c].request;
+    start := reader[c].rank = region_cells(c) & reader[c].request = NONE
+           & writer[c].taken = block_cells(c) & writer[c].request = NONE;
     passed := reader[c].rank;
+    read_free := reader[c].request = NONE;
+    write_free := writer[c].request = NONE;
 
-    -- reader
-    if granted[2 * c + 1] then
+    -- reader, rank moved on by the registered grant
+    if reader[c].request = GRANTED then
       reader[c].rank := next_rank(c, reader[c].rank);
-      reader[c].request := false;
+      reader[c].request := NONE;
+    elsif granted[2 * c + 1] then
+      reader[c].request := GRANTED;
     end;
     if start then
       reader[c].block := writer[c].block;
       reader[c].rank := 0;
-    elsif !reader[c].request & reader[c].rank < region_cells(c) & (c = 1 | sink0) then
-      reader[c].request := true;
+    elsif read_free & reader[c].rank < region_cells(c) & (c = 1 | sink0) then
+      reader[c].request := HELD;
     end;
 
     -- writer waits until the rank it replaces is passed
-    if granted[2 * c] then
-      writer[c].request := false;
+    if writer[c].request = GRANTED then
+      writer[c].request := NONE;
+    elsif granted[2 * c] then
+      writer[c].request := GRANTED;
     end;
     if start then
       writer[c].block := (writer[c].block + 1) % BLOCKS;
       writer[c].taken := 0;
-    elsif !writer[c].request & writer[c].taken < block_cells(c)
+    elsif write_free & writer[c].taken < block_cells(c)
         & passed > writer[c].taken & (c = 0 ? source0 : source1) then
-      writer[c].request := true;
+      writer[c].request := HELD;
       writer[c].taken := writer[c].taken + 1;
     end;
   end;
