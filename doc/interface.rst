@@ -242,6 +242,67 @@ replaces has been granted, or when the replaced cell is a skipped one. So no
 stored cell is overwritten before it is read. A write and a read of one cell
 address can never be granted in the same cycle.
 
+Store access
+~~~~~~~~~~~~
+
+Each channel has a write port and a read port on the store, eight ports in
+all. The write and read generators issue a request (address, and the cell for
+a write) straight into the port's request register, which stands beside the
+bank arbiters and holds the request until it is granted. Each bank has a
+round-robin arbiter over the eight ports:
+
+- A request that is alone at its bank is granted in the first cycle in which
+  its request register is valid.
+- Every request is granted within 8 cycles of its request register becoming
+  valid.
+- The grant is returned to the generator through a register, so the generator
+  sees it one cycle after the grant.
+- A port holds at most one request in flight. Its generator issues the next
+  request only after it has seen the registered grant of the previous one.
+- The read rank of a PLP advances when the reader sees the registered grant
+  of the read at that rank.
+- Every bank executes its requests in grant order, reads and writes with the
+  same fixed delay.
+
+A write that replaces the cell at read rank k is issued only after the reader
+has seen the registered grant of the read at rank k, because only then has
+the rank passed k. The write reaches its request register one cycle after its
+issue, at least three cycles after the read was granted, so it is granted
+after the read. The bank executes the read first, and the write never
+overtakes the read of the cell that it replaces.
+
+A port waits at most 8 cycles for its grant and one more cycle to see it, and
+issues its next request in the cycle after that. So even with all eight ports
+on one bank, a port's requests enter its request register at most 10 cycles
+apart, within the 11 cycles per write and per read that the throughput needs.
+The reader adds one cycle for each skipped rank and, in the final revision,
+one for each change of PLP (see *Sub-slice arithmetic*). It runs ahead of the
+output by the depth of the output FIFO, so these cycles slow the output only
+if long waits coincide with them over many reads.
+
+A read is returned to its channel 4 cycles after its grant, in grant order.
+Because a channel has at most one read in flight, a channel receives at most
+one return in a cycle. The read latency is counted from the request register,
+where a read without contention is granted:
+
+===== ===================================================================
+cycle stage
+===== ===================================================================
+0     request register valid, arbitration and grant
+1     bank input register
+2     SRAM samples its inputs
+3     SRAM access, capture register at the data pins
+4     return register (the addressed 28-bit cell)
+5     channel output register
+===== ===================================================================
+
+No register stands between the generator and the request register, and the
+registered grant goes only back to the generator, so the grant is not on the
+read path and the latency is 5 cycles. Where timing asks for a retiming stage
+on the request or the return, it is added for every bank alike, so the
+latency remains one fixed number within the specification's limit of 7
+cycles. This revision has none.
+
 Input order
 -----------
 
@@ -449,8 +510,9 @@ the first round, and the block does not need it.
 The reader decides when it issues a read whether that read ends its
 sub-slice or its share. The bank grant, which depends on the requests of all
 four channels, then only moves the reader on, and the next PLP is loaded in
-the cycle after that grant. Every change of PLP therefore costs the reader
-one cycle, which is small against one read per 11 cycles. The accumulator
+the cycle after the reader sees that grant through its register. Every
+change of PLP therefore costs the reader one cycle, which is small against
+one read per 11 cycles. The accumulator
 takes each read one cycle after its issue. The read latency of 5 cycles, the
 order of the reads and the layout are unchanged.
 
@@ -692,8 +754,9 @@ output                   at most one cell per cycle; every output from a registe
 throughput               each channel takes and delivers one cell per 11 cycles with
                          all four channels running (in the final revision, for every
                          layout of type-2 PLPs, sub-slices of one cell included)
-read latency             5 cycles from the frame builder's request register to its
-                         output register without contention (limit 7)
+read latency             5 cycles from the read's request register to the channel's
+                         output register without contention (limit 7), see
+                         *Store access*
 input delay              4.5 ns (cell and L1 inputs)
 output delay             3.5 ns
 ring ports               16 ns in and out on 40 ns

@@ -48,7 +48,8 @@ unit               one per  function
 ``tifb_channel``   channel  the channel's units and its status counters
 ``tifb_bank_arbiter`` block 16 round-robin arbiters over 8 ports, grant in one cycle
 ``tifb_bank_port`` bank     request select, SRAM input registers, read capture register
-``tifb_mem_hub``   block    the arbiters, bank ports and SRAMs, return select
+``tifb_mem_hub``   block    port request registers, arbiters, bank ports and SRAMs,
+                            return select merged per band
 ``tifb_sram_1024x64`` bank  wrapper of ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
 ``tifb_ring_node`` block    ring node on ``clk_ring``, request side of the crossing
 ``tifb_regs``      block    register decode on ``clk_core``, response side of the crossing
@@ -60,26 +61,50 @@ Channel to memory hub
 ~~~~~~~~~~~~~~~~~~~~~
 
 Each channel has one write port and one read port on the hub. Both are
-request-and-grant ports.
+request-and-grant ports, and their request registers are in the hub.
 
 ==================== ===== ====================================================
 signal (channel c)   dir   function
 ==================== ===== ====================================================
-``wr_req``           to    a write is requested; held with its payload until granted
-``wr_addr[12:0]``    to    absolute cell address in the channel's store
-``wr_data[27:0]``    to    cell
-``wr_gnt``           from  the request is accepted in this cycle
-``rd_req``           to    a read is requested; held until granted
-``rd_addr[12:0]``    to    absolute cell address
-``rd_gnt``           from  the request is accepted in this cycle
+``wr_issue``         to    a write is issued into the port's request register
+``wr_addr[12:0]``    to    absolute cell address in the channel's store, with
+                           the issue
+``wr_data[27:0]``    to    cell, with the issue
+``wr_gnt``           from  registered grant, the cycle after the grant
+``rd_issue``         to    a read is issued into the port's request register
+``rd_addr[12:0]``    to    absolute cell address, with the issue
+``rd_gnt``           from  registered grant, the cycle after the grant
 ``rd_ret_valid``     from  read data returned, ``READ_RETURN`` cycles after the grant
 ``rd_ret_data[27:0]`` from the cell
 ==================== ===== ====================================================
 
-Grant is combinational from the request in the same cycle. Requests from the
-channel come straight from registers. Returns arrive in grant order, with a
-fixed delay. The bank of a request is ``addr[3:0]``, its half ``addr[4]`` and
-its SRAM word ``{c, addr[12:5]}``.
+Release 1.0 held each request in a register of its generator, and the grant
+went back combinationally. The worst setup paths of both revisions then ran
+from one channel's write request through the arbiters to another channel's
+read generator, across the die, and the nets between the generators and the
+hub were among the 1,213 that crossed bank rows B and C at placement, where
+routing left 125 (base) and 204 (final) sign-off markers. Release 1.1
+therefore keeps every port's request register, and the logic that holds it
+until granted, beside the arbiters:
+
+- The generator issues a request straight into its port's request register,
+  with no other register on the way. The register holds the request until
+  it is granted.
+- The arbiter of the addressed bank grants in the cycle in which the
+  register is valid when no other port asks for that bank, and within 8
+  cycles in any case. The grant clears the register.
+- The hub returns the grant through a register. The generator sees it one
+  cycle later and only then issues again, so each port has one request in
+  flight and an issue always finds its register empty. The read rank
+  advances on the registered grant.
+
+The hub merges the returns of each band's banks first (band S: banks 0 to
+7, band N: 8 to 13, band W: 14 and 15) and then the three band results, so
+one 28-bit return per band and channel heads for the hub. Request address
+and write data are broadcast from the request registers to all 16 bank ports,
+with no register per band. Returns arrive in grant order, with a fixed
+delay. The bank of a request is ``addr[3:0]``, its half ``addr[4]`` and its
+SRAM word ``{c, addr[12:5]}``.
 
 Register bus
 ~~~~~~~~~~~~
@@ -95,20 +120,36 @@ Read pipeline
 ===== ========================================================== ============
 cycle stage                                                      where
 ===== ========================================================== ============
-0     frame-builder request register                             channel
-1     arbitration and grant (in cycle 0), bank input register    hub, bank port
+0     read request register, issued by the reader in the cycle   hub
+      before; arbitration and grant
+1     bank input register                                        bank port
 2     SRAM samples its inputs                                    bank
 3     SRAM access (7.23 to 7.35 ns at the slow corner), capture  bank port
       register at the data pins
-4     return of the addressed 28-bit cell, selected by channel   hub
+4     return of the addressed 28-bit cell, merged per band and   hub
+      then across bands, return register
 5     channel output register                                    channel
 ===== ========================================================== ============
 
 The read latency is 5 cycles from the request register to the channel's
-output register, within the limit of 7. ``READ_RETURN`` is 4. Each port holds
-at most one request. A channel needs one write and one read per 11 cycles, and
-each round-robin arbiter serves every requesting port at least once in 8
-cycles, so the throughput holds with all four channels on one bank.
+output register, within the limit of 7. ``READ_RETURN`` is 4. The grant
+register is off this path, because only the generator reads it, so moving
+the request register into the hub costs no cycle. The frame builder tracks
+its reads from the registered grant, three cycles before the return.
+
+A channel needs one write and one read per 11 cycles. A port waits at most 8
+cycles for its grant and one more to see it, and issues again in the next
+cycle, so its requests are at most 10 cycles apart even with all eight ports
+on one bank, and the throughput holds.
+
+No retiming register is fitted at the bank mouths (``RETIME_STAGES`` is 0).
+If timing asks for one later, it is added for every bank alike, on the
+request or the return, so the latency stays one fixed number of at most 7
+cycles. Assertions in the hub hold the rules that such a stage must keep: a
+channel receives at most one return per cycle, a request alone at its bank
+is granted in the cycle its request register is valid, and every request is
+granted within 8 cycles. The frame builder asserts the return at its fixed
+delay after the grant.
 
 Memories
 --------
