@@ -1,4 +1,4 @@
-// Request registers, bank arbiters, bank ports and read return select of the shared cell store.
+// Request registers, bank arbiters, bank ports and read return select of the four channels' cell store.
 module tifb_mem_hub #(
   parameter int RETIME_STAGES = 0
 ) (
