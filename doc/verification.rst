@@ -131,8 +131,9 @@ to this node until the last flit sent for it, every output cell with its
 flags, silence after the last expected cell, the handshake rules, quiet
 outputs during and two cycles after ``rst_core_n``, and a watchdog. The read
 latency is checked in the RTL by an assertion that every read returns exactly
-four cycles after its grant, which gives five cycles from the request register
-to the output register.
+three cycles after the generator sees its registered grant (four after the
+grant in the hub), which gives five cycles from the hub's request register to
+the output register.
 
 Each case played prints its own verdict (``case walls, rotation 2: PASS``, or
 ``FAIL`` with its count of failures). A wrong output cell is named by where
@@ -417,9 +418,9 @@ FEC length, with entry 0 left draining by it::
 The one mutant left is ``rd_ret_data`` without its reset, and it cannot
 change an output. Outside reset both versions load ``return_data`` at every
 ``clk_core`` edge, so they hold the same value from the first edge after the
-release. Until that edge ``track_valid[3]`` is clear, and the frame builder
-takes ``rd_ret_data`` only when ``track_valid[3]`` marks a read granted four
-cycles before. The prover did not decide the mutant within its time, so the
+release. Until that edge ``track_valid[2]`` is clear, and the frame builder
+takes ``rd_ret_data`` only when ``track_valid[2]`` marks a read whose
+registered grant came three cycles before. The prover did not decide the mutant within its time, so the
 check lists it as a survivor. The lock check passed in both of our runs.
 
 Results with the pipelined read generator
