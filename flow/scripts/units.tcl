@@ -13,8 +13,14 @@ proc unit_from_name {name} {
     if {[regexp {^u_channel([0-3])\.u_(cell_in|plp_table|wr_agen|rd_agen|frame_builder)\.} $name -> channel unit]} {
         return "ch$channel.$unit"
     }
-    if {[regexp {^u_mem_hub\.g_bank\[([0-9]+)\]\.u_port\.} $name -> bank]} {
+    if {[regexp {^u_mem_hub\.g_bank\[([0-9]+)\]\.u_(port|arbiter)\.} $name -> bank]} {
         return "bank$bank"
+    }
+    if {[regexp {^u_mem_hub\.g_band\[([0-2])\]\.} $name -> band]} {
+        return "hub_[lindex {S N W} $band]"
+    }
+    if {[regexp {^u_mem_hub\.g_channel\[([0-3])\]\.} $name -> channel]} {
+        return "ch$channel.hub"
     }
     if {[regexp {^u_mem_hub\.} $name]} {
         return hub
