@@ -136,8 +136,12 @@ if {$gap_to - $gap_from < 80.0} { fail "row A gap is under 80 um" }
 # Rows B and C split 2 + 2 with a channel below the inner corner and the row
 # A gap, and row D splits 1 + 1. A channel holds no rows and no TopMetal1
 # supply stripe between its banks.
+# The east pair of rows B and C may stand higher than the west pair. The
+# channel is the height over which both of its sides are banks.
+set channel_bc_bottom [expr {max([lindex [dict get $bank_box 5] 1], [lindex [dict get $bank_box 6] 1])}]
+set channel_bc_top [expr {min([lindex [dict get $bank_box 9] 3], [lindex [dict get $bank_box 10] 3])}]
 set channels [dict create \
-    "rows B and C" [list [lindex [dict get $bank_box 5] 2] [lindex $row_b 1] [lindex [dict get $bank_box 6] 0] [lindex $row_c 3]] \
+    "rows B and C" [list [lindex [dict get $bank_box 5] 2] $channel_bc_bottom [lindex [dict get $bank_box 6] 0] $channel_bc_top] \
     "row D" [list [lindex [dict get $bank_box 12] 2] [lindex $row_d 1] [lindex [dict get $bank_box 13] 0] [lindex $row_d 3]]]
 set channel_min [dict create "rows B and C" 300.0 "row D" 100.0]
 dict for {name box} $channels {
@@ -212,12 +216,21 @@ foreach {bank box} $bank_box {
 # and over each band less the SRAMs in it; a cell counts where its centre is.
 # Each band is a list of boxes: band N reaches up to row D west of the
 # notch strip where row D stands above the foot of the west arm.
+set west_pair [row_box {4 5 8 9}]
+set east_pair [row_box {6 7 10 11}]
 set band_n [list [list $x0 [lindex $row_c 3] $x1 $ny]]
+if {[lindex $east_pair 3] > [lindex $west_pair 3] + $tolerance} {
+    lappend band_n [list $x0 [lindex $west_pair 3] [lindex $east_pair 0] [lindex $row_c 3]]
+}
 if {[lindex $row_d 1] > $ny + $tolerance} {
     lappend band_n [list $x0 $ny $west_arm_east [lindex $row_d 1]]
 }
+set band_s [list [list $x0 [lindex $row_a 3] $x1 [lindex $row_b 1]]]
+if {[lindex $east_pair 1] > [lindex $west_pair 1] + $tolerance} {
+    lappend band_s [list [lindex $west_pair 2] [lindex $row_b 1] $x1 [lindex $east_pair 1]]
+}
 set bands [dict create \
-    S [list [list $x0 [lindex $row_a 3] $x1 [lindex $row_b 1]]] \
+    S $band_s \
     N $band_n \
     W [list [list $x0 [lindex $row_d 3] $west_arm_east [lindex $row_e 1]]] \
     notch_strip [list [list $west_arm_east $ny $nx $y1]]]

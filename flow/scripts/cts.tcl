@@ -28,13 +28,18 @@ foreach inst [$block getInsts] {
     }
 }
 set band_s_top [tcl::mathfunc::min {*}[lmap bank {4 5 6 7} {$bank_box($bank) yMin}]]
+# The east pair of rows B and C stands higher, so band S reaches higher east
+# of the west pair.
+set west_pair_east [$bank_box(5) xMax]
+set band_s_top_east [tcl::mathfunc::min {*}[lmap bank {6 7} {$bank_box($bank) yMin}]]
 set band_n_bottom [tcl::mathfunc::max {*}[lmap bank {8 9 10 11} {$bank_box($bank) yMax}]]
 set band_w_bottom [tcl::mathfunc::min {*}[lmap bank {12 13} {$bank_box($bank) yMin}]]
 set row_a_top [tcl::mathfunc::max {*}[lmap bank {0 1 2 3} {$bank_box($bank) yMax}]]
 set band_w_top [tcl::mathfunc::min {*}[lmap bank {14 15} {$bank_box($bank) yMin}]]
 set row_d_top [tcl::mathfunc::max {*}[lmap bank {12 13} {$bank_box($bank) yMax}]]
-proc band_of {y} {
-    if {$y < $::band_s_top} { return south }
+proc band_of {x y} {
+    set top [expr {$x < $::west_pair_east ? $::band_s_top : $::band_s_top_east}]
+    if {$y < $top} { return south }
     if {$y < $::band_w_bottom} { return north }
     return west
 }
@@ -74,7 +79,7 @@ foreach iterm [$port_net getITerms] {
     set inst [$iterm getInst]
     if {[string match clk_core_trunk_root_buffer [$inst getName]]} continue
     set box [$inst getBBox]
-    set band [band_of [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set band [band_of [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     $iterm disconnect
     $iterm connect $band_net($band)
     dict incr band_sinks $band
@@ -90,12 +95,12 @@ set gate_copies 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
     set gate_box [$inst getBBox]
-    set gate_band [band_of [expr {([$gate_box yMin] + [$gate_box yMax]) / 2}]]
+    set gate_band [band_of [expr {([$gate_box xMin] + [$gate_box xMax]) / 2}] [expr {([$gate_box yMin] + [$gate_box yMax]) / 2}]]
     set leaves [dict create]
     foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
         if {[$iterm isOutputSignal]} continue
         set box [[$iterm getInst] getBBox]
-        dict lappend leaves [band_of [expr {([$box yMin] + [$box yMax]) / 2}]] $iterm
+        dict lappend leaves [band_of [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] $iterm
     }
     if {![dict exists $leaves $gate_band]} {
         set gate_band [lindex [dict keys $leaves] 0]
@@ -165,7 +170,7 @@ proc band_mean {band} {
     foreach pin [all_registers -clock clk_core -clock_pins] {
         set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
         set box [$inst getBBox]
-        if {[band_of [expr {([$box yMin] + [$box yMax]) / 2}]] ne $band} continue
+        if {[band_of [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] ne $band} continue
         if {[[$inst getMaster] getName] eq $::sram_master} continue
         set sum [expr {$sum + [clock_arrival $pin slow]}]
         incr count
@@ -195,14 +200,16 @@ foreach iterm $sram_clock_pins {
     set sram [$iterm getInst]
     regexp {g_bank\\?\[([0-9]+)\\?\]} [$sram getName] -> bank
     set register_time 0.0
+    set register_x 0.0
     set register_y 0.0
     set registers [get_pins u_mem_hub.g_bank?$bank?.u_port.*/CLK]
     foreach pin $registers {
         set register_time [expr {$register_time + [clock_arrival $pin slow]}]
         set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+        set register_x [expr {$register_x + [$box xMin] / double([llength $registers])}]
         set register_y [expr {$register_y + [$box yMin] / double([llength $registers])}]
     }
-    set band [band_of $register_y]
+    set band [band_of $register_x $register_y]
     set wanted($bank) [expr {$register_time / [llength $registers] - $lead_target}]
     set pin_box [$iterm getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -212,7 +219,7 @@ foreach iterm $sram_clock_pins {
     foreach tap $taps {
         set box [$tap getBBox]
         set distance [expr {(abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)) / double($dbu)}]
-        if {$distance > 1400.0 || [band_of [$box yMin]] ne $band} continue
+        if {$distance > 1400.0 || [band_of [$box xMin] [$box yMin]] ne $band} continue
         set time [expr {[clock_arrival [get_pins [$tap getName]/X] slow] + 0.0008 * $distance}]
         if {$earliest eq "" || $time < $earliest_time} {
             set earliest $tap
@@ -321,7 +328,7 @@ proc leaves_mean {pins} {
 foreach gate [$block getInsts] {
     if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
     set box [$gate getBBox]
-    set band [band_of [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set band [band_of [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     set leaves [gate_leaves [[$gate findITerm GCLK] getNet]]
     if {[llength $leaves] == 0} {
         error "clock gate [$gate getName] drives no registers"

@@ -50,9 +50,10 @@ foreach inst [$block getInsts] {
     }
 }
 set channel_obstructions {}
-foreach {west east top} {5 6 9 12 13 12} {
+# {west, east, bottom, top} banks of each channel
+foreach {west east bottom top} {5 6 6 9 12 13 12 12} {
     lappend channel_obstructions [odb::dbObstruction_create $block [$tech findLayer TopMetal1] \
-        [$bank_box($west) xMax] [$bank_box($west) yMin] [$bank_box($east) xMin] [$bank_box($top) yMax]]
+        [$bank_box($west) xMax] [$bank_box($bottom) yMin] [$bank_box($east) xMin] [$bank_box($top) yMax]]
 }
 
 pdngen
