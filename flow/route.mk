@@ -15,10 +15,9 @@ eco: $(FLOW_BUILD)/12_eco.odb
 gds: $(FLOW_BUILD)/6_final.gds
 
 # CLOCK TREE, GLOBAL AND DETAILED ROUTE
-# Global route leaves some congested cells at the west mouth of the channel
-# through rows B and C. Detailed routing is allowed to resolve up to this
-# many, and the count stays a listed miss of the floorplan review (R7).
-ROUTE_OVERFLOW_LIMIT ?= 2000
+# Global route counts TopMetal1 at its legal pitch, so any congested cell is
+# one that the detailed router cannot finish, and the stage stops on it.
+ROUTE_OVERFLOW_LIMIT ?= 0
 export ROUTE_OVERFLOW_LIMIT
 
 # The detailed router's thread count, fixed so that a run repeats exactly.

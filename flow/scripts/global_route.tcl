@@ -60,36 +60,51 @@ set_global_routing_layer_adjustment Metal5 0.0
 set_global_routing_layer_adjustment TopMetal1 0.0
 source [file dirname [info script]]/layer_rc.tcl
 
-# TOPMETAL1 FOR THE GLOBAL ROUTE
-# Over the banks TopMetal1 is the only upright layer. The global router's
-# cost of an edge rises steeply as its free tracks fall, so with the
-# floorplan's TopMetal1 tracks (3.28 um apart, two to a 7.2 um gcell) it
-# left the layer over the banks empty and sent the nets between bands S
-# and N through the channel, up to six times their half perimeter: setup
-# -5.5 ns before repair and -0.70 ns after an hour of it (final revision).
-# With three tracks to a gcell it used one of them in most gcells over the
-# banks (fifth pass), within the layer's real capacity. The global route is
-# therefore made on tracks 2.28 um apart (the technology's pitch), and the
-# floorplan's tracks are put back before the database is written, so that
-# the detailed router draws on tracks that keep the spacing rule.
-set tm1_layer [$tech findLayer TopMetal1]
-set tm1_grid [$block findTrackGrid $tm1_layer]
-set tm1_patterns {}
-for {set i 0} {$i < [$tm1_grid getNumGridPatternsX]} {incr i} {
-    lappend tm1_patterns x [$tm1_grid getGridPatternX $i]
+# TOPMETAL1 OVER THE BANKS
+# The global route counts TopMetal1 on the floorplan's tracks, 3.28 um apart,
+# so that zero overflow means the detailed router can finish. Over the banks
+# TopMetal1 is the only upright layer, and the plan gives it half of its
+# tracks in any 100 um window and none within 400 um of a channel's mouth,
+# where the nets between the bands cross in the channel instead. Release 1.0
+# routed globally on tracks 2.28 um apart and counted about 37% more upright
+# capacity over the banks than the router could use.
+set mouth_reach [expr {round(400.0 * $dbu)}]
+set bank_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    regexp {bank\\?\[([0-9]+)\\?\]} [$inst getName] -> bank
+    set box [$inst getBBox]
+    dict set bank_boxes $bank [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-for {set i 0} {$i < [$tm1_grid getNumGridPatternsY]} {incr i} {
-    lappend tm1_patterns y [$tm1_grid getGridPatternY $i]
+proc bank_edge {bank side} {
+    return [lindex [dict get $::bank_boxes $bank] [expr {$side eq "east" ? 2 : 0}]]
 }
-odb::dbTrackGrid_destroy $tm1_grid
-set tm1_pitch [expr {[$tm1_layer getPitch] / double([$tech getDbUnitsPerMicron])}]
-set tm1_offset [expr {[$tm1_layer getOffset] / double([$tech getDbUnitsPerMicron])}]
-make_tracks TopMetal1 -x_offset $tm1_offset -x_pitch $tm1_pitch -y_offset $tm1_offset -y_pitch $tm1_pitch
-proc restore_tm1_tracks {} {
-    odb::dbTrackGrid_destroy [$::block findTrackGrid $::tm1_layer]
-    set grid [odb::dbTrackGrid_create $::block $::tm1_layer]
-    foreach {axis pattern} $::tm1_patterns {
-        if {$axis eq "x"} { $grid addGridPatternX {*}$pattern } else { $grid addGridPatternY {*}$pattern }
+# Channels: {west bank, east bank, banks beside it}
+set channels [list \
+    [list [bank_edge 5 east] [bank_edge 6 west] {4 5 6 7 8 9 10 11}] \
+    [list [bank_edge 12 east] [bank_edge 13 west] {12 13}]]
+dict for {bank box} $bank_boxes {
+    lassign $box x0 y0 x1 y1
+    set reduce_from $x1
+    set reduce_to $x0
+    foreach channel $channels {
+        lassign $channel west east beside
+        if {$bank ni $beside} continue
+        set reduce_from [expr {max($x0, min($reduce_from, $west - $mouth_reach))}]
+        set reduce_to [expr {min($x1, max($reduce_to, $east + $mouth_reach))}]
+    }
+    set half [list [list $x0 $y0 $x1 $y1]]
+    if {$reduce_from < $reduce_to} {
+        set_global_routing_region_adjustment [list [expr {$reduce_from / double($dbu)}] [expr {$y0 / double($dbu)}] \
+            [expr {$reduce_to / double($dbu)}] [expr {$y1 / double($dbu)}]] -layer TopMetal1 -adjustment 1.0
+        set half {}
+        if {$reduce_from > $x0} { lappend half [list $x0 $y0 $reduce_from $y1] }
+        if {$reduce_to < $x1} { lappend half [list $reduce_to $y0 $x1 $y1] }
+    }
+    foreach part $half {
+        lassign $part a b c d
+        set_global_routing_region_adjustment [list [expr {$a / double($dbu)}] [expr {$b / double($dbu)}] \
+            [expr {$c / double($dbu)}] [expr {$d / double($dbu)}]] -layer TopMetal1 -adjustment 0.5
     }
 }
 
@@ -196,7 +211,5 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 > $repo
 set clock_report $reports/clock_groute.txt
 source [file dirname [info script]]/clock_report.tcl
 
-restore_tm1_tracks
-puts "TopMetal1 tracks for detailed routing: [llength [[$block findTrackGrid $tm1_layer] getGridX]] upright"
 write_db $build/9_groute.odb.tmp
 file rename -force $build/9_groute.odb.tmp $build/9_groute.odb
