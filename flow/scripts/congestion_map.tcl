@@ -1,0 +1,450 @@
+# INPUTS
+foreach name {CONGESTION_ODB CONGESTION_OUT} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        puts "CONGESTION FAIL: $name is not set"
+        exit 2
+    }
+}
+set odb_path $::env(CONGESTION_ODB)
+set table_path $::env(CONGESTION_OUT)
+if {![file readable $odb_path]} {
+    puts "CONGESTION FAIL: no database at $odb_path"
+    exit 2
+}
+set start_time [clock milliseconds]
+
+read_db $odb_path
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} {
+    return [expr {$value / double($::dbu)}]
+}
+proc overlap {a0 a1 b0 b1} {
+    return [expr {max(0, min($a1, $b1) - max($a0, $b0))}]
+}
+
+set routed 0
+foreach net [$block getNets] {
+    if {[llength [$net getGuides]] > 0} {
+        set routed 1
+        break
+    }
+}
+if {!$routed} {
+    puts "CONGESTION FAIL: $odb_path holds no global-route guides"
+    exit 1
+}
+
+# GCELLS
+set gcell_grid [$block getGCellGrid]
+if {$gcell_grid eq "NULL"} {
+    puts "CONGESTION FAIL: $odb_path has no gcell grid"
+    exit 1
+}
+set die [$block getDieArea]
+set grid_x [concat [$gcell_grid getGridX] [$die xMax]]
+set grid_y [concat [$gcell_grid getGridY] [$die yMax]]
+set columns [expr {[llength $grid_x] - 1}]
+set rows [expr {[llength $grid_y] - 1}]
+set gcell_count [expr {$columns * $rows}]
+
+# Index of the gcell that holds a coordinate, clamped to the grid.
+proc gcell_index {grid count value} {
+    set index [lsearch -sorted -integer -bisect $grid $value]
+    return [expr {max(0, min($count - 1, $index))}]
+}
+
+# LAYERS AND TRACKS
+set layers {Metal2 Metal3 Metal4 Metal5 TopMetal1}
+set adjustment [dict create Metal2 0.6 Metal3 0.15 Metal4 0.1 Metal5 0.0 TopMetal1 0.0]
+foreach layer_name $layers {
+    set layer [$tech findLayer $layer_name]
+    set track_grid [$block findTrackGrid $layer]
+    if {$track_grid eq "NULL"} {
+        puts "CONGESTION FAIL: no track grid on $layer_name"
+        exit 1
+    }
+    set upright [expr {[$layer getDirection] eq "VERTICAL"}]
+    dict set upright_of $layer_name $upright
+    dict set tracks_of $layer_name [lsort -integer -unique [expr {$upright ? [$track_grid getGridX] : [$track_grid getGridY]}]]
+    dict set keep_of $layer_name [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
+}
+set tm1_tracks [dict get $tracks_of TopMetal1]
+set tm1_pitch [um [expr {[lindex $tm1_tracks 1] - [lindex $tm1_tracks 0]}]]
+
+# Tracks of a layer in [from, to), in database units.
+proc track_count {layer_name from to} {
+    set tracks [dict get $::tracks_of $layer_name]
+    set last [lsearch -sorted -integer -bisect $tracks [expr {$to - 1}]]
+    set before [lsearch -sorted -integer -bisect $tracks [expr {$from - 1}]]
+    return [expr {max(0, $last - $before)}]
+}
+
+# Capacity per layer as a flat list, gcell (i, j) at j * columns + i.
+foreach layer_name $layers {
+    set capacity($layer_name) {}
+    if {[dict get $upright_of $layer_name]} {
+        set row [lmap x0 [lrange $grid_x 0 end-1] x1 [lrange $grid_x 1 end] {track_count $layer_name $x0 $x1}]
+        for {set j 0} {$j < $rows} {incr j} {
+            lappend capacity($layer_name) {*}$row
+        }
+    } else {
+        foreach y0 [lrange $grid_y 0 end-1] y1 [lrange $grid_y 1 end] {
+            lappend capacity($layer_name) {*}[lrepeat $columns [track_count $layer_name $y0 $y1]]
+        }
+    }
+}
+
+# BLOCKED TRACKS
+# A shape blocks every track on which a wire of the layer's width would
+# break its spacing to the shape, in proportion to the shape's length
+# inside each gcell.
+set blockers {}
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} continue
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia]} continue
+            set layer_name [[$wire getTechLayer] getName]
+            if {$layer_name ni $layers} continue
+            lappend blockers [list $layer_name [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+        }
+    }
+}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer_name [[$box getTechLayer] getName]
+    if {$layer_name ni $layers} continue
+    lappend blockers [list $layer_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+# The SRAM's own obstructions are taken as its whole footprint on every
+# layer they touch, because its Metal2 shapes leave only gaps that no
+# global route can use.
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set box [$inst getBBox]
+    set macro_layers {}
+    foreach shape [$master getObstructions] {
+        set layer [$shape getTechLayer]
+        if {$layer ne "NULL" && [$layer getName] in $layers} {
+            lappend macro_layers [$layer getName]
+        }
+    }
+    foreach layer_name [lsort -unique $macro_layers] {
+        lappend blockers [list $layer_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+# Repeated shapes are dropped, because the obstructions over the banks
+# repeat the SRAM footprints.
+foreach blocker [lsort -unique $blockers] {
+    lassign $blocker layer_name x0 y0 x1 y1
+    set keep [dict get $keep_of $layer_name]
+    set reach_x [expr {[dict get $upright_of $layer_name] ? $keep : 0}]
+    set reach_y [expr {$keep - $reach_x}]
+    set i0 [gcell_index $grid_x $columns [expr {$x0 - $reach_x}]]
+    set i1 [gcell_index $grid_x $columns [expr {$x1 + $reach_x - 1}]]
+    set j0 [gcell_index $grid_y $rows [expr {$y0 - $reach_y}]]
+    set j1 [gcell_index $grid_y $rows [expr {$y1 + $reach_y - 1}]]
+    set across_x {}
+    set along_x {}
+    for {set i $i0} {$i <= $i1} {incr i} {
+        set gx0 [lindex $grid_x $i]
+        set gx1 [lindex $grid_x $i+1]
+        lappend across_x [track_count $layer_name [expr {max($gx0, $x0 - $keep + 1)}] [expr {min($gx1, $x1 + $keep)}]]
+        lappend along_x [expr {[overlap $gx0 $gx1 $x0 $x1] / double($gx1 - $gx0)}]
+    }
+    for {set j $j0} {$j <= $j1} {incr j} {
+        set gy0 [lindex $grid_y $j]
+        set gy1 [lindex $grid_y $j+1]
+        if {[dict get $upright_of $layer_name]} {
+            set share [expr {[overlap $gy0 $gy1 $y0 $y1] / double($gy1 - $gy0)}]
+            set blocked_x [lmap count $across_x {expr {$count * $share}}]
+        } else {
+            set count [track_count $layer_name [expr {max($gy0, $y0 - $keep + 1)}] [expr {min($gy1, $y1 + $keep)}]]
+            set blocked_x [lmap share $along_x {expr {$count * $share}}]
+        }
+        set k [expr {$j * $columns + $i0}]
+        foreach blocked $blocked_x {
+            lset capacity($layer_name) $k [expr {max(0.0, [lindex $capacity($layer_name) $k] - $blocked)}]
+            incr k
+        }
+    }
+}
+
+# LAYER ADJUSTMENTS
+foreach layer_name $layers {
+    set keep [expr {1.0 - [dict get $adjustment $layer_name]}]
+    set capacity($layer_name) [lmap count $capacity($layer_name) {expr {$count * $keep}}]
+}
+
+# BANKS AND CHANNELS
+# Banks that abut side by side or back to back are merged into blocks. A
+# gap between two blocks level with each other that holds no standard-cell
+# row is a channel.
+set banks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    if {![regexp {bank\\?\[([0-9]+)\\?\]} [$inst getName] -> bank]} {
+        puts "CONGESTION FAIL: macro [$inst getName] has no bank index"
+        exit 1
+    }
+    set box [$inst getBBox]
+    lappend banks [list $bank [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set banks [lsort -integer -index 0 $banks]
+
+# Boxes that share an edge or overlap, corners alone not counted.
+proc touch {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    set gap_x [expr {max($ax0, $bx0) - min($ax1, $bx1)}]
+    set gap_y [expr {max($ay0, $by0) - min($ay1, $by1)}]
+    return [expr {$gap_x <= 10 && $gap_y <= 10 && ($gap_x < 0 || $gap_y < 0)}]
+}
+set blocks [lmap bank $banks {lrange $bank 1 4}]
+set merged 1
+while {$merged} {
+    set merged 0
+    for {set a 0} {$a < [llength $blocks] && !$merged} {incr a} {
+        for {set b [expr {$a + 1}]} {$b < [llength $blocks] && !$merged} {incr b} {
+            if {![touch [lindex $blocks $a] [lindex $blocks $b]]} continue
+            lassign [lindex $blocks $a] ax0 ay0 ax1 ay1
+            lassign [lindex $blocks $b] bx0 by0 bx1 by1
+            lset blocks $a [list [expr {min($ax0, $bx0)}] [expr {min($ay0, $by0)}] [expr {max($ax1, $bx1)}] [expr {max($ay1, $by1)}]]
+            set blocks [lreplace $blocks $b $b]
+            set merged 1
+        }
+    }
+}
+
+set row_boxes {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set channels {}
+foreach west $blocks {
+    lassign $west wx0 wy0 wx1 wy1
+    set nearest ""
+    foreach east $blocks {
+        lassign $east ex0 ey0 ex1 ey1
+        set shared [overlap $wy0 $wy1 $ey0 $ey1]
+        if {$ex0 < $wx1 || $shared <= 0.5 * min($wy1 - $wy0, $ey1 - $ey0)} continue
+        if {$nearest eq "" || $ex0 < [lindex $nearest 0]} {
+            set nearest $east
+        }
+    }
+    if {$nearest eq ""} continue
+    lassign $nearest ex0 ey0 ex1 ey1
+    set gap [list $wx1 [expr {max($wy0, $ey0)}] $ex0 [expr {min($wy1, $ey1)}]]
+    lassign $gap gx0 gy0 gx1 gy1
+    if {$gx1 - $gx0 < $dbu} continue
+    set holds_rows 0
+    foreach box $row_boxes {
+        lassign $box a b c d
+        if {[overlap $gx0 $gx1 $a $c] > 0 && [overlap $gy0 $gy1 $b $d] > 0} {
+            set holds_rows 1
+            break
+        }
+    }
+    if {!$holds_rows} {
+        lappend channels $gap
+    }
+}
+
+# TOPMETAL1 OVER THE BANKS
+# Half of TopMetal1 over every bank, none over the parts of the banks level
+# with a channel that lie within 400 um of its mouth. A gcell takes the
+# region that holds its centre. These and the layer adjustments repeat
+# those of the global route and must be changed with them.
+set mouth_reach [expr {round(400.0 * $dbu)}]
+set regions {}
+foreach bank $banks {
+    lassign $bank index x0 y0 x1 y1
+    set reduce_from $x1
+    set reduce_to $x0
+    foreach channel $channels {
+        lassign $channel cx0 cy0 cx1 cy1
+        if {[overlap $y0 $y1 $cy0 $cy1] <= 0} continue
+        set reduce_from [expr {max($x0, min($reduce_from, $cx0 - $mouth_reach))}]
+        set reduce_to [expr {min($x1, max($reduce_to, $cx1 + $mouth_reach))}]
+    }
+    if {$reduce_from < $reduce_to} {
+        lappend regions [list $reduce_from $y0 $reduce_to $y1 1.0]
+        if {$reduce_from > $x0} { lappend regions [list $x0 $y0 $reduce_from $y1 0.5] }
+        if {$reduce_to < $x1} { lappend regions [list $reduce_to $y0 $x1 $y1 0.5] }
+    } else {
+        lappend regions [list $x0 $y0 $x1 $y1 0.5]
+    }
+}
+foreach region $regions {
+    lassign $region x0 y0 x1 y1 reduction
+    set i0 [gcell_index $grid_x $columns $x0]
+    set i1 [gcell_index $grid_x $columns [expr {$x1 - 1}]]
+    set j0 [gcell_index $grid_y $rows $y0]
+    set j1 [gcell_index $grid_y $rows [expr {$y1 - 1}]]
+    for {set j $j0} {$j <= $j1} {incr j} {
+        set cy [expr {([lindex $grid_y $j] + [lindex $grid_y $j+1]) / 2}]
+        if {$cy < $y0 || $cy >= $y1} continue
+        for {set i $i0} {$i <= $i1} {incr i} {
+            set cx [expr {([lindex $grid_x $i] + [lindex $grid_x $i+1]) / 2}]
+            if {$cx < $x0 || $cx >= $x1} continue
+            set k [expr {$j * $columns + $i}]
+            lset capacity(TopMetal1) $k [expr {[lindex $capacity(TopMetal1) $k] * (1.0 - $reduction)}]
+        }
+    }
+}
+
+# GUIDES
+# A guide is counted on the gcell edges that it runs across. The one-gcell
+# guides where a net changes layer or reaches a pin cross no edge and add
+# nothing. Edge k of a line lies between gcells k and k + 1, and each line
+# keeps the differences of its counts, summed below.
+set zeros [lrepeat $gcell_count 0]
+foreach layer_name $layers {
+    set steps($layer_name) $zeros
+}
+set guide_count 0
+foreach net [$block getNets] {
+    foreach guide [$net getGuides] {
+        incr guide_count
+        set layer_name [[$guide getLayer] getName]
+        if {$layer_name ni $layers} continue
+        set box [$guide getBox]
+        set i0 [gcell_index $grid_x $columns [$box xMin]]
+        set i1 [gcell_index $grid_x $columns [expr {[$box xMax] - 1}]]
+        set j0 [gcell_index $grid_y $rows [$box yMin]]
+        set j1 [gcell_index $grid_y $rows [expr {[$box yMax] - 1}]]
+        if {[dict get $upright_of $layer_name]} {
+            if {$j1 == $j0} continue
+            set lines [list $i0 $i1]
+            set ends [list [expr {$j0 * $columns}] [expr {$j1 * $columns}]]
+            set stride 1
+        } else {
+            if {$i1 == $i0} continue
+            set lines [list $j0 $j1]
+            set ends [list $i0 $i1]
+            set stride $columns
+        }
+        for {set line [lindex $lines 0]} {$line <= [lindex $lines 1]} {incr line} {
+            set first [expr {[lindex $ends 0] + $line * $stride}]
+            set last [expr {[lindex $ends 1] + $line * $stride}]
+            lset steps($layer_name) $first [expr {[lindex $steps($layer_name) $first] + 1}]
+            lset steps($layer_name) $last [expr {[lindex $steps($layer_name) $last] - 1}]
+        }
+    }
+}
+# A gcell takes the busier of its two edges along the layer, by use over
+# tracks. An edge offers the tracks of the freer of its two gcells, because
+# a wire to a pin just inside a bank only needs its track up to the pin.
+foreach layer_name $layers {
+    set use($layer_name) $zeros
+    set tracks($layer_name) $capacity($layer_name)
+    if {[dict get $upright_of $layer_name]} {
+        set outer $columns; set inner $rows; set outer_stride 1; set inner_stride $columns
+    } else {
+        set outer $rows; set inner $columns; set outer_stride $columns; set inner_stride 1
+    }
+    for {set line 0} {$line < $outer} {incr line} {
+        set edge 0
+        set before_use 0
+        set before_tracks 0
+        for {set position 0} {$position < $inner} {incr position} {
+            set k [expr {$line * $outer_stride + $position * $inner_stride}]
+            set own [lindex $capacity($layer_name) $k]
+            incr edge [lindex $steps($layer_name) $k]
+            set after_tracks $own
+            if {$position < $inner - 1} {
+                set after_tracks [expr {max($own, [lindex $capacity($layer_name) $k+$inner_stride])}]
+            }
+            set used 0
+            set offered $own
+            foreach {edge_use edge_tracks} [list $before_use $before_tracks $edge $after_tracks] {
+                if {$edge_use > 0 && $edge_use / max($edge_tracks, 1e-9) > $used / max($offered, 1e-9)} {
+                    set used $edge_use
+                    set offered $edge_tracks
+                }
+            }
+            lset use($layer_name) $k $used
+            lset tracks($layer_name) $k $offered
+            set before_use $edge
+            set before_tracks $after_tracks
+        }
+    }
+}
+
+# TABLE
+file mkdir [file dirname $table_path]
+set table [open $table_path w]
+puts $table "database $odb_path"
+puts $table [format "gcells %d by %d, TopMetal1 tracks %.2f um apart" $columns $rows $tm1_pitch]
+puts $table [format "outline %.2f %.2f %.2f %.2f" [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax] && [$box xMin] > [$die xMin]} {
+        puts $table [format "notch %.2f %.2f %.2f %.2f" [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+        break
+    }
+}
+foreach bank $banks {
+    lassign $bank index x0 y0 x1 y1
+    puts $table [format "bank %d %.2f %.2f %.2f %.2f" $index [um $x0] [um $y0] [um $x1] [um $y1]]
+}
+foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+    puts $table [format "channel %.2f %.2f %.2f %.2f" [um $x0] [um $y0] [um $x1] [um $y1]]
+}
+puts $table [format "%-5s %9s %9s %9s %9s %s" gcell x0 y0 x1 y1 [join [lmap layer_name $layers {format "%6s %7s" $layer_name tracks}]]]
+
+set horizontal [lmap layer_name $layers {expr {[dict get $upright_of $layer_name] ? [continue] : $layer_name}}]
+set upright [lmap layer_name $layers {expr {[dict get $upright_of $layer_name] ? $layer_name : [continue]}}]
+array set over {}
+foreach layer_name $layers { set over($layer_name) 0 }
+set worst_ratio 0.0
+set trackless 0
+set worst_place ""
+for {set j 0} {$j < $rows} {incr j} {
+    for {set i 0} {$i < $columns} {incr i} {
+        set k [expr {$j * $columns + $i}]
+        set line [format "gcell %9.2f %9.2f %9.2f %9.2f" [um [lindex $grid_x $i]] [um [lindex $grid_y $j]] [um [lindex $grid_x $i+1]] [um [lindex $grid_y $j+1]]]
+        foreach layer_name $layers {
+            set used [lindex $use($layer_name) $k]
+            set offered [lindex $tracks($layer_name) $k]
+            append line [format " %6d %7.2f" $used $offered]
+            if {$used > $offered + 1e-6} {
+                incr over($layer_name)
+            }
+        }
+        puts $table $line
+        foreach group [list $horizontal $upright] {
+            set used [tcl::mathop::+ {*}[lmap layer_name $group {lindex $use($layer_name) $k}]]
+            set offered [tcl::mathop::+ {*}[lmap layer_name $group {lindex $tracks($layer_name) $k}]]
+            if {$offered <= 0} {
+                incr trackless [expr {$used > 0}]
+                continue
+            }
+            set ratio [expr {$used / $offered}]
+            if {$ratio > $worst_ratio} {
+                set worst_ratio $ratio
+                set worst_place [format "%s at %.1f %.1f um" [expr {$group eq $upright ? "upright" : "horizontal"}] \
+                    [um [lindex $grid_x $i]] [um [lindex $grid_y $j]]]
+            }
+        }
+    }
+}
+close $table
+
+# SUMMARY
+puts "$guide_count guides on a grid of $columns by $rows gcells, [llength $banks] banks, [llength $channels] channels"
+foreach layer_name $layers {
+    puts [format "%-9s gcells over their tracks %6d" $layer_name $over($layer_name)]
+}
+puts [format "worst gcell with tracks %.0f%% (%s), gcells used with no track %d" [expr {100 * $worst_ratio}] $worst_place $trackless]
+puts [format "run time %.1f s" [expr {([clock milliseconds] - $start_time) / 1000.0}]]
+puts "wrote $table_path"
+exit 0
