@@ -39,6 +39,7 @@ include flow/flow.mk
 include flow/route.mk
 include flow/timing.mk
 include flow/crossings.mk
+include flow/congestion.mk
 include flow/views.mk
 include tests/checks.mk
 include eco/final.mk
