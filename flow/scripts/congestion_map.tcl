@@ -75,33 +75,34 @@ set tm1_tracks [dict get $tracks_of TopMetal1]
 set tm1_pitch [um [expr {[lindex $tm1_tracks 1] - [lindex $tm1_tracks 0]}]]
 
 # Tracks of a layer in [from, to), in database units.
-proc track_count {layer_name from to} {
+proc track_positions {layer_name from to} {
     set tracks [dict get $::tracks_of $layer_name]
+    set first [expr {[lsearch -sorted -integer -bisect $tracks [expr {$from - 1}]] + 1}]
     set last [lsearch -sorted -integer -bisect $tracks [expr {$to - 1}]]
-    set before [lsearch -sorted -integer -bisect $tracks [expr {$from - 1}]]
-    return [expr {max(0, $last - $before)}]
+    return [lrange $tracks $first $last]
 }
 
 # Capacity per layer as a flat list, gcell (i, j) at j * columns + i.
 foreach layer_name $layers {
     set capacity($layer_name) {}
     if {[dict get $upright_of $layer_name]} {
-        set row [lmap x0 [lrange $grid_x 0 end-1] x1 [lrange $grid_x 1 end] {track_count $layer_name $x0 $x1}]
+        set row [lmap x0 [lrange $grid_x 0 end-1] x1 [lrange $grid_x 1 end] {llength [track_positions $layer_name $x0 $x1]}]
         for {set j 0} {$j < $rows} {incr j} {
             lappend capacity($layer_name) {*}$row
         }
     } else {
         foreach y0 [lrange $grid_y 0 end-1] y1 [lrange $grid_y 1 end] {
-            lappend capacity($layer_name) {*}[lrepeat $columns [track_count $layer_name $y0 $y1]]
+            lappend capacity($layer_name) {*}[lrepeat $columns [llength [track_positions $layer_name $y0 $y1]]]
         }
     }
 }
 
 # BLOCKED TRACKS
-# A shape blocks every track on which a wire of the layer's width would
-# break its spacing to the shape, in proportion to the shape's length
-# inside each gcell.
-set blockers {}
+# A shape blocks, in every gcell that it touches, each track on which a
+# wire of the layer's width would break its spacing to the shape. A gcell
+# whose every track is blocked by a macro or an obstruction lies inside a
+# wall.
+set shapes {}
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
     if {$net eq "NULL"} continue
@@ -110,7 +111,7 @@ foreach net_name {VDD VSS} {
             if {[$wire isVia]} continue
             set layer_name [[$wire getTechLayer] getName]
             if {$layer_name ni $layers} continue
-            lappend blockers [list $layer_name [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+            lappend shapes [list supply $layer_name [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
         }
     }
 }
@@ -118,7 +119,7 @@ foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
     set layer_name [[$box getTechLayer] getName]
     if {$layer_name ni $layers} continue
-    lappend blockers [list $layer_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend shapes [list wall $layer_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 # The SRAM's own obstructions are taken as its whole footprint on every
 # layer they touch, because its Metal2 shapes leave only gaps that no
@@ -135,51 +136,69 @@ foreach inst [$block getInsts] {
         }
     }
     foreach layer_name [lsort -unique $macro_layers] {
-        lappend blockers [list $layer_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend shapes [list wall $layer_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 }
 
-# Repeated shapes are dropped, because the obstructions over the banks
-# repeat the SRAM footprints.
-foreach blocker [lsort -unique $blockers] {
-    lassign $blocker layer_name x0 y0 x1 y1
+set zeros [lrepeat $gcell_count 0]
+foreach layer_name $layers {
+    set wall($layer_name) $zeros
+}
+array set blocked {}
+foreach shape [lsort -unique $shapes] {
+    lassign $shape kind layer_name x0 y0 x1 y1
     set keep [dict get $keep_of $layer_name]
-    set reach_x [expr {[dict get $upright_of $layer_name] ? $keep : 0}]
-    set reach_y [expr {$keep - $reach_x}]
-    set i0 [gcell_index $grid_x $columns [expr {$x0 - $reach_x}]]
-    set i1 [gcell_index $grid_x $columns [expr {$x1 + $reach_x - 1}]]
-    set j0 [gcell_index $grid_y $rows [expr {$y0 - $reach_y}]]
-    set j1 [gcell_index $grid_y $rows [expr {$y1 + $reach_y - 1}]]
-    set across_x {}
-    set along_x {}
-    for {set i $i0} {$i <= $i1} {incr i} {
-        set gx0 [lindex $grid_x $i]
-        set gx1 [lindex $grid_x $i+1]
-        lappend across_x [track_count $layer_name [expr {max($gx0, $x0 - $keep + 1)}] [expr {min($gx1, $x1 + $keep)}]]
-        lappend along_x [expr {[overlap $gx0 $gx1 $x0 $x1] / double($gx1 - $gx0)}]
+    if {[dict get $upright_of $layer_name]} {
+        set from [expr {$x0 - $keep + 1}]
+        set to [expr {$x1 + $keep}]
+        set across_grid $grid_x
+        set across_first [gcell_index $grid_x $columns $from]
+        set across_last [gcell_index $grid_x $columns [expr {$to - 1}]]
+        set along_first [gcell_index $grid_y $rows $y0]
+        set along_last [gcell_index $grid_y $rows [expr {$y1 - 1}]]
+        set across_stride 1
+        set along_stride $columns
+    } else {
+        set from [expr {$y0 - $keep + 1}]
+        set to [expr {$y1 + $keep}]
+        set across_grid $grid_y
+        set across_first [gcell_index $grid_y $rows $from]
+        set across_last [gcell_index $grid_y $rows [expr {$to - 1}]]
+        set along_first [gcell_index $grid_x $columns $x0]
+        set along_last [gcell_index $grid_x $columns [expr {$x1 - 1}]]
+        set across_stride $columns
+        set along_stride 1
     }
-    for {set j $j0} {$j <= $j1} {incr j} {
-        set gy0 [lindex $grid_y $j]
-        set gy1 [lindex $grid_y $j+1]
-        if {[dict get $upright_of $layer_name]} {
-            set share [expr {[overlap $gy0 $gy1 $y0 $y1] / double($gy1 - $gy0)}]
-            set blocked_x [lmap count $across_x {expr {$count * $share}}]
-        } else {
-            set count [track_count $layer_name [expr {max($gy0, $y0 - $keep + 1)}] [expr {min($gy1, $y1 + $keep)}]]
-            set blocked_x [lmap share $along_x {expr {$count * $share}}]
-        }
-        set k [expr {$j * $columns + $i0}]
-        foreach blocked $blocked_x {
-            lset capacity($layer_name) $k [expr {max(0.0, [lindex $capacity($layer_name) $k] - $blocked)}]
-            incr k
+    for {set m $across_first} {$m <= $across_last} {incr m} {
+        set span_from [lindex $across_grid $m]
+        set span_to [lindex $across_grid $m+1]
+        set positions [track_positions $layer_name [expr {max($span_from, $from)}] [expr {min($span_to, $to)}]]
+        if {[llength $positions] == 0} continue
+        set full [expr {$from <= $span_from && $to >= $span_to}]
+        for {set n $along_first} {$n <= $along_last} {incr n} {
+            set k [expr {$m * $across_stride + $n * $along_stride}]
+            if {$full} {
+                lset capacity($layer_name) $k 0
+                if {$kind eq "wall"} {
+                    lset wall($layer_name) $k 1
+                }
+            } else {
+                lappend blocked($layer_name,$k) {*}$positions
+            }
         }
     }
+}
+foreach key [array names blocked] {
+    lassign [split $key ,] layer_name k
+    set left [expr {[lindex $capacity($layer_name) $k] - [llength [lsort -unique $blocked($key)]]}]
+    lset capacity($layer_name) $k [expr {max(0, $left)}]
 }
 
 # LAYER ADJUSTMENTS
+# Tracks are rounded down after each adjustment, as the router counts them.
 foreach layer_name $layers {
     set keep [expr {1.0 - [dict get $adjustment $layer_name]}]
-    set capacity($layer_name) [lmap count $capacity($layer_name) {expr {$count * $keep}}]
+    set capacity($layer_name) [lmap count $capacity($layer_name) {expr {int(floor($count * $keep))}}]
 }
 
 # BANKS AND CHANNELS
@@ -295,7 +314,7 @@ foreach region $regions {
             set cx [expr {([lindex $grid_x $i] + [lindex $grid_x $i+1]) / 2}]
             if {$cx < $x0 || $cx >= $x1} continue
             set k [expr {$j * $columns + $i}]
-            lset capacity(TopMetal1) $k [expr {[lindex $capacity(TopMetal1) $k] * (1.0 - $reduction)}]
+            lset capacity(TopMetal1) $k [expr {int(floor([lindex $capacity(TopMetal1) $k] * (1.0 - $reduction)))}]
         }
     }
 }
@@ -305,7 +324,6 @@ foreach region $regions {
 # guides where a net changes layer or reaches a pin cross no edge and add
 # nothing. Edge k of a line lies between gcells k and k + 1, and each line
 # keeps the differences of its counts, summed below.
-set zeros [lrepeat $gcell_count 0]
 foreach layer_name $layers {
     set steps($layer_name) $zeros
 }
@@ -340,8 +358,9 @@ foreach net [$block getNets] {
     }
 }
 # A gcell takes the busier of its two edges along the layer, by use over
-# tracks. An edge offers the tracks of the freer of its two gcells, because
-# a wire to a pin just inside a bank only needs its track up to the pin.
+# tracks. An edge offers the tracks of the poorer of its two gcells, but
+# from a free gcell into a wall it offers those of the free one, because
+# the wires across it end at pins just inside the wall.
 foreach layer_name $layers {
     set use($layer_name) $zeros
     set tracks($layer_name) $capacity($layer_name)
@@ -360,12 +379,20 @@ foreach layer_name $layers {
             incr edge [lindex $steps($layer_name) $k]
             set after_tracks $own
             if {$position < $inner - 1} {
-                set after_tracks [expr {max($own, [lindex $capacity($layer_name) $k+$inner_stride])}]
+                set next [expr {$k + $inner_stride}]
+                set own_wall [lindex $wall($layer_name) $k]
+                set next_wall [lindex $wall($layer_name) $next]
+                set next_tracks [lindex $capacity($layer_name) $next]
+                if {$own_wall && !$next_wall} {
+                    set after_tracks $next_tracks
+                } elseif {$own_wall == $next_wall} {
+                    set after_tracks [expr {min($own, $next_tracks)}]
+                }
             }
             set used 0
             set offered $own
             foreach {edge_use edge_tracks} [list $before_use $before_tracks $edge $after_tracks] {
-                if {$edge_use > 0 && $edge_use / max($edge_tracks, 1e-9) > $used / max($offered, 1e-9)} {
+                if {$edge_use > 0 && $edge_use / max(double($edge_tracks), 1e-9) > $used / max(double($offered), 1e-9)} {
                     set used $edge_use
                     set offered $edge_tracks
                 }
@@ -399,7 +426,7 @@ foreach channel $channels {
     lassign $channel x0 y0 x1 y1
     puts $table [format "channel %.2f %.2f %.2f %.2f" [um $x0] [um $y0] [um $x1] [um $y1]]
 }
-puts $table [format "%-5s %9s %9s %9s %9s %s" gcell x0 y0 x1 y1 [join [lmap layer_name $layers {format "%6s %7s" $layer_name tracks}]]]
+puts $table [format "%-5s %9s %9s %9s %9s %s" gcell x0 y0 x1 y1 [join [lmap layer_name $layers {format "%6s %6s" $layer_name tracks}]]]
 
 set horizontal [lmap layer_name $layers {expr {[dict get $upright_of $layer_name] ? [continue] : $layer_name}}]
 set upright [lmap layer_name $layers {expr {[dict get $upright_of $layer_name] ? $layer_name : [continue]}}]
@@ -415,8 +442,8 @@ for {set j 0} {$j < $rows} {incr j} {
         foreach layer_name $layers {
             set used [lindex $use($layer_name) $k]
             set offered [lindex $tracks($layer_name) $k]
-            append line [format " %6d %7.2f" $used $offered]
-            if {$used > $offered + 1e-6} {
+            append line [format " %6d %6d" $used $offered]
+            if {$used > $offered} {
                 incr over($layer_name)
             }
         }
@@ -428,7 +455,7 @@ for {set j 0} {$j < $rows} {incr j} {
                 incr trackless [expr {$used > 0}]
                 continue
             }
-            set ratio [expr {$used / $offered}]
+            set ratio [expr {$used / double($offered)}]
             if {$ratio > $worst_ratio} {
                 set worst_ratio $ratio
                 set worst_place [format "%s at %.1f %.1f um" [expr {$group eq $upright ? "upright" : "horizontal"}] \
