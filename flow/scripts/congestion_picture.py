@@ -62,6 +62,7 @@ with open(table) as handle:
 layout = pya.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("congestion")
+# The text layer is white, so that the marks at the text origins do not show.
 style = [(colour, True) for name, floor, colour in buckets] + [(0x5a6b8c, False), (0x1976d2, False), (0x000000, False), (0xffffff, False)]
 layers = [layout.layer(number + 1, 0) for number in range(len(style))]
 bank_layer, channel_layer, outline_layer, text_layer = layers[len(buckets):]
@@ -89,25 +90,25 @@ for polygon in shape.each():
     top.shapes(outline_layer).insert(pya.Path(points + points[:1], round(4.0 / layout.dbu)))
 
 # LEGEND
-# The legend goes into the notch, which holds no cells.
-legend_x, legend_top = (notch[0] + 80.0, notch[3] - 80.0) if notch else (outline[2] + 50.0, outline[3])
-step = 70.0
-lines = [("Congestion at global route", None), (database, None)]
-lines += [(f"{name}: {len(gcells[index])} gcells", index) for index, (name, floor, colour) in enumerate(buckets)]
-lines += [("banks", len(buckets)), ("channels", len(buckets) + 1)]
-for row, (text, index) in enumerate(lines):
-    y = legend_top - row * step
-    if index is not None:
-        swatch = pya.DBox(legend_x, y - 40.0, legend_x + 40.0, y)
-        top.shapes(layers[index]).insert(swatch)
-    top.shapes(text_layer).insert(pya.DText(text, pya.DTrans(legend_x + 60.0, y - 35.0)))
+# Two lines above the outline, because a congested route can spill into
+# the notch.
+text_size = 50.0
+legend_y = outline[3] + 2.5 * text_size
+top.shapes(text_layer).insert(pya.DText(f"Congestion at global route: {database}", pya.DTrans(outline[0], legend_y + 2 * text_size)))
+entries = [(f"{name}: {len(gcells[index])} gcells", index) for index, (name, floor, colour) in enumerate(buckets)]
+entries += [("banks", len(buckets)), ("channels", len(buckets) + 1)]
+x = outline[0]
+for text, index in entries:
+    top.shapes(layers[index]).insert(pya.DBox(x, legend_y, x + text_size, legend_y + text_size))
+    top.shapes(text_layer).insert(pya.DText(text, pya.DTrans(x + 1.5 * text_size, legend_y)))
+    x += (len(text) * 0.45 + 3.5) * text_size
 
 # RENDER
 view = pya.LayoutView()
 view.show_layout(layout, False)
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-view.set_config("default-text-size", "40")
+view.set_config("default-text-size", str(text_size))
 view.set_config("text-font", "0")
 view.set_config("apply-text-trans", "true")
 view.set_config("text-color", "#000000")
@@ -121,6 +122,6 @@ for number, (colour, filled) in enumerate(style):
     properties.width = 1 if filled else 2
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
-view.zoom_fit()
+view.zoom_box(pya.DBox(outline[0] - 50.0, outline[1] - 50.0, outline[2] + 50.0, legend_y + 4 * text_size))
 view.save_image(out, 1500, 1000)
 print("wrote", out)
