@@ -80,11 +80,13 @@ First review
        260 um between bank rows does not fit.
      - Banks abutted in rows; the crossbar crosses them on TopMetal1 between
        the grid's stripes; the bank port returns only the 28-bit cell.
-     - global route at placement; open: 26,817 overflow over rows B and C
-       at commit 7d5c510, none at global route since the sixth pass, but
-       detailed routing does not converge over the banks: 385 (base) and
-       182 (final) routing markers at the recorded sign-offs of the ECO
-       stages of 810e964 and 75ad7b0
+     - Withdrawn in release 1.1 (see the crossing of the bank walls
+       below). Release 1.0 showed no overflow only because its global route
+       counted TopMetal1 at the technology's 2.28 um pitch, three tracks in
+       a 7.2 um gcell, where the router can use 2.19. On the legal pitch
+       the same design overflowed, and detailed routing never converged over
+       the banks (125 base and 204 final routing markers at the release 1.0
+       sign-off).
    * - R8
      - serious
      - One band held two channel engines, two input stages and two bank ports,
@@ -256,3 +258,76 @@ runs and have not run yet.
        type-2 PLPs can lose cells. Every cell is still read, so every place
        is freed.
      - run ``subslice_limits``
+
+Crossing the bank walls
+-----------------------
+
+C1 to C5 come from a review of the release 1.0 records against the plan's
+crossing plan, made before any release 1.1 work. They replace the R7 fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 37 28 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - serious
+     - Engines 0 and 1 alone fill band W and the notch strip to about 55%
+       at placement, and routing adds 4 to 5 points to every band, so the
+       base reaches 60% routed before repair and the final's growth adds
+       about 3 more.
+     - Every cell is held to one side of rows B and C by its unit. Each
+       engine stays whole (its units exchange several hundred nets), so
+       band S takes the engines of channels 2 and 3 and the east pair of
+       rows B and C stands 98 um higher, which puts both sides at about
+       the same density.
+     - floorplan check: each band's density at placement and routed, both
+       revisions, none above 60%
+   * - C2
+     - serious
+     - Channel 3's write request in band S, the arbiters in band N and
+       channel 0's read generator in band W put over 1 mm more wire on
+       the release's worst path (request, grant, another channel's
+       generator). A mouth register inside this loop makes the grant take
+       two cycles.
+     - Each port's request register and its hold logic sit in the hub
+       beside the arbiters. The generator sees its grant one cycle later
+       through a register and holds one request in flight.
+     - bench case ``one_bank`` (all four channels on one bank at the
+       workload, 11.0 cycles per cell); hub assertions (grant in the cycle
+       of the request register, within 8 cycles); setup at global route
+   * - C3
+     - serious
+     - Counted the old way, the release's 1,213 crossing nets fit a budget
+       of about 2,100, yet 540 of 791 router violations sat at the west
+       mouth, where band S's Metal3 and Metal5 were shared with cells at 67
+       to 75% density.
+     - Budget per mouth against the band's horizontal tracks less the
+       cells' use, per channel against its upright tracks, and TopMetal1
+       per 100 um window over the banks, none within 400 um of a mouth. The
+       global route counts TopMetal1 at its legal pitch and holds it to that
+       budget.
+     - ``make crossings`` at placement and after global route, per mouth,
+       channel and window (runs: crossings)
+   * - C4
+     - serious
+     - A return register at the mouth for banks 0 to 7 only lets two
+       returns to one channel meet in one cycle (bank 5, then bank 9 in the
+       next cycle) and be merged into one corrupted cell.
+     - Any added stage goes on every bank alike, from one reserve of two
+       cycles (read latency at most 7). No stage is added while the count
+       and the timing do not ask for one.
+     - bench case ``walls``; hub assertion of at most one return per
+       channel and cycle; return latency assertion in the frame builder
+   * - C5
+     - serious
+     - The ring node in band S and the tables north of the wall put about
+       140 register-bus nets across the wall, outside the plan's count.
+     - Register block, ring node and their crossing sit beside the hub.
+       Only the ring's flits on ``clk_ring`` cross the wall, and every
+       crossing net is counted whatever its unit.
+     - ``make crossings`` by unit pair; setup at global route
