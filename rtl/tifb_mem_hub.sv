@@ -1,4 +1,4 @@
-// Request registers, bank arbiters, bank ports and read return select of the four channels' cell store.
+// Request registers per band, bank arbiters, bank ports and read returns of the four channels' cell store.
 module tifb_mem_hub #(
   parameter int RETIME_STAGES = 0
 ) (
@@ -25,25 +25,36 @@ module tifb_mem_hub #(
   localparam int READ_RETURN = 4 + 2 * RETIME_STAGES;
   /* verilator lint_on UNUSEDPARAM */
 
-  // First bank of each band of the floorplan: S holds 0 to 7, N 8 to 13, W 14 and 15
+  // Bands of the floorplan: S holds banks 0 to 7, N 8 to 13, W 14 and 15
+  localparam int BANDS = 3;
   localparam int BAND_N_FIRST = 8;
   localparam int BAND_W_FIRST = 14;
 
-  logic [7:0]        port_issue;
-  logic [7:0][12:0]  issue_addr;
-  logic [7:0]        port_valid;
-  logic [7:0][12:0]  port_addr;
-  logic [3:0][27:0]  port_data;
-  logic [7:0][8:0]   port_address;
-  logic [15:0][7:0]  bank_request;
-  logic [15:0][7:0]  bank_grant;
-  logic [7:0][15:0]  port_grant;
-  logic [7:0]        port_granted;
-  logic [15:0][3:0]  bank_return_to;
-  logic [15:0][27:0] bank_return_data;
-  logic [3:0][15:0]  return_hits;
-  logic [3:0]        return_valid;
-  logic [3:0][27:0]  return_data;
+  function automatic int band_first(int band);
+    return (band == 0) ? 0 : (band == 1) ? BAND_N_FIRST : BAND_W_FIRST;
+  endfunction
+
+  function automatic int band_last(int band);
+    return (band == 0) ? BAND_N_FIRST - 1 : (band == 1) ? BAND_W_FIRST - 1 : 15;
+  endfunction
+
+  function automatic int band_of(int bank);
+    return (bank < BAND_N_FIRST) ? 0 : (bank < BAND_W_FIRST) ? 1 : 2;
+  endfunction
+
+  logic [7:0]                  port_issue;
+  logic [7:0][12:0]            issue_addr;
+  logic [7:0][1:0]             issue_band;
+  logic [BANDS-1:0][7:0]       band_held;          // request register valid
+  logic [BANDS-1:0][7:0]       band_granted;
+  logic [BANDS-1:0][7:0][8:0]  band_address;       // addr[12:4]
+  logic [BANDS-1:0][3:0][27:0] band_write_data;
+  logic [BANDS-1:0][3:0]       band_return_valid;
+  logic [BANDS-1:0][3:0][27:0] band_return_data;
+  logic [15:0][7:0]            bank_request;
+  logic [15:0][7:0]            bank_grant;
+  logic [15:0][3:0]            bank_return_to;
+  logic [15:0][27:0]           bank_return_data;
 
   // PORT ORDER
   for (genvar channel = 0; channel < 4; channel++) begin : g_port
@@ -53,40 +64,104 @@ module tifb_mem_hub #(
     assign issue_addr[2 * channel + 1] = rd_addr[channel];
   end
 
-  // REQUEST REGISTERS
-  // A generator issues only after it has seen the registered grant of its previous
-  // request, so an issue always finds its register empty.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      port_valid <= '0;
-    end else begin
-      port_valid <= port_issue | (port_valid & ~port_granted);
-    end
+  // BAND OF EACH ISSUE
+  for (genvar port = 0; port < 8; port++) begin : g_issue_band
+    assign issue_band[port] = (issue_addr[port][3:0] < 4'(BAND_N_FIRST)) ? 2'd0 :
+                              (issue_addr[port][3:0] < 4'(BAND_W_FIRST)) ? 2'd1 : 2'd2;
   end
 
-  // The payload is only read while its valid bit is set, so it has no reset.
-  always_ff @(posedge clk) begin
-    for (int port = 0; port < 8; port++) begin
-      if (port_issue[port]) begin
-        port_addr[port] <= issue_addr[port];
-      end
-    end
-    for (int channel = 0; channel < 4; channel++) begin
-      if (wr_issue[channel]) begin
-        port_data[channel] <= wr_data[channel];
-      end
-    end
-  end
+  // BANDS
+  // Each band keeps its own copy of the eight request registers, loaded only by
+  // issues to its banks, so the grant loop and the request broadcast stay on
+  // its side of the bank rows. A port has one request in flight, so at most
+  // one band holds it.
+  for (genvar band = 0; band < BANDS; band++) begin : g_band
+    localparam int FIRST = band_first(band);
+    localparam int LAST = band_last(band);
+    localparam int SELECT_BITS = $clog2(LAST - FIRST + 1);
 
-  for (genvar port = 0; port < 8; port++) begin : g_port_address
-    assign port_address[port] = port_addr[port][12:4];
+    logic [7:0]                  issue_here;
+    logic [7:0]                  held;
+    logic [7:0][8:0]             held_word;
+    logic [7:0][SELECT_BITS-1:0] held_bank;
+    logic [3:0][27:0]            held_data;
+    logic [7:0]                  granted;
+    logic [3:0]                  return_valid;
+    logic [3:0][27:0]            return_data;
+
+    for (genvar port = 0; port < 8; port++) begin : g_port
+      assign issue_here[port] = port_issue[port] && (issue_band[port] == band);
+    end
+
+    // REQUEST REGISTERS
+    // A generator issues only after it has seen the registered grant of its
+    // previous request, so an issue always finds its register empty.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held <= '0;
+      end else begin
+        held <= issue_here | (held & ~granted);
+      end
+    end
+
+    // A band's first bank is a multiple of 2 ** SELECT_BITS, so the low
+    // SELECT_BITS address bits tell its banks apart and only they are kept.
+    always_ff @(posedge clk) begin
+      for (int port = 0; port < 8; port++) begin
+        if (issue_here[port]) begin
+          held_word[port] <= issue_addr[port][12:4];
+          held_bank[port] <= issue_addr[port][SELECT_BITS-1:0];
+        end
+      end
+      for (int channel = 0; channel < 4; channel++) begin
+        if (issue_here[2 * channel]) begin
+          held_data[channel] <= wr_data[channel];
+        end
+      end
+    end
+
+    // REQUESTS TO THE BAND'S ARBITERS
+    for (genvar bank = FIRST; bank <= LAST; bank++) begin : g_request
+      localparam logic [SELECT_BITS-1:0] SELECT = SELECT_BITS'(bank);
+
+      for (genvar port = 0; port < 8; port++) begin : g_port
+        assign bank_request[bank][port] = held[port] && (held_bank[port] == SELECT);
+      end
+    end
+
+    always_comb begin
+      granted = '0;
+      for (int bank = FIRST; bank <= LAST; bank++) begin
+        granted = granted | bank_grant[bank];
+      end
+    end
+
+    // RETURN MERGE
+    always_comb begin
+      return_valid = '0;
+      return_data = '0;
+      for (int channel = 0; channel < 4; channel++) begin
+        for (int bank = FIRST; bank <= LAST; bank++) begin
+          if (bank_return_to[bank][channel]) begin
+            return_valid[channel] = 1'b1;
+            return_data[channel] = return_data[channel] | bank_return_data[bank];
+          end
+        end
+      end
+    end
+
+    assign band_held[band] = held;
+    assign band_granted[band] = granted;
+    assign band_address[band] = held_word;
+    assign band_write_data[band] = held_data;
+    assign band_return_valid[band] = return_valid;
+    assign band_return_data[band] = return_data;
   end
 
   // BANKS
+  // Each bank takes its address and write data from its own band's registers.
   for (genvar bank = 0; bank < 16; bank++) begin : g_bank
-    for (genvar port = 0; port < 8; port++) begin : g_request
-      assign bank_request[bank][port] = port_valid[port] & (port_addr[port][3:0] == bank);
-    end
+    localparam int BAND = band_of(bank);
 
     tifb_bank_arbiter u_arbiter (
       .clk     (clk),
@@ -102,116 +177,93 @@ module tifb_mem_hub #(
       .rst_n        (rst_n),
       .scan_en      (scan_en),
       .grant        (bank_grant[bank]),
-      .port_address (port_address),
-      .write_data   (port_data),
+      .port_address (band_address[BAND]),
+      .write_data   (band_write_data[BAND]),
       .return_to    (bank_return_to[bank]),
       .return_data  (bank_return_data[bank])
     );
   end
 
-  // GRANTS BACK TO THE PORTS
-  for (genvar port = 0; port < 8; port++) begin : g_port_grant
-    for (genvar bank = 0; bank < 16; bank++) begin : g_bank
-      assign port_grant[port][bank] = bank_grant[bank][port];
-    end
-    assign port_granted[port] = |port_grant[port];
-  end
+  // CHANNELS
+  for (genvar channel = 0; channel < 4; channel++) begin : g_channel
+    logic        write_granted;
+    logic        read_granted;
+    logic        merged_valid;
+    logic [27:0] merged_data;
+    logic        write_grant;
+    logic        read_grant;
+    logic        return_valid;
+    logic [27:0] return_data;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      wr_gnt <= '0;
-      rd_gnt <= '0;
-    end else begin
-      for (int channel = 0; channel < 4; channel++) begin
-        wr_gnt[channel] <= port_granted[2 * channel];
-        rd_gnt[channel] <= port_granted[2 * channel + 1];
-      end
-    end
-  end
-
-  // RETURN SELECT
-  // Returns are merged in the band of their banks first, then across the three bands,
-  // so one 28-bit bus per band and channel leaves each band.
-  for (genvar channel = 0; channel < 4; channel++) begin : g_return
-    logic [15:0] hit;
-    logic        south_hit;
-    logic        north_hit;
-    logic        west_hit;
-    logic [27:0] south_data;
-    logic [27:0] north_data;
-    logic [27:0] west_data;
-
-    for (genvar bank = 0; bank < 16; bank++) begin : g_bank
-      assign hit[bank] = bank_return_to[bank][channel];
-    end
-
-    assign return_hits[channel] = hit;
-
-    // BAND S
     always_comb begin
-      south_data = '0;
-      for (int bank = 0; bank < BAND_N_FIRST; bank++) begin
-        if (hit[bank]) begin
-          south_data = south_data | bank_return_data[bank];
-        end
+      write_granted = 1'b0;
+      read_granted = 1'b0;
+      merged_valid = 1'b0;
+      merged_data = '0;
+      for (int band = 0; band < BANDS; band++) begin
+        write_granted = write_granted | band_granted[band][2 * channel];
+        read_granted = read_granted | band_granted[band][2 * channel + 1];
+        merged_valid = merged_valid | band_return_valid[band][channel];
+        merged_data = merged_data | band_return_data[band][channel];
       end
     end
 
-    assign south_hit = |hit[BAND_N_FIRST-1:0];
-
-    // BAND N
-    always_comb begin
-      north_data = '0;
-      for (int bank = BAND_N_FIRST; bank < BAND_W_FIRST; bank++) begin
-        if (hit[bank]) begin
-          north_data = north_data | bank_return_data[bank];
-        end
+    // GRANT AND RETURN REGISTERS
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_grant <= 1'b0;
+        read_grant <= 1'b0;
+        return_valid <= 1'b0;
+        return_data <= '0;
+      end else begin
+        write_grant <= write_granted;
+        read_grant <= read_granted;
+        return_valid <= merged_valid;
+        return_data <= merged_data;
       end
     end
 
-    assign north_hit = |hit[BAND_W_FIRST-1:BAND_N_FIRST];
-
-    // BAND W
-    always_comb begin
-      west_data = '0;
-      for (int bank = BAND_W_FIRST; bank < 16; bank++) begin
-        if (hit[bank]) begin
-          west_data = west_data | bank_return_data[bank];
-        end
-      end
-    end
-
-    assign west_hit = |hit[15:BAND_W_FIRST];
-
-    // ACROSS THE BANDS
-    assign return_valid[channel] = south_hit | north_hit | west_hit;
-    assign return_data[channel] = south_data | north_data | west_data;
-  end
-
-  // RETURN REGISTER
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rd_ret_valid <= '0;
-      rd_ret_data <= '0;
-    end else begin
-      rd_ret_valid <= return_valid;
-      rd_ret_data <= return_data;
-    end
+    assign wr_gnt[channel] = write_grant;
+    assign rd_gnt[channel] = read_grant;
+    assign rd_ret_valid[channel] = return_valid;
+    assign rd_ret_data[channel] = return_data;
   end
 
   // CHECKS
   // The wait counters feed only the assertions, so synthesis removes them.
-  logic [7:0][2:0] port_wait;              // cycles held without a grant
+  logic [7:0]            port_held;
+  logic [7:0]            port_granted;
+  logic [7:0][2:0]       port_wait;         // cycles held without a grant
+  logic [7:0][BANDS-1:0] port_bands;        // bands holding the port's request
+  logic [7:0][BANDS-1:0] port_band_grants;
+  logic [3:0][15:0]      return_hits;
+
+  for (genvar port = 0; port < 8; port++) begin : g_check_port
+    for (genvar band = 0; band < BANDS; band++) begin : g_band
+      assign port_bands[port][band] = band_held[band][port];
+      assign port_band_grants[port][band] = band_granted[band][port];
+    end
+    assign port_held[port] = |port_bands[port];
+    assign port_granted[port] = |port_band_grants[port];
+  end
+
+  for (genvar channel = 0; channel < 4; channel++) begin : g_check_channel
+    for (genvar bank = 0; bank < 16; bank++) begin : g_bank
+      assign return_hits[channel][bank] = bank_return_to[bank][channel];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       port_wait <= '0;
     end else begin
       for (int port = 0; port < 8; port++) begin
-        port_wait[port] <= (port_valid[port] && !port_granted[port]) ? port_wait[port] + 3'd1 : 3'd0;
-        assert (!(port_issue[port] && port_valid[port]))
+        port_wait[port] <= (port_held[port] && !port_granted[port]) ? port_wait[port] + 3'd1 : 3'd0;
+        assert (!(port_issue[port] && port_held[port]))
           else $error("request issued while the port still holds one");
-        assert (!port_valid[port] || port_granted[port] || (port_wait[port] != 3'd7))
+        assert ((port_bands[port] & (port_bands[port] - 1'b1)) == '0)
+          else $error("request held in two bands");
+        assert (!port_held[port] || port_granted[port] || (port_wait[port] != 3'd7))
           else $error("request not granted within 8 cycles");
       end
       for (int bank = 0; bank < 16; bank++) begin
