@@ -246,10 +246,26 @@ Store access
 ~~~~~~~~~~~~
 
 Each channel has a write port and a read port on the store, eight ports in
-all. The write and read generators issue a request (address, and the cell for
-a write) straight into the port's request register, which stands beside the
-bank arbiters and holds the request until it is granted. Each bank has a
-round-robin arbiter over the eight ports:
+all. Every band of banks keeps its own copy of the eight ports' request
+registers beside its arbiters:
+
+===== ========= =========================================================
+band  banks     request register loaded when ``addr[3:0]`` is
+===== ========= =========================================================
+S     0 to 7    0 to 7
+N     8 to 13   8 to 13
+W     14 and 15 14 or 15
+===== ========= =========================================================
+
+The write and read generators issue a request (address, and the cell for a
+write) straight into the request register of the band that holds the
+addressed bank. The register holds the request until one of that band's
+arbiters grants it. A port has one request in flight, so at most one band
+holds its request at any time. The copies are kept per band so that the grant
+loop and the address and write-data broadcast stay on one side of bank rows B
+and C. With one central set of registers in band N, 888 of the hub's nets
+crossed those rows in the placed design. Each bank has a round-robin arbiter
+over the eight ports:
 
 - A request that is alone at its bank is granted in the first cycle in which
   its request register is valid.
@@ -296,10 +312,10 @@ cycle stage
 5     channel output register
 ===== ===================================================================
 
-No register stands between the generator and the request register, and the
-registered grant goes only back to the generator, so the grant is not on the
-read path and the latency is 5 cycles. Where timing asks for a retiming stage
-on the request or the return, it is added for every bank alike, so the
+No register stands between the generator and its band's request register,
+and the registered grant goes only back to the generator, so the grant is not
+on the read path and the latency is 5 cycles. Where timing asks for a
+retiming stage on the request or the return, it is added for every bank alike, so the
 latency remains one fixed number within the specification's limit of 7
 cycles. This revision has none.
 

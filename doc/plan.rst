@@ -48,8 +48,8 @@ unit               one per  function
 ``tifb_channel``   channel  the channel's units and its status counters
 ``tifb_bank_arbiter`` block 16 round-robin arbiters over 8 ports, grant in one cycle
 ``tifb_bank_port`` bank     request select, SRAM input registers, read capture register
-``tifb_mem_hub``   block    port request registers, arbiters, bank ports and SRAMs,
-                            return select merged per band
+``tifb_mem_hub``   block    port request registers per band, arbiters, bank ports and
+                            SRAMs, return select merged per band
 ``tifb_sram_1024x64`` bank  wrapper of ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
 ``tifb_ring_node`` block    ring node on ``clk_ring``, request side of the crossing
 ``tifb_regs``      block    register decode on ``clk_core``, response side of the crossing
@@ -61,17 +61,20 @@ Channel to memory hub
 ~~~~~~~~~~~~~~~~~~~~~
 
 Each channel has one write port and one read port on the hub. Both are
-request-and-grant ports, and their request registers are in the hub.
+request-and-grant ports, and their request registers are in the hub, one
+copy per band of banks.
 
 ==================== ===== ====================================================
 signal (channel c)   dir   function
 ==================== ===== ====================================================
 ``wr_issue``         to    a write is issued into the port's request register
+                           in the band of its bank
 ``wr_addr[12:0]``    to    absolute cell address in the channel's store, with
                            the issue
 ``wr_data[27:0]``    to    cell, with the issue
 ``wr_gnt``           from  registered grant, the cycle after the grant
 ``rd_issue``         to    a read is issued into the port's request register
+                           in the band of its bank
 ``rd_addr[12:0]``    to    absolute cell address, with the issue
 ``rd_gnt``           from  registered grant, the cycle after the grant
 ``rd_ret_valid``     from  read data returned, ``READ_RETURN`` cycles after the grant
@@ -98,13 +101,43 @@ until granted, beside the arbiters:
   flight and an issue always finds its register empty. The read rank
   advances on the registered grant.
 
-The hub merges the returns of each band's banks first (band S: banks 0 to
-7, band N: 8 to 13, band W: 14 and 15) and then the three band results, so
-one 28-bit return per band and channel heads for the hub. Request address
-and write data are broadcast from the request registers to all 16 bank ports,
-with no register per band. Returns arrive in grant order, with a fixed
-delay. The bank of a request is ``addr[3:0]``, its half ``addr[4]`` and its
-SRAM word ``{c, addr[12:5]}``.
+With one central set of request registers in band N, the placed design still
+put 1,410 nets across rows B and C, 888 of them hub buses: 508 from the
+request registers and arbiters to the select logic of banks 0 to 7 (synthesis
+spreads the grant logic into every bank port, about 63 nets per bank) and 285
+raw bank outputs to the return select. A request can only be granted by the
+arbiter of the bank that its address selects, so the hub keeps one copy of
+the eight request registers in each band of banks:
+
+====== ============ ===============
+band   banks        hub block
+====== ============ ===============
+S      0 to 7       ``g_band[0]``
+N      8 to 13      ``g_band[1]``
+W      14 and 15    ``g_band[2]``
+====== ============ ===============
+
+- A band's copy loads an issue only when ``addr[3:0]`` selects one of its
+  banks, and holds it until one of the band's arbiters grants it, so the
+  grant loop stays inside the band.
+- The band's bank ports take address and write data from that copy alone.
+  A copy keeps only the low address bits that tell its banks apart (three
+  in bands S and N, one in band W).
+- Each band merges the returns of its banks per channel.
+- Each channel's block (``g_channel[c]``) holds the registered write and
+  read grants, each the OR over the bands, and the return register, which
+  takes the OR of the three band merges. A port has one request in flight,
+  so only one band can hold it, and an assertion checks this.
+
+What crosses a bank wall is then the issue of each port whose generator is
+on the other side, one grant per port and band, and one 28-bit return per
+band and channel. With two channels' engines on each side of rows B and C,
+a count of these buses gives about 410 nets over the rows (not yet measured
+at placement). Arbiters and bank ports keep their names
+``g_bank[K].u_arbiter`` and ``g_bank[K].u_port``, with K the global bank
+number. Returns arrive in grant order, with a fixed delay. The bank of a
+request is ``addr[3:0]``, its half ``addr[4]`` and its SRAM word
+``{c, addr[12:5]}``.
 
 Register bus
 ~~~~~~~~~~~~
@@ -120,22 +153,24 @@ Read pipeline
 ===== ========================================================== ============
 cycle stage                                                      where
 ===== ========================================================== ============
-0     read request register, issued by the reader in the cycle   hub
-      before; arbitration and grant
+0     read request register of the bank's band, issued by the    hub, band
+      reader in the cycle before; arbitration and grant          of the bank
 1     bank input register                                        bank port
 2     SRAM samples its inputs                                    bank
 3     SRAM access (7.23 to 7.35 ns at the slow corner), capture  bank port
       register at the data pins
 4     return of the addressed 28-bit cell, merged per band and   hub
-      then across bands, return register
+      then across bands, the channel's return register
 5     channel output register                                    channel
 ===== ========================================================== ============
 
 The read latency is 5 cycles from the request register to the channel's
 output register, within the limit of 7. ``READ_RETURN`` is 4. The grant
 register is off this path, because only the generator reads it, so moving
-the request register into the hub costs no cycle. The frame builder tracks
-its reads from the registered grant, three cycles before the return.
+the request register into the hub costs no cycle. A band's copy loads in
+the cycle in which the central register did, so the split costs none
+either. The frame builder tracks its reads from the registered grant, three
+cycles before the return.
 
 A channel needs one write and one read per 11 cycles. A port waits at most 8
 cycles for its grant and one more to see it, and issues again in the next
@@ -145,11 +180,16 @@ on one bank, and the throughput holds.
 No retiming register is fitted at the bank mouths (``RETIME_STAGES`` is 0).
 If timing asks for one later, it is added for every bank alike, on the
 request or the return, so the latency stays one fixed number of at most 7
-cycles. Assertions in the hub hold the rules that such a stage must keep: a
-channel receives at most one return per cycle, a request alone at its bank
-is granted in the cycle its request register is valid, and every request is
-granted within 8 cycles. The frame builder asserts the return at its fixed
-delay after the grant.
+cycles. Assertions in the hub hold the rules that such a stage must keep:
+
+- A channel receives at most one return per cycle.
+- A request alone at its bank is granted in the cycle in which its band's
+  request register is valid.
+- Every request is granted within 8 cycles.
+- No port issues while a band holds its request.
+- A port's request is held in at most one band.
+
+The frame builder asserts the return at its fixed delay after the grant.
 
 Memories
 --------
@@ -202,8 +242,9 @@ router's violations at the frozen outline's first pass gathered in band N
 between x = 800 and 1,600 um, where the west half of band N and band W
 turn east into the channel, and band W had tracks to spare.
 
-Every request is broadcast to all 16 bank ports and every bank returns 28
-bits, so several hundred nets join band S to band N. With rows B and C
+The issues of the ports whose engines lie across the wall, their grants and
+the band merges of the returns still put several hundred nets between band S
+and band N. With rows B and C
 abutted over the whole width of the bottom arm, they could only cross the
 673 um wall on TopMetal1 over the banks, and global routing overflowed there.
 We therefore give the arm's spare width (476 um) to one routing channel
