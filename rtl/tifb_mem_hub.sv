@@ -44,6 +44,7 @@ module tifb_mem_hub #(
 
   logic [7:0]                  port_issue;
   logic [7:0][12:0]            issue_addr;
+  logic [7:0][8:0]             issue_word;         // addr[12:4]
   logic [7:0][1:0]             issue_band;
   logic [BANDS-1:0][7:0]       band_held;          // request register valid
   logic [BANDS-1:0][7:0]       band_granted;
@@ -66,6 +67,7 @@ module tifb_mem_hub #(
 
   // BAND OF EACH ISSUE
   for (genvar port = 0; port < 8; port++) begin : g_issue_band
+    assign issue_word[port] = issue_addr[port][12:4];
     assign issue_band[port] = (issue_addr[port][3:0] < 4'(BAND_N_FIRST)) ? 2'd0 :
                               (issue_addr[port][3:0] < 4'(BAND_W_FIRST)) ? 2'd1 : 2'd2;
   end
@@ -81,6 +83,7 @@ module tifb_mem_hub #(
     localparam int SELECT_BITS = $clog2(LAST - FIRST + 1);
 
     logic [7:0]                  issue_here;
+    logic [7:0][SELECT_BITS-1:0] issue_bank;
     logic [7:0]                  held;
     logic [7:0][8:0]             held_word;
     logic [7:0][SELECT_BITS-1:0] held_bank;
@@ -91,6 +94,7 @@ module tifb_mem_hub #(
 
     for (genvar port = 0; port < 8; port++) begin : g_port
       assign issue_here[port] = port_issue[port] && (issue_band[port] == band);
+      assign issue_bank[port] = issue_addr[port][SELECT_BITS-1:0];
     end
 
     // REQUEST REGISTERS
@@ -109,8 +113,8 @@ module tifb_mem_hub #(
     always_ff @(posedge clk) begin
       for (int port = 0; port < 8; port++) begin
         if (issue_here[port]) begin
-          held_word[port] <= issue_addr[port][12:4];
-          held_bank[port] <= issue_addr[port][SELECT_BITS-1:0];
+          held_word[port] <= issue_word[port];
+          held_bank[port] <= issue_bank[port];
         end
       end
       for (int channel = 0; channel < 4; channel++) begin
@@ -137,17 +141,25 @@ module tifb_mem_hub #(
     end
 
     // RETURN MERGE
-    always_comb begin
-      return_valid = '0;
-      return_data = '0;
-      for (int channel = 0; channel < 4; channel++) begin
+    for (genvar channel = 0; channel < 4; channel++) begin : g_return
+      logic [LAST-FIRST:0] hit;
+      logic [27:0]         data;
+
+      for (genvar bank = FIRST; bank <= LAST; bank++) begin : g_hit
+        assign hit[bank - FIRST] = bank_return_to[bank][channel];
+      end
+
+      always_comb begin
+        data = '0;
         for (int bank = FIRST; bank <= LAST; bank++) begin
-          if (bank_return_to[bank][channel]) begin
-            return_valid[channel] = 1'b1;
-            return_data[channel] = return_data[channel] | bank_return_data[bank];
+          if (hit[bank - FIRST]) begin
+            data = data | bank_return_data[bank];
           end
         end
       end
+
+      assign return_valid[channel] = |hit;
+      assign return_data[channel] = data;
     end
 
     assign band_held[band] = held;
@@ -186,25 +198,27 @@ module tifb_mem_hub #(
 
   // CHANNELS
   for (genvar channel = 0; channel < 4; channel++) begin : g_channel
-    logic        write_granted;
-    logic        read_granted;
-    logic        merged_valid;
-    logic [27:0] merged_data;
-    logic        write_grant;
-    logic        read_grant;
-    logic        return_valid;
-    logic [27:0] return_data;
+    logic [BANDS-1:0]       write_granted;
+    logic [BANDS-1:0]       read_granted;
+    logic [BANDS-1:0]       band_valid;
+    logic [BANDS-1:0][27:0] band_data;
+    logic [27:0]            merged_data;
+    logic                   write_grant;
+    logic                   read_grant;
+    logic                   return_valid;
+    logic [27:0]            return_data;
+
+    for (genvar band = 0; band < BANDS; band++) begin : g_by_band
+      assign write_granted[band] = band_granted[band][2 * channel];
+      assign read_granted[band] = band_granted[band][2 * channel + 1];
+      assign band_valid[band] = band_return_valid[band][channel];
+      assign band_data[band] = band_return_data[band][channel];
+    end
 
     always_comb begin
-      write_granted = 1'b0;
-      read_granted = 1'b0;
-      merged_valid = 1'b0;
       merged_data = '0;
       for (int band = 0; band < BANDS; band++) begin
-        write_granted = write_granted | band_granted[band][2 * channel];
-        read_granted = read_granted | band_granted[band][2 * channel + 1];
-        merged_valid = merged_valid | band_return_valid[band][channel];
-        merged_data = merged_data | band_return_data[band][channel];
+        merged_data = merged_data | band_data[band];
       end
     end
 
@@ -216,9 +230,9 @@ module tifb_mem_hub #(
         return_valid <= 1'b0;
         return_data <= '0;
       end else begin
-        write_grant <= write_granted;
-        read_grant <= read_granted;
-        return_valid <= merged_valid;
+        write_grant <= |write_granted;
+        read_grant <= |read_granted;
+        return_valid <= |band_valid;
         return_data <= merged_data;
       end
     end
@@ -239,7 +253,7 @@ module tifb_mem_hub #(
   logic [3:0][15:0]      return_hits;
 
   for (genvar port = 0; port < 8; port++) begin : g_check_port
-    for (genvar band = 0; band < BANDS; band++) begin : g_band
+    for (genvar band = 0; band < BANDS; band++) begin : g_by_band
       assign port_bands[port][band] = band_held[band][port];
       assign port_band_grants[port][band] = band_granted[band][port];
     end
@@ -248,7 +262,7 @@ module tifb_mem_hub #(
   end
 
   for (genvar channel = 0; channel < 4; channel++) begin : g_check_channel
-    for (genvar bank = 0; bank < 16; bank++) begin : g_bank
+    for (genvar bank = 0; bank < 16; bank++) begin : g_by_bank
       assign return_hits[channel][bank] = bank_return_to[bank][channel];
     end
   end
