@@ -44,7 +44,6 @@ module tifb_mem_hub #(
 
   logic [7:0]                  port_issue;
   logic [7:0][12:0]            issue_addr;
-  logic [7:0][8:0]             issue_word;         // addr[12:4]
   logic [7:0][1:0]             issue_band;
   logic [BANDS-1:0][7:0]       band_held;          // request register valid
   logic [BANDS-1:0][7:0]       band_granted;
@@ -67,7 +66,6 @@ module tifb_mem_hub #(
 
   // BAND OF EACH ISSUE
   for (genvar port = 0; port < 8; port++) begin : g_issue_band
-    assign issue_word[port] = issue_addr[port][12:4];
     assign issue_band[port] = (issue_addr[port][3:0] < 4'(BAND_N_FIRST)) ? 2'd0 :
                               (issue_addr[port][3:0] < 4'(BAND_W_FIRST)) ? 2'd1 : 2'd2;
   end
@@ -83,7 +81,6 @@ module tifb_mem_hub #(
     localparam int SELECT_BITS = $clog2(LAST - FIRST + 1);
 
     logic [7:0]                  issue_here;
-    logic [7:0][SELECT_BITS-1:0] issue_bank;
     logic [7:0]                  held;
     logic [7:0][8:0]             held_word;
     logic [7:0][SELECT_BITS-1:0] held_bank;
@@ -91,11 +88,6 @@ module tifb_mem_hub #(
     logic [7:0]                  granted;
     logic [3:0]                  return_valid;
     logic [3:0][27:0]            return_data;
-
-    for (genvar port = 0; port < 8; port++) begin : g_port
-      assign issue_here[port] = port_issue[port] && (issue_band[port] == band);
-      assign issue_bank[port] = issue_addr[port][SELECT_BITS-1:0];
-    end
 
     // REQUEST REGISTERS
     // A generator issues only after it has seen the registered grant of its
@@ -108,20 +100,37 @@ module tifb_mem_hub #(
       end
     end
 
-    // A band's first bank is a multiple of 2 ** SELECT_BITS, so the low
-    // SELECT_BITS address bits tell its banks apart and only they are kept.
-    always_ff @(posedge clk) begin
-      for (int port = 0; port < 8; port++) begin
+    // The payload registers are declared one per port, so that synthesis
+    // names them after this band and placement can find them. A band's first
+    // bank is a multiple of 2 ** SELECT_BITS, so the low SELECT_BITS address
+    // bits tell its banks apart and only they are kept.
+    for (genvar port = 0; port < 8; port++) begin : g_port
+      logic [8:0]             word;
+      logic [SELECT_BITS-1:0] select;
+
+      assign issue_here[port] = port_issue[port] && (issue_band[port] == band);
+
+      always_ff @(posedge clk) begin
         if (issue_here[port]) begin
-          held_word[port] <= issue_word[port];
-          held_bank[port] <= issue_bank[port];
+          word <= issue_addr[port][12:4];
+          select <= issue_addr[port][SELECT_BITS-1:0];
         end
       end
-      for (int channel = 0; channel < 4; channel++) begin
+
+      assign held_word[port] = word;
+      assign held_bank[port] = select;
+    end
+
+    for (genvar channel = 0; channel < 4; channel++) begin : g_write
+      logic [27:0] data;
+
+      always_ff @(posedge clk) begin
         if (issue_here[2 * channel]) begin
-          held_data[channel] <= wr_data[channel];
+          data <= wr_data[channel];
         end
       end
+
+      assign held_data[channel] = data;
     end
 
     // REQUESTS TO THE BAND'S ARBITERS
