@@ -123,6 +123,10 @@ W      14 and 15    ``g_band[2]``
 - The band's bank ports take address and write data from that copy alone.
   A copy keeps only the low address bits that tell its banks apart (three
   in bands S and N, one in band W).
+- The copy's registers keep the band in their names after synthesis
+  (``g_band[B].held``, ``g_band[B].g_port[p].word`` and ``.select``,
+  ``g_band[B].g_write[c].data``), so placement can hold each copy in its
+  band.
 - Each band merges the returns of its banks per channel.
 - Each channel's block (``g_channel[c]``) holds the registered write and
   read grants, each the OR over the bands, and the return register, which
