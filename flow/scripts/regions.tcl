@@ -123,6 +123,53 @@ proc assign_sides {block} {
         dict incr count $side
     }
 
+    # The hub's return merges and grant ORs follow their inputs: a gate of
+    # the hub whose inputs all come from one side is placed on that side, so
+    # that each band's merge of its banks' returns crosses as its result.
+    set hub_gates {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isSequential]} continue
+        set name [$inst getName]
+        if {![info exists ::unit_of($name)] || ![regexp {^(hub|ch[0-3]\.hub)$} $::unit_of($name)]} continue
+        set sources {}
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            set driver [$net getFirstOutput]
+            if {$driver ne "NULL"} {
+                lappend sources [[$driver getInst] getName]
+            }
+        }
+        if {[llength $sources] > 0} {
+            lappend hub_gates $name $sources
+        }
+    }
+    set followed 0
+    while {1} {
+        set changes {}
+        foreach {name sources} $hub_gates {
+            set sides [lsort -unique [lmap source $sources {
+                expr {[dict exists $::side_of $source] ? [dict get $::side_of $source] : "?"}
+            }]]
+            if {[llength $sides] == 1 && $sides in {S N} && $sides ne [dict get $::side_of $name]} {
+                lappend changes $name $sides
+            }
+        }
+        if {[llength $changes] == 0} break
+        foreach {name side} $changes {
+            dict incr count [dict get $::side_of $name] -1
+            dict set ::side_of $name $side
+            dict incr count $side
+            incr followed
+        }
+        if {$followed > 100000} {
+            error "hub gate sides do not settle"
+        }
+    }
+    puts "hub gates placed on the side of their inputs: $followed"
+
     # A gate is moved to the other side when that cuts fewer nets: a merge
     # of returns (an OR tree over the banks of one band) then crosses as its
     # result and not as its inputs. Registers keep the side of their unit.
