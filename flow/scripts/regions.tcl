@@ -100,7 +100,7 @@ proc region_of {unit} {
     if {[regexp {^bank([0-9]+)$} $unit -> bank]} {
         return [expr {$bank < 8 ? "S" : "N"}]
     }
-    if {[string match ch3.* $unit]} {
+    if {$unit eq "hub_S" || [string match ch3.* $unit]} {
         return S
     }
     if {[string match ch2.* $unit] && $unit ne "ch2.cell_in"} {
