@@ -296,7 +296,7 @@ one for each change of PLP (see *Sub-slice arithmetic*). It runs ahead of the
 output by the depth of the output FIFO, so these cycles slow the output only
 if long waits coincide with them over many reads.
 
-A read is returned to its channel 4 cycles after its grant, in grant order.
+A read is returned to its channel 5 cycles after its grant, in grant order.
 Because a channel has at most one read in flight, a channel receives at most
 one return in a cycle. The read latency is counted from the request register,
 where a read without contention is granted:
@@ -308,16 +308,25 @@ cycle stage
 1     bank input register
 2     SRAM samples its inputs
 3     SRAM access, capture register at the data pins
-4     return register (the addressed 28-bit cell)
-5     channel output register
+4     band return register (the addressed 28-bit cell)
+5     channel return register
+6     channel output register
 ===== ===================================================================
 
 No register stands between the generator and its band's request register,
 and the registered grant goes only back to the generator, so the grant is not
-on the read path and the latency is 5 cycles. Where timing asks for a
-retiming stage on the request or the return, it is added for every bank alike, so the
-latency remains one fixed number within the specification's limit of 7
-cycles. This revision has none.
+on the read path and the latency is 6 cycles. Each band merges the returns of
+its own banks per channel and registers the result, and the channel's return
+register takes the OR of the three band registers. Every bank passes through
+exactly one band register, so the latency is the same for all 16 banks. The
+band register keeps the merge inside the band. Without it, synthesis spread
+the OR over all 16 banks, and the raw outputs of single banks crossed rows B
+and C in the placed design.
+
+Where timing asks for a further retiming stage on the request or the return,
+it is added for every bank alike, so the latency remains one fixed number
+within the specification's limit of 7 cycles. One cycle of that limit is
+left. This revision has no retiming stage.
 
 Input order
 -----------
@@ -529,7 +538,7 @@ four channels, then only moves the reader on, and the next PLP is loaded in
 the cycle after the reader sees that grant through its register. Every
 change of PLP therefore costs the reader one cycle, which is small against
 one read per 11 cycles. The accumulator
-takes each read one cycle after its issue. The read latency of 5 cycles, the
+takes each read one cycle after its issue. The read latency of 6 cycles, the
 order of the reads and the layout are unchanged.
 
 Rule breaks
@@ -770,7 +779,7 @@ output                   at most one cell per cycle; every output from a registe
 throughput               each channel takes and delivers one cell per 11 cycles with
                          all four channels running (in the final revision, for every
                          layout of type-2 PLPs, sub-slices of one cell included)
-read latency             5 cycles from the read's request register to the channel's
+read latency             6 cycles from the read's request register to the channel's
                          output register without contention (limit 7), see
                          *Store access*
 input delay              4.5 ns (cell and L1 inputs)

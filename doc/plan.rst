@@ -127,11 +127,19 @@ W      14 and 15    ``g_band[2]``
   (``g_band[B].held``, ``g_band[B].g_port[p].word`` and ``.select``,
   ``g_band[B].g_write[c].data``), so placement can hold each copy in its
   band.
-- Each band merges the returns of its banks per channel.
+- Each band merges the returns of its banks per channel and registers the
+  merge in the band (``g_band[B].g_return[c].valid`` and ``.data``).
 - Each channel's block (``g_channel[c]``) holds the registered write and
   read grants, each the OR over the bands, and the return register, which
-  takes the OR of the three band merges. A port has one request in flight,
-  so only one band can hold it, and an assertion checks this.
+  takes the OR of the three band return registers. A port has one request
+  in flight, so only one band can hold it, and an assertion checks this.
+
+The first version of the split merged each band's returns without a
+register. Synthesis reassociated the OR over all 16 banks, so on the
+release 1.1 placement the raw bank outputs (28 data bits and the channel
+hit per bank) were about 500 to 700 of the 1,479 nets that crossed rows B
+and C. The band return register fixes the merge to its band. It is one
+cycle of the two-cycle reserve, taken for every bank alike.
 
 What crosses a bank wall is then the issue of each port whose generator is
 on the other side, one grant per port and band, and one 28-bit return per
@@ -163,18 +171,30 @@ cycle stage                                                      where
 2     SRAM samples its inputs                                    bank
 3     SRAM access (7.23 to 7.35 ns at the slow corner), capture  bank port
       register at the data pins
-4     return of the addressed 28-bit cell, merged per band and   hub
-      then across bands, the channel's return register
-5     channel output register                                    channel
+4     return of the addressed 28-bit cell, merged per band, the  hub, band
+      band's return register                                     of the bank
+5     OR of the three bands, the channel's return register       hub
+6     channel output register                                    channel
 ===== ========================================================== ============
 
-The read latency is 5 cycles from the request register to the channel's
-output register, within the limit of 7. ``READ_RETURN`` is 4. The grant
+The read latency is 6 cycles from the request register to the channel's
+output register, within the limit of 7. ``READ_RETURN`` is 5. The grant
 register is off this path, because only the generator reads it, so moving
 the request register into the hub costs no cycle. A band's copy loads in
 the cycle in which the central register did, so the split costs none
-either. The frame builder tracks its reads from the registered grant, three
+either. The frame builder tracks its reads from the registered grant, four
 cycles before the return.
+
+The channel's return register is kept behind the band registers. Without
+it the latency would stay 5, but the OR of the bands and the wire across
+the bank rows would share a cycle with the frame builder's output select.
+
+The output FIFO keeps its 4 entries. A read takes its slot at issue and
+frees it when its cell enters the output register, 7 cycles later without
+contention and at most 14 cycles later with it. The reader issues at most
+once in 3 cycles, so at full pace no more than three reads hold slots. At
+one cell per 11 cycles the three filled slots behind a freed one cover 33
+cycles, well over the 14 that its read can take.
 
 A channel needs one write and one read per 11 cycles. A port waits at most 8
 cycles for its grant and one more to see it, and issues again in the next
@@ -182,11 +202,14 @@ cycle, so its requests are at most 10 cycles apart even with all eight ports
 on one bank, and the throughput holds.
 
 No retiming register is fitted at the bank mouths (``RETIME_STAGES`` is 0).
-If timing asks for one later, it is added for every bank alike, on the
-request or the return, so the latency stays one fixed number of at most 7
-cycles. Assertions in the hub hold the rules that such a stage must keep:
+One cycle of the reserve is left. ``RETIME_STAGES`` adds a stage on the
+request and one on the return, so setting it to 1 would give 8 cycles and
+is not allowed. A further stage, on the request or the return, is added for
+every bank alike, so the latency stays one fixed number of at most 7 cycles.
+Assertions in the hub hold the rules that such a stage must keep:
 
-- A channel receives at most one return per cycle.
+- A channel receives at most one return per cycle, both from the 16 banks
+  and from the three band return registers.
 - A request alone at its bank is granted in the cycle in which its band's
   request register is valid.
 - Every request is granted within 8 cycles.

@@ -131,8 +131,8 @@ to this node until the last flit sent for it, every output cell with its
 flags, silence after the last expected cell, the handshake rules, quiet
 outputs during and two cycles after ``rst_core_n``, and a watchdog. The read
 latency is checked in the RTL by an assertion that every read returns exactly
-three cycles after the generator sees its registered grant (four after the
-grant in the hub), which gives five cycles from the hub's request register to
+four cycles after the generator sees its registered grant (five after the
+grant in the hub), which gives six cycles from the hub's request register to
 the output register.
 
 Each case played prints its own verdict (``case walls, rotation 2: PASS``, or

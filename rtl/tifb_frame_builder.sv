@@ -545,19 +545,23 @@ module tifb_frame_builder
   logic        advance;
   logic        bypass;
 
-  // Read tags in grant order. The grant is seen a cycle late, so three stages remain of
-  // the four cycles from grant to return.
+  // Read tags in grant order. The grant is seen a cycle late, so four stages remain of
+  // the five cycles from grant to return.
+  localparam int TRACK_STAGES = 4;
+
   logic        tag_keep;
   logic [SLOT_BITS-1:0] tag_slot;
-  logic [2:0]  track_valid;
-  logic [2:0]  track_keep;
-  logic [SLOT_BITS-1:0] track_slot [3];
+  logic [TRACK_STAGES-1:0] track_valid;
+  logic [TRACK_STAGES-1:0] track_keep;
+  logic [SLOT_BITS-1:0] track_slot [TRACK_STAGES];
   logic        return_keep;
+  logic [SLOT_BITS-1:0] return_slot;
 
   assign fifo_space  = !fifo_count[SLOT_BITS];
   assign allocate    = emit;
-  assign return_keep = track_valid[2] && track_keep[2];
-  assign bypass      = return_keep && (track_slot[2] == head_ptr);
+  assign return_keep = track_valid[TRACK_STAGES-1] && track_keep[TRACK_STAGES-1];
+  assign return_slot = track_slot[TRACK_STAGES-1];
+  assign bypass      = return_keep && (return_slot == head_ptr);
   assign advance     = (fifo_count != '0) && (fifo_filled[head_ptr] || bypass) && (!out_valid || out_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -566,7 +570,7 @@ module tifb_frame_builder
       tag_slot    <= '0;
       track_valid <= '0;
       track_keep  <= '0;
-      for (int s = 0; s < 3; s++) begin
+      for (int s = 0; s < TRACK_STAGES; s++) begin
         track_slot[s] <= '0;
       end
     end else begin
@@ -574,13 +578,13 @@ module tifb_frame_builder
         tag_keep <= frame_state == FRAME_RUN;
         tag_slot <= alloc_ptr;
       end
-      track_valid <= {track_valid[1:0], rd_gnt};
-      track_keep  <= {track_keep[1:0], tag_keep};
+      track_valid <= {track_valid[TRACK_STAGES-2:0], rd_gnt};
+      track_keep  <= {track_keep[TRACK_STAGES-2:0], tag_keep};
       track_slot[0] <= tag_slot;
-      for (int s = 1; s < 3; s++) begin
+      for (int s = 1; s < TRACK_STAGES; s++) begin
         track_slot[s] <= track_slot[s-1];
       end
-      assert (rd_ret_valid == track_valid[2])
+      assert (rd_ret_valid == track_valid[TRACK_STAGES-1])
         else $error("read return out of step with the grant");
     end
   end
@@ -598,8 +602,8 @@ module tifb_frame_builder
     end else begin
       fifo_count <= fifo_count + (SLOT_BITS+1)'(allocate) - (SLOT_BITS+1)'(advance);
       if (return_keep) begin
-        fifo_data[track_slot[2]]   <= rd_ret_data;
-        fifo_filled[track_slot[2]] <= 1'b1;
+        fifo_data[return_slot]   <= rd_ret_data;
+        fifo_filled[return_slot] <= 1'b1;
       end
       if (allocate) begin
         fifo_data[alloc_ptr]   <= generated_data;

@@ -22,7 +22,7 @@ module tifb_mem_hub #(
 
   // Grant to rd_ret_valid, in clk cycles. Any retiming is added to every bank alike.
   /* verilator lint_off UNUSEDPARAM */
-  localparam int READ_RETURN = 4 + 2 * RETIME_STAGES;
+  localparam int READ_RETURN = 5 + 2 * RETIME_STAGES;
   /* verilator lint_on UNUSEDPARAM */
 
   // Bands of the floorplan: S holds banks 0 to 7, N 8 to 13, W 14 and 15
@@ -149,9 +149,14 @@ module tifb_mem_hub #(
       end
     end
 
-    // RETURN MERGE
+    // RETURN REGISTERS
+    // The merge is registered inside the band, because synthesis otherwise
+    // spreads the OR over all 16 banks and raw bank outputs cross the bank
+    // rows. Every bank passes through one of these, so the latency stays fixed.
     for (genvar channel = 0; channel < 4; channel++) begin : g_return
       logic [LAST-FIRST:0] hit;
+      logic [27:0]         merged;
+      logic                valid;
       logic [27:0]         data;
 
       for (genvar bank = FIRST; bank <= LAST; bank++) begin : g_hit
@@ -159,15 +164,28 @@ module tifb_mem_hub #(
       end
 
       always_comb begin
-        data = '0;
+        merged = '0;
         for (int bank = FIRST; bank <= LAST; bank++) begin
           if (hit[bank - FIRST]) begin
-            data = data | bank_return_data[bank];
+            merged = merged | bank_return_data[bank];
           end
         end
       end
 
-      assign return_valid[channel] = |hit;
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          valid <= 1'b0;
+        end else begin
+          valid <= |hit;
+        end
+      end
+
+      // zero without a hit, because the channel ORs the bands
+      always_ff @(posedge clk) begin
+        data <= merged;
+      end
+
+      assign return_valid[channel] = valid;
       assign return_data[channel] = data;
     end
 
@@ -232,6 +250,8 @@ module tifb_mem_hub #(
     end
 
     // GRANT AND RETURN REGISTERS
+    // The band results are registered once more here, so that the wire across
+    // the bank rows and the frame builder's output select take separate cycles.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         write_grant <= 1'b0;
@@ -260,6 +280,7 @@ module tifb_mem_hub #(
   logic [7:0][BANDS-1:0] port_bands;        // bands holding the port's request
   logic [7:0][BANDS-1:0] port_band_grants;
   logic [3:0][15:0]      return_hits;
+  logic [3:0][BANDS-1:0] return_bands;      // registered band results
 
   for (genvar port = 0; port < 8; port++) begin : g_check_port
     for (genvar band = 0; band < BANDS; band++) begin : g_by_band
@@ -273,6 +294,9 @@ module tifb_mem_hub #(
   for (genvar channel = 0; channel < 4; channel++) begin : g_check_channel
     for (genvar bank = 0; bank < 16; bank++) begin : g_by_bank
       assign return_hits[channel][bank] = bank_return_to[bank][channel];
+    end
+    for (genvar band = 0; band < BANDS; band++) begin : g_by_band
+      assign return_bands[channel][band] = band_return_valid[band][channel];
     end
   end
 
@@ -296,7 +320,9 @@ module tifb_mem_hub #(
       // two returns in one cycle would be ORed into one corrupted cell
       for (int channel = 0; channel < 4; channel++) begin
         assert ((return_hits[channel] & (return_hits[channel] - 16'd1)) == '0)
-          else $error("two returns to one channel in one cycle");
+          else $error("two bank returns to one channel in one cycle");
+        assert ((return_bands[channel] & (return_bands[channel] - 1'b1)) == '0)
+          else $error("two band returns to one channel in one cycle");
       end
     end
   end
