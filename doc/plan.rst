@@ -343,7 +343,14 @@ bring the bands' mean arrivals together.
 The SRAM clock pins are taken off the tree before it is built. Each is then
 hung on the latest buffer of its bank port's band that is still more than
 0.9 ns ahead of the mean of that port's registers, and delay cells at the pin
-trim the lead to within 0.08 ns. The SRAM reads at 7.27 to 7.58 ns and needs
+trim the lead towards 0.9 ns. The trim works on the tree builder's own
+estimate (0.8 ps per um of wire to the pin) and can only add delay, so a pin
+whose best tap is late keeps a shorter lead. Repair, routing and the ECO
+then move the registers' arrivals. The clock report of each stage gives the
+lead that results, and release 1.0's base read 0.655 to 1.141 ns at the
+slow corner after the tree and 0.672 (bank 4) to 1.338 ns (bank 12) at
+sign-off. The lead is judged only through setup and hold at the SRAM pins,
+which that sign-off met. The SRAM reads at 7.27 to 7.58 ns and needs
 1.05 ns of hold on its data pins at the slow corner, so with this lead the
 data to the SRAM and the read back both fit in the period and fast-corner
 hold stays positive. The port registers must stay within the sign-off skew
