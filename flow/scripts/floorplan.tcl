@@ -203,29 +203,6 @@ foreach channel [list $channel_bc $channel_d] {
     }
 }
 
-# MOUTHS
-# Every net between the bands turns east or west where a channel opens into
-# a band, on that band's Metal3 and Metal5. Cells at the placed density of
-# about 60% took most of those tracks (runs: crossings), so the band at each
-# mouth, 150 um beyond the channel on both sides, is held to 30% placed.
-set mouth_reach 150.0
-set mouth_density 30.0
-lassign $channel_bc bc_west - bc_east -
-lassign $channel_d d_west - d_east -
-set band_s_bottom [expr {$y0 + $sram_height + $halo}]
-set band_n_bottom [expr {$row_c_y + $sram_height + $halo}]
-set mouths [list \
-    [list [expr {$bc_west - $mouth_reach}] $band_s_bottom [expr {$bc_east + $mouth_reach}] [expr {$row_b_y - $halo}]] \
-    [list $bc_west [expr {$row_b_y - $halo}] [expr {$bc_east + $mouth_reach}] [expr {$row_b_y + $east_lift - $halo}]] \
-    [list [expr {$bc_west - $mouth_reach}] $band_n_bottom $bc_east $ny] \
-    [list $bc_east [expr {$row_c_y + $sram_height + $east_lift + $halo}] [expr {$bc_east + $mouth_reach}] $ny] \
-    [list [expr {$d_west - $mouth_reach}] $band_n_bottom [expr {$d_east + $mouth_reach}] [expr {$row_d_y - $halo}]] \
-    [list [expr {$d_west - $mouth_reach}] [expr {$row_d_y + $sram_height + $halo}] [expr {$d_east + $mouth_reach}] [expr {$row_e_y - $halo}]]]
-foreach mouth $mouths {
-    set blockage [odb::dbBlockage_create $block {*}[lmap value $mouth {expr {round($value * $dbu)}}]]
-    $blockage setMaxDensity $mouth_density
-}
-
 set notch_box [list [expr {round($die_nx * $dbu)}] [expr {round($die_ny * $dbu)}] \
     [expr {round($die_x1 * $dbu)}] [expr {round($die_y1 * $dbu)}]]
 odb::dbBlockage_create $block {*}$notch_box
