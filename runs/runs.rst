@@ -121,6 +121,16 @@ ce6a064 sign-off, extracted     0.076  0.000    0.079  n/a      18      1.44 GR 
 ce6a064 sign-off (final), ext.  0.157  0.000    0.038  n/a      34      1.49 GR sign-off parasitics
 7d707dd release, sign-off       0.076  0.000    0.079  n/a      18      1.44 release 1.0 run
 7d707dd release (final), s-o    0.157  0.000    0.038  n/a      34      1.49 release 1.0 run
+92d08a1 clock tree (b1)          -0.285 -3.453   0.050  n/a      n/a     n/a  crossing trials
+92d08a1 global route (b1)       n/a    n/a      n/a    259,574  n/a     n/a  crossing trials
+47018c3 detailed placement (b3) 0.00   0.00     n/a    n/a      n/a     1.32 crossing trials
+47018c3 clock tree (b3)         -0.182 -0.366   0.050  n/a      n/a     n/a  crossing trials
+47018c3 global route (b3)       n/a    n/a      n/a    57,457   n/a     n/a  crossing trials
+744aa0c detailed placement (b5) 0.00   0.00     n/a    n/a      n/a     1.33 crossing trials
+744aa0c clock tree (b5)         -0.109 -1.148   0.050  n/a      n/a     n/a  crossing trials
+744aa0c global route (b5)       n/a    n/a      n/a    25,213   n/a     n/a  crossing trials
+744aa0c clock tree (b5, final)  -0.660 -3.110   0.050  n/a      n/a     n/a  crossing trials
+744aa0c global route (b5, fin.) n/a    n/a      n/a    129,239  n/a     n/a  crossing trials
 ======= ======================= ====== ======== ====== ======== ======= ==== =====================
 
 The rows of f710e70 are the base's eighth pass from the global route of
@@ -192,3 +202,8 @@ the rows from the base's antenna stage on are the base's. The sign-off
 rows of ce6a064 are the recorded runs of the tenth and sixth passes. The
 release rows are `make -j2 signoff` from a clean clone (flow of ce6a064,
 sign-off at 7d707dd), which rebuilt both passes to the byte.
+
+The rows marked b1, b3 and b5 are trials of release 1.1 on TopMetal1's legal
+pitch (runs: crossing trials). Their global routes stopped on congestion,
+so they have no slack at global route. Clock-tree rows give the fast
+corner's hold.

@@ -1,0 +1,159 @@
+Crossing the bank walls: release 1.1 trials
+===========================================
+
+Release 1.0 ended with routing, rule-deck and LVS markers where the nets
+between bands S and N crossed bank rows B and C. Its global route had no
+overflow only because it counted TopMetal1 at the technology's 2.28 um
+pitch, and 1,218 nets crossed the rows at placement (runs: crossings).
+Release 1.1 works on the demand. Each trial below was placed and globally
+routed on TopMetal1's legal pitch (3.28 um), with TopMetal1 over the banks
+derated to half its tracks and to none within 400 um of a channel's mouth,
+and the global route stops on any congested gcell. Every figure is from
+``make crossings`` and the flow's own logs of the run named.
+
+What changed, in order
+----------------------
+
+- Sides (b146358). Every cell is given side S (below row B) or side N
+  (above row C and the west arm) by its unit. An engine stays whole,
+  because its table, generators and frame builder exchange several hundred
+  nets (249 between table and frame builder alone). The placer's own
+  regions diverged (GPL-0305: each region counted every macro of the block
+  against its free area), and a second placement pass from legal sides
+  carried 7,969 of 11,231 moved cells back over the banks. So the block is
+  placed once, the cells on the wrong side (6,500 to 7,000) are moved to
+  the nearest point of their own side, and the legalizer spreads them.
+- Balance (7b18994). Side N with three engines placed at about 61% and
+  side S with one at about 34%, so channel 2's engine moved to band S and
+  the east pair of rows B and C stands 98.28 um higher. The bands then
+  placed at S 54.6, N 49.5, W 48.5 and notch strip 50.5% (release 1.0
+  netlist).
+- Request registers in the hub (4fe9333). The eight ports' request
+  registers left the generators for the hub, with registered grants.
+- Legal TopMetal1 pitch in the global route (92d08a1), trial b1.
+- Request registers per band (deafebd, 47018c3): a copy of every port's
+  request in each band (S, N, W), loaded only by issues to that band's
+  banks, trial b3.
+- Return merge registered per band (f347eaf, read latency 6). Trial b4
+  also held the bands at the channel mouths to 30% during global placement
+  (0197df3), trial b5 the same netlist without that limit (744aa0c).
+  Held in the floorplan, the limit made the legalizer fail on 393 repair
+  buffers at the mouths (DPL-0036).
+
+Results
+-------
+
+======= ======== ============= ======================== ========== ============
+trial   commit   nets over B/C bands S / N / W / strip  overflow   wirelength
+                 at placement  placed (%)               (global)   (um)
+======= ======== ============= ======================== ========== ============
+1.0     9d25de3  1,218         51.8 / 52.2 / 49.6 / 52.3 0 (2.28)  10,432,591
+b1      92d08a1  1,410         n/a                      259,574    22,670,827
+b3      47018c3  1,020         53.9 / 49.9 / 49.2 / 50.5 57,457    16,600,219
+b4      0197df3  1,089         53.9 / 47.9 / 47.4 / 63.3 not run   n/a
+b5      744aa0c  780           54.6 / 50.3 / 50.0 / 51.9 25,213    14,807,512
+======= ======== ============= ======================== ========== ============
+
+Trial b1 kept one central set of request registers in band N. Of its
+1,410 crossing nets 888 were hub buses: the arbiters' grant logic spread
+into every bank port of band S (about 63 nets a bank), and the raw outputs
+of banks 0 to 7 ran to the return select. Its global route gave up over
+the whole die and doubled the wirelength.
+
+Trial b3 held each band's requests in that band. Returns still crossed as
+raw bank outputs (about 500 nets), because synthesis reassociates the OR
+over all 16 banks, so each band's merge did not stay in its band. Its
+global route overflowed on TopMetal1 over both pairs of rows B and C, in
+bands S and N at the mouths, and on Metal5 over row A, which the router
+reached through TopMetal1 because band S had no horizontal track left::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          277334        202564           73.04%             1 /  7 / 1213
+    Metal3          788133        551904           70.03%            14 /  2 / 5359
+    Metal4          707692        330912           46.76%             2 / 15 / 31544
+    Metal5         1791248        709939           39.63%            20 /  2 / 11560
+    TopMetal1         180776         76104           42.10%             1 /  5 / 7781
+
+    mouth rows B and C north   use(gr) 830 of 819 tracks, 726 nets     FAIL
+    channel rows B and C       wires within its 1,491 upright tracks    pass
+
+Trial b4's limit at the mouths pushed cells out of band N's foot into the
+strip along the notch (63.3%, over the 60% of the floorplan check), and
+the crossing count rose to 1,089, so it was not routed and the limit was
+removed. Trial b5, the registered return merge without it, puts 780 nets
+over rows B and C at placement, 240 fewer than b3 and 438 fewer than
+release 1.0, with every band at 54.6% or less.
+
+Trial b5's global route still overflows, by 25,213 (14,072 congested
+gcells), less than half of b3's, and its wirelength is 42% above release
+1.0's::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          277334        196139           70.72%             1 /  6 / 485
+    Metal3          788133        522432           66.29%            12 /  2 / 2099
+    Metal4          707692        289442           40.90%             2 / 17 / 12005
+    Metal5         1791248        621098           34.67%            17 /  2 / 6430
+    TopMetal1         180776         52992           29.31%             1 /  3 / 4194
+
+    GATE FAIL (global route database, 44 findings)
+      mouth rows B and C south: 617 nets against a budget of 0
+      mouth rows B and C north: 669 nets against a budget of 136
+      mouth row D south: 321 nets against a budget of 20
+      TopMetal1 over rows B and C: 186 nets within 400 um of a mouth
+      TopMetal1 over row D: 41 nets within 400 um of a mouth
+
+Of the 954 nets whose guides cross rows B and C, 797 cross in the
+channel, 70 over the west pair and 85 over the east pair. The channel
+itself is lightly used (its upright tracks pass), so the wall is not the
+limit. Band S round the channel's south mouth is: the other nets' Metal3
+and Metal5 guides across band S there already take 1,427 tracks of 1,313,
+so the crossing nets have no budget left, and the router climbs onto
+TopMetal1 over the banks beside the mouth to find horizontal room on
+Metal5 over them. Band N at the inner corner and the foot of the notch
+strip is the second hot spot. The congestion picture
+(doc/images/congestion_groute.png, ``make congestion-picture`` on this
+database) shows both.
+
+The classes that still cross at placement (b5): returns merged and
+registered per band and the issues of the four channels to the other
+side's copies of the request registers (together about 440, "other" in
+the count's classes), the register bus to the tables of channels 2 and 3
+(59 at placement, 132 guide crossings once buffered), channel 2's input
+stage to its engine and the output paths of channels 2 and 3 to their
+pins (about 76), resets (32), and nets between two channels' tables on
+the register write bus (142).
+
+What limits it, and next steps
+------------------------------
+
+The floor of this architecture is about 700 crossing nets: every issue
+must reach the copy of the band that owns its bank (4 x 56 nets in one
+direction or the other), every channel on the far side of a band needs
+that band's merged return (29 nets each), and two tables on side S need
+the register bus. The plan's budget gives the crossing nets about 320
+TopMetal1 tracks away from the mouths and whatever band S and band N have
+left at the mouths. At placement densities of 50 to 55% the bands'
+own nets already fill the mouths, and holding the mouths to 30% only
+moved the cells into the notch strip (trial b4). Not tried yet:
+
+- passages at the west and east ends of rows B and C (the pairs moved
+  towards the channel, which stays over 300 um wide), so that band S's
+  west and east traffic crosses there instead of turning at the one mouth;
+- the register block and ring node in band S beside the channel, which
+  takes the register bus of two tables off the wall and puts the ring's
+  40 flits on it instead;
+- a second register stage on the issue path from the reserve of one cycle
+  that is left (read latency 7), so that the issues cross from a register
+  at the mouth.
+
+The final revision at 744aa0c places 765 nets over rows B and C with band
+S at 57.3% (S 57.3, N 51.8, W 52.5, notch strip 55.5%), and its global
+route overflows by 129,239 (wirelength 15,307,538 um), most of it on
+Metal2 and Metal3 in band S. Its clock-tree stage gave -0.660 ns of
+setup (TNS -3.110) after repair.
+
+Not run: detailed routing of any trial (the gate stops the flow before
+it), the final revision's earlier trials, and timing at global
+route (the stage stops on congestion before its reports). The clock-tree
+stage of b5 gave slow-corner setup -0.109 ns (TNS -1.148) after repair and
+hold +0.050 ns at the fast corner.

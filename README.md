@@ -49,10 +49,55 @@ reached zero.
 Release 1.0 is tagged `v1.0`, with the open class listed (see "Release
 1.0" below).
 
+## Release 1.1, in progress on main
+
+Main carries the work of release 1.1, which cuts the nets that cross bank
+rows B and C at their cause. It is not released, and `v1.0` stays the
+last release. What has changed since `v1.0`:
+
+- The global route counts TopMetal1 at its legal pitch (3.28 um), with
+  TopMetal1 over the banks held to half its tracks and to none within
+  400 um of a channel's mouth, and the global-route stage stops on any
+  congested gcell. Release 1.0's zero overflow was counted on 2.28 um
+  tracks, about 37% more upright capacity over the banks than the router
+  can use, so the review's R7 row below is not met and R7's fix is
+  withdrawn (design review, "Crossing the bank walls").
+- Every cell is held to one side of rows B and C by its unit; band S takes
+  the engines of channels 2 and 3, and the east pair of rows B and C stands
+  98.28 um higher so that both sides place at about the same density.
+- RTL (after freeze, for the crossing count): the request registers of the
+  eight store ports sit in the hub, one copy per band of banks, with
+  registered grants back to the generators; each band registers its merged
+  return, so read latency is 6 cycles (specification: at most 7).
+  Bench 16 of 16 runs at 11.000 cycles per cell, coverage 99.1% lines and
+  97.6% branches, mutants 30 of 30 (function sign-off groups at f347eaf).
+- Tools of the project: `make crossings` (nets across every wall by unit
+  pair, per mouth, channel and TopMetal1 window, with a gate) and `make
+  congestion-picture`.
+
+**The global-route gate is not met.** With these changes the global route
+on the legal pitch still overflows, so `make signoff` on main stops at the
+global-route stage by design, and the router is not started. At 744aa0c
+(trial b5) 780 nets cross rows B and C at placement (release 1.0: 1,218),
+every band places at 54.6% or less (final revision: 57.3% in band S), and
+the global route overflows by 25,213 in the base and 129,239 in the final
+revision (trial b1 at 92d08a1: 259,574). The channel has room; band S
+at the channel's south mouth has no horizontal track left. The trials,
+their crossing counts and what is to be tried next are in the run records
+(runs: crossing trials; crossings).
+
+![Congestion at global route, base, trial b5](doc/images/congestion_groute.png)
+
+*Global route of the base at 744aa0c (trial b5), drawn by `make
+congestion-picture` from the database that the stage writes when it
+stops on congestion: every gcell coloured by its worse direction against
+the tracks left after supplies and the route's adjustments.*
+
 ## Targets and results
 
-Figures come from the runs named in the last column, each made at the
-commit named there.
+The tables below are release 1.0's (`v1.0`, 9d25de3), apart from rows marked
+*main*. Figures come from the runs named in the last column, each made at
+the commit named there.
 
 - "CI" is the CI script run on a clean clone of main (passed at 7d707dd,
   about 16 minutes beside the release run; the later commits change
@@ -84,14 +129,14 @@ commit named there.
 | `clk_core` 100.571 MHz, setup at the slow corner, 5% OCV, extracted | +0.076 ns, met (worst from channel 2's `wr_req` to channel 0's read generator `ctx_cell[47]`); the ECO stage repaired -0.781 ns extracted at sign-off's slow-corner capacitance (TNS -6.2). Earlier: eighth pass -0.290 ns at 27 endpoints; f960174 -5.785 ns | sign-off of the tenth pass; eighth pass; f960174 |
 | hold at the slow and fast corners, extracted | +0.079 ns (fast corner, `ch2_out_ready` to `out_valid`), both modes. Eighth pass +0.040 ns; f960174 -0.263 ns | sign-off of the tenth pass; eighth pass; f960174 |
 | throughput: one cell per 11 cycles per channel, four channels | 11.000 cycles per cell (worst channel) | bench workload run, CI |
-| read latency, request to output register, at most 7 cycles | 5 cycles, held by an RTL assertion on every read | every bench run |
+| read latency, request to output register, at most 7 cycles | 5 cycles in release 1.0; *main*: 6 cycles (registered return merge per band), held by an RTL assertion on every read | every bench run |
 | bench, coverage 90% lines and branches | 12 of 12 runs pass; 99.1% lines, 97.5% branches | CI |
 | mutants | 29 of 30, 20 of 20 control | CI |
 | gate-level simulation, RTL and netlist equivalence | pass (synthesized and final netlists) | sign-off of the tenth pass |
 | about 61,000 logic cells base (estimate, corrected at the first synthesis), PLP_DEPTH 4 to 8 | 60,933 logic cells after synthesis at PLP_DEPTH 4 | synthesis at f098ce5 (runs: sizing), repeated at 98f5491 |
 | utilization 48% over the L less the SRAMs, 60% per band | 44.7% placed; bands S 51.8%, N 52.2%, W 49.6%, notch strip 52.3%. Routed: 48.9%; bands S 56.8%, N 57.1%, W 54.6%, notch strip 56.6% | own floorplan check on the placement of 51d1705, CI; on the routed database of the tenth pass |
 | outline: 3:2 box, northeast notch 45% by 40%; die box at most 8,755,000 um2 (goal) | 3624.00 x 2415.42 um die, 8,753,482 um2, ratio 1.500, notch 44.9% by 39.9% | own floorplan check, fourth pass and tenth pass |
-| no overflow at the bank-row crossings (review R7) | 0 at global route (tenth pass, and every pass since the fifth); about 480 nets cross rows B and C west of the channel against about 410 TopMetal1 tracks there (23 overflow in the fourth pass, 1,178 at f960174) | tenth pass (ce6a064); runs: congestion |
+| no overflow at the bank-row crossings (review R7) | not met: the 0 of release 1.0 was counted on TopMetal1 tracks 2.28 um apart, where the router can use 3.28 um; on the legal pitch main overflows (b3: 57,457). Release 1.0: 0 at global route (tenth pass, and every pass since the fifth); about 480 nets cross rows B and C west of the channel against about 410 TopMetal1 tracks there (23 overflow in the fourth pass, 1,178 at f960174) | tenth pass (ce6a064); runs: congestion |
 | detailed route converges in about an hour | does not converge to zero. Tenth pass: 174 violations after iteration 11 in 57 min on 9 threads, 48 after the antenna stage, 184 after the ECO's route. Eighth pass: 524 in 76 min; sixth pass: 791 in 2 h 35 min; fifth pass: 3,661 in 3 h 44 min | tenth pass (ce6a064; runs: global route with sign-off's parasitics); eighth, sixth and fifth passes |
 | SRAM clock about 0.9 ns ahead of the bank-port registers (review R10) | 0.67 (bank 4) to 1.34 ns (bank 12) slow, 0.30 to 0.57 ns fast | final timing's clock report, tenth pass |
 | port registers within the sign-off skew bound (0.5 ns) | 0.378 ns, pass (the clock-gate balance of 289fa21). Sixth pass: 1.271 ns | sign-off of the tenth pass; of the sixth pass (ed0ab19) |
