@@ -23,7 +23,7 @@ What changed, in order
   carried 7,969 of 11,231 moved cells back over the banks. So the block is
   placed once, the cells on the wrong side (6,500 to 7,000) are moved to
   the nearest point of their own side, and the legalizer spreads them.
-- Balance (7b18994). Side N with three engines placed at about 61% and
+- Balance (7b18994). Side N with three engines came to about 61% placed and
   side S with one at about 34%, so channel 2's engine moved to band S and
   the east pair of rows B and C stands 98.28 um higher. The bands then
   placed at S 54.6, N 49.5, W 48.5 and notch strip 50.5% (release 1.0

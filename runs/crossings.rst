@@ -180,8 +180,7 @@ Not measured
 ------------
 
 - No database has passed the gate yet, so the pass branch has not been
-  seen. It will be with the first placement of release 1.1 that meets the
-  budgets.
+  seen.
 - The walls were checked on one floorplan other than the release's: a
   scratch copy of the base placement with the east pair of rows B and C
   moved 60 um west and 37.8 um up. Walls, channel and mouths were found
@@ -193,5 +192,6 @@ Not measured
   is an estimate from density, not from routing.
 - Units of logic cells come from their loads, so a few buses are classed
   by their far end (see "between channels").
-- No placement of release 1.1 exists yet, so this record holds only the
-  baseline.
+- This record holds the baseline. The placements and global routes of
+  release 1.1 are counted in the run record of the crossing trials. No
+  database has passed the gate there either.
