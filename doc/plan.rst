@@ -36,26 +36,29 @@ through its test enable.
 Units
 -----
 
-================== ======== ===========================================================
-unit               one per  function
-================== ======== ===========================================================
-``tifb_cell_in``   channel  input registers and skid buffers for the cell and L1 streams
-``tifb_plp_table`` channel  shadow and active PLP table and frame parameters, commits
-``tifb_ti_wr_agen`` channel write addresses, FEC-block and TI-block counts, in-place wait
-``tifb_ti_rd_agen`` channel read addresses, skipped columns, per-frame shares
-``tifb_frame_builder`` channel frame sequencer, L1, PLP, auxiliary and dummy cells,
-                            output FIFO and output register
-``tifb_channel``   channel  the channel's units and its status counters
-``tifb_bank_arbiter`` block 16 round-robin arbiters over 8 ports, grant in one cycle
-``tifb_bank_port`` bank     request select, SRAM input registers, read capture register
-``tifb_mem_hub``   block    port request registers per band, arbiters, bank ports and
-                            SRAMs, return select merged per band
-``tifb_sram_1024x64`` bank  wrapper of ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
-``tifb_ring_node`` block    ring node on ``clk_ring``, request side of the crossing
-``tifb_regs``      block    register decode on ``clk_core``, response side of the crossing
-``tifb_sync``, ``tifb_reset_sync``, ``tifb_clkgate`` as needed  synchronizer, reset
-                            synchronizer and clock-gate wrappers
-================== ======== ===========================================================
+======================= ========= ============================================================
+unit                    one per   function
+======================= ========= ============================================================
+``tifb_cell_in``        channel   input registers and skid buffers for the cell and L1 streams
+``tifb_plp_table``      channel   shadow and active PLP table and frame parameters, commits
+``tifb_ti_wr_agen``     channel   write addresses, FEC-block and TI-block counts, in-place
+                                  wait
+``tifb_ti_rd_agen``     channel   read addresses, skipped columns, per-frame shares
+``tifb_frame_builder``  channel   frame sequencer, L1, PLP, auxiliary and dummy cells, output
+                                  FIFO and output register
+``tifb_channel``        channel   the channel's units and its status counters
+``tifb_bank_arbiter``   block     16 round-robin arbiters over 8 ports, grant in one cycle
+``tifb_bank_port``      bank      request select, SRAM input registers, read capture register
+``tifb_mem_hub``        block     port request registers per band, arbiters, bank ports and
+                                  SRAMs, return select merged per band
+``tifb_sram_1024x64``   bank      wrapper of ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
+``tifb_ring_node``      block     ring node on ``clk_ring``, request side of the crossing
+``tifb_regs``           block     register decode on ``clk_core``, response side of the
+                                  crossing
+``tifb_sync``           as needed synchronizer wrapper
+``tifb_reset_sync``     as needed reset synchronizer wrapper
+``tifb_clkgate``        as needed clock-gate wrapper
+======================= ========= ============================================================
 
 Channel to memory hub
 ~~~~~~~~~~~~~~~~~~~~~
@@ -64,22 +67,22 @@ Each channel has one write port and one read port on the hub. Both are
 request-and-grant ports, and their request registers are in the hub, one
 copy per band of banks.
 
-==================== ===== ====================================================
-signal (channel c)   dir   function
-==================== ===== ====================================================
-``wr_issue``         to    a write is issued into the port's request register
-                           in the band of its bank
-``wr_addr[12:0]``    to    absolute cell address in the channel's store, with
-                           the issue
-``wr_data[27:0]``    to    cell, with the issue
-``wr_gnt``           from  registered grant, the cycle after the grant
-``rd_issue``         to    a read is issued into the port's request register
-                           in the band of its bank
-``rd_addr[12:0]``    to    absolute cell address, with the issue
-``rd_gnt``           from  registered grant, the cycle after the grant
-``rd_ret_valid``     from  read data returned, ``READ_RETURN`` cycles after the grant
-``rd_ret_data[27:0]`` from the cell
-==================== ===== ====================================================
+====================== ===== ====================================================
+signal (channel c)     dir   function
+====================== ===== ====================================================
+``wr_issue``           to    a write is issued into the port's request register
+                             in the band of its bank
+``wr_addr[12:0]``      to    absolute cell address in the channel's store, with
+                             the issue
+``wr_data[27:0]``      to    cell, with the issue
+``wr_gnt``             from  registered grant, the cycle after the grant
+``rd_issue``           to    a read is issued into the port's request register
+                             in the band of its bank
+``rd_addr[12:0]``      to    absolute cell address, with the issue
+``rd_gnt``             from  registered grant, the cycle after the grant
+``rd_ret_valid``       from  read data returned, ``READ_RETURN`` cycles after the grant
+``rd_ret_data[27:0]``  from  the cell
+====================== ===== ====================================================
 
 Release 1.0 held each request in a register of its generator, and the grant
 went back combinationally. The worst setup paths of both revisions then ran

@@ -43,16 +43,17 @@ What changed, in order
 Results
 -------
 
-======= ======== ============= ======================== ========== ============
-trial   commit   nets over B/C bands S / N / W / strip  overflow   wirelength
-                 at placement  placed (%)               (global)   (um)
-======= ======== ============= ======================== ========== ============
-1.0     9d25de3  1,218         51.8 / 52.2 / 49.6 / 52.3 0 (2.28)  10,432,591
-b1      92d08a1  1,410         n/a                      259,574    22,670,827
-b3      47018c3  1,020         53.9 / 49.9 / 49.2 / 50.5 57,457    16,600,219
-b4      0197df3  1,089         53.9 / 47.9 / 47.4 / 63.3 not run   n/a
-b5      744aa0c  780           54.6 / 50.3 / 50.0 / 51.9 25,213    14,807,512
-======= ======== ============= ======================== ========== ============
+======= ======== ============= ========================= ========== ============
+trial   commit   nets over B/C bands S / N / W / strip   overflow   wirelength
+                 at placement  placed (%)                (global)   (um)
+======= ======== ============= ========================= ========== ============
+1.0     9d25de3  1,218         51.8 / 52.2 / 49.6 / 52.3 0 (2.28)   10,432,591
+b1      92d08a1  1,410         n/a                       259,574    22,670,827
+b3      47018c3  1,020         53.9 / 49.9 / 49.2 / 50.5 57,457     16,600,219
+b4      0197df3  1,089         53.9 / 47.9 / 47.4 / 63.3 not run    n/a
+b5      744aa0c  780           54.6 / 50.3 / 50.0 / 51.9 25,213     14,807,512
+b7      744aa0c+ 729           55.2 / 50.3 / 50.4 / 51.7 31,398     15,403,456
+======= ======== ============= ========================= ========== ============
 
 Trial b1 kept one central set of request registers in band N. Of its
 1,410 crossing nets 888 were hub buses: the arbiters' grant logic spread
@@ -77,7 +78,8 @@ reached through TopMetal1 because band S had no horizontal track left::
     mouth rows B and C north   use(gr) 830 of 819 tracks, 726 nets     FAIL
     channel rows B and C       wires within its 1,491 upright tracks    pass
 
-Trial b4's limit at the mouths pushed cells out of band N's foot into the
+Trial b7 is 744aa0c with passages at the ends of rows B and C (see
+below). Trial b4's limit at the mouths pushed cells out of band N's foot into the
 strip along the notch (63.3%, over the 60% of the floorplan check), and
 the crossing count rose to 1,089, so it was not routed and the limit was
 removed. Trial b5, the registered return merge without it, puts 780 nets
@@ -134,11 +136,19 @@ the register bus. The plan's budget gives the crossing nets about 320
 TopMetal1 tracks away from the mouths and whatever band S and band N have
 left at the mouths. At placement densities of 50 to 55% the bands'
 own nets already fill the mouths, and holding the mouths to 30% only
-moved the cells into the notch strip (trial b4). Not tried yet:
+moved the cells into the notch strip (trial b4). Passages at the ends of rows B and C were tried as trial b7 and not
+adopted. Both pairs stood back from the core's ends (100 um at the west
+end, 50 um at the east end, the channel 326.7 um), with the rest as in b5.
+At placement 729 nets crossed, 246 of them planned through the end
+passages, and every band stayed under 56%. The global route then took
+391 crossings beside the rows, 466 through the channel and 153 over the
+banks, but it overflowed by 31,398 (wirelength 15,403,456 um), more than
+b5, because band S and band N were still full at the channel's mouths
+(gate: 550 and 455 nets against budgets of 0) and the traffic that
+turned to the ends crowded the bands' west and east parts instead. The
+trial ran in a scratch work tree with this floorplan change only; it is
+not on main. Not tried yet:
 
-- passages at the west and east ends of rows B and C (the pairs moved
-  towards the channel, which stays over 300 um wide), so that band S's
-  west and east traffic crosses there instead of turning at the one mouth;
 - the register block and ring node in band S beside the channel, which
   takes the register bus of two tables off the wall and puts the ring's
   40 flits on it instead;

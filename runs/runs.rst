@@ -121,7 +121,7 @@ ce6a064 sign-off, extracted     0.076  0.000    0.079  n/a      18      1.44 GR 
 ce6a064 sign-off (final), ext.  0.157  0.000    0.038  n/a      34      1.49 GR sign-off parasitics
 7d707dd release, sign-off       0.076  0.000    0.079  n/a      18      1.44 release 1.0 run
 7d707dd release (final), s-o    0.157  0.000    0.038  n/a      34      1.49 release 1.0 run
-92d08a1 clock tree (b1)          -0.285 -3.453   0.050  n/a      n/a     n/a  crossing trials
+92d08a1 clock tree (b1)         -0.285 -3.453   0.050  n/a      n/a     n/a  crossing trials
 92d08a1 global route (b1)       n/a    n/a      n/a    259,574  n/a     n/a  crossing trials
 47018c3 detailed placement (b3) 0.00   0.00     n/a    n/a      n/a     1.32 crossing trials
 47018c3 clock tree (b3)         -0.182 -0.366   0.050  n/a      n/a     n/a  crossing trials

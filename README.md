@@ -82,7 +82,9 @@ global-route stage by design, and the router is not started. At 744aa0c
 every band places at 54.6% or less (final revision: 57.3% in band S), and
 the global route overflows by 25,213 in the base and 129,239 in the final
 revision (trial b1 at 92d08a1: 259,574). The channel has room; band S
-at the channel's south mouth has no horizontal track left. The trials,
+at the channel's south mouth has no horizontal track left. Holding the
+mouths to 30% placed (b4) and passages at the ends of rows B and C (b7,
+31,398) were tried and not kept. The trials,
 their crossing counts and what is to be tried next are in the run records
 (runs: crossing trials; crossings).
 
