@@ -69,7 +69,7 @@ endef
 $(eval $(call openroad_stage,2_floorplan,$(FLOW_BUILD)/1_synth.odb,floorplan.tcl))
 $(eval $(call openroad_stage,3_scan,$(FLOW_BUILD)/2_floorplan.odb,scan_replace.tcl))
 $(eval $(call openroad_stage,4_pdn,$(FLOW_BUILD)/3_scan.odb,pdn.tcl))
-$(eval $(call openroad_stage,5_global_place,$(FLOW_BUILD)/4_pdn.odb,global_place.tcl,$(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/regions.tcl $(FLOW_SCRIPTS)/units.tcl))
+$(eval $(call openroad_stage,5_global_place,$(FLOW_BUILD)/4_pdn.odb,global_place.tcl,$(FLOW_SCRIPTS)/scan_stitch.tcl))
 $(eval $(call openroad_stage,6_repair,$(FLOW_BUILD)/5_global_place.odb,repair.tcl))
 $(eval $(call openroad_stage,7_place,$(FLOW_BUILD)/6_repair.odb,detail_place.tcl))
 

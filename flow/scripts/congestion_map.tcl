@@ -276,49 +276,6 @@ foreach west $blocks {
     }
 }
 
-# TOPMETAL1 OVER THE BANKS
-# Half of TopMetal1 over every bank, none over the parts of the banks level
-# with a channel that lie within 400 um of its mouth. A gcell takes the
-# region that holds its centre. These and the layer adjustments repeat
-# those of the global route and must be changed with them.
-set mouth_reach [expr {round(400.0 * $dbu)}]
-set regions {}
-foreach bank $banks {
-    lassign $bank index x0 y0 x1 y1
-    set reduce_from $x1
-    set reduce_to $x0
-    foreach channel $channels {
-        lassign $channel cx0 cy0 cx1 cy1
-        if {[overlap $y0 $y1 $cy0 $cy1] <= 0} continue
-        set reduce_from [expr {max($x0, min($reduce_from, $cx0 - $mouth_reach))}]
-        set reduce_to [expr {min($x1, max($reduce_to, $cx1 + $mouth_reach))}]
-    }
-    if {$reduce_from < $reduce_to} {
-        lappend regions [list $reduce_from $y0 $reduce_to $y1 1.0]
-        if {$reduce_from > $x0} { lappend regions [list $x0 $y0 $reduce_from $y1 0.5] }
-        if {$reduce_to < $x1} { lappend regions [list $reduce_to $y0 $x1 $y1 0.5] }
-    } else {
-        lappend regions [list $x0 $y0 $x1 $y1 0.5]
-    }
-}
-foreach region $regions {
-    lassign $region x0 y0 x1 y1 reduction
-    set i0 [gcell_index $grid_x $columns $x0]
-    set i1 [gcell_index $grid_x $columns [expr {$x1 - 1}]]
-    set j0 [gcell_index $grid_y $rows $y0]
-    set j1 [gcell_index $grid_y $rows [expr {$y1 - 1}]]
-    for {set j $j0} {$j <= $j1} {incr j} {
-        set cy [expr {([lindex $grid_y $j] + [lindex $grid_y $j+1]) / 2}]
-        if {$cy < $y0 || $cy >= $y1} continue
-        for {set i $i0} {$i <= $i1} {incr i} {
-            set cx [expr {([lindex $grid_x $i] + [lindex $grid_x $i+1]) / 2}]
-            if {$cx < $x0 || $cx >= $x1} continue
-            set k [expr {$j * $columns + $i}]
-            lset capacity(TopMetal1) $k [expr {int(floor([lindex $capacity(TopMetal1) $k] * (1.0 - $reduction)))}]
-        }
-    }
-}
-
 # GUIDES
 # A guide is counted on the gcell edges that it runs across. The one-gcell
 # guides where a net changes layer or reaches a pin cross no edge and add

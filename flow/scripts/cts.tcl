@@ -28,8 +28,8 @@ foreach inst [$block getInsts] {
     }
 }
 set band_s_top [tcl::mathfunc::min {*}[lmap bank {4 5 6 7} {$bank_box($bank) yMin}]]
-# The east pair of rows B and C stands higher, so band S reaches higher east
-# of the west pair.
+# Band S's top is taken for each pair of rows B and C, since either pair
+# may stand higher.
 set west_pair_east [$bank_box(5) xMax]
 set band_s_top_east [tcl::mathfunc::min {*}[lmap bank {6 7} {$bank_box($bank) yMin}]]
 set band_n_bottom [tcl::mathfunc::max {*}[lmap bank {8 9 10 11} {$bank_box($bank) yMax}]]

@@ -136,15 +136,7 @@ set row_d_lift [expr {12 * $row_height}]
 # and N cross the wall on Metal2 to Metal4. Row D has a narrower channel
 # between its two banks for band W.
 set row_d_gap 150.0
-# The east pair of rows B and C stands 26 rows higher than the west pair.
-# With each unit held to one side of the rows, band S takes the engines of
-# channels 2 and 3 and band N the hub, the west arm's two engines and the
-# bank ports of rows C and D. Band S east of the channel grows by 98 um and
-# band N east of it shrinks by as much, so that both sides are placed at
-# about the same density. The west pair stays, because the cell inputs of
-# channels 3 and 2 are on the west edge beside bands S and N.
-set east_lift [expr {26 * $row_height}]
-set channel_bc [list [expr {$x0 + 2 * $sram_width}] [expr {$row_b_y + $east_lift}] [expr {$x1 - 2 * $sram_width}] [expr {$row_c_y + $sram_height}]]
+set channel_bc [list [expr {$x0 + 2 * $sram_width}] $row_b_y [expr {$x1 - 2 * $sram_width}] [expr {$row_c_y + $sram_height}]]
 set row_d_y [expr {$ny + $row_d_lift}]
 set channel_d [list [expr {$x0 + $sram_width}] $row_d_y [expr {$x0 + $sram_width + $row_d_gap}] [expr {$row_d_y + $sram_height}]]
 
@@ -159,9 +151,8 @@ set placements [list \
 set row_bc_x [list $x0 [expr {$x0 + $sram_width}] [lindex $channel_bc 2] [expr {[lindex $channel_bc 2] + $sram_width}]]
 for {set column 0} {$column < 4} {incr column} {
     set x [lindex $row_bc_x $column]
-    set lift [expr {$column < 2 ? 0.0 : $east_lift}]
-    lappend placements [list [expr {4 + $column}] $x [expr {$row_b_y + $lift}] R0]
-    lappend placements [list [expr {8 + $column}] $x [expr {$row_c_y + $lift}] MX]
+    lappend placements [list [expr {4 + $column}] $x $row_b_y R0]
+    lappend placements [list [expr {8 + $column}] $x $row_c_y MX]
 }
 lappend placements [list 12 $x0 $row_d_y R0] [list 13 [lindex $channel_d 2] $row_d_y R0]
 for {set column 0} {$column < 2} {incr column} {

@@ -61,52 +61,13 @@ set_global_routing_layer_adjustment TopMetal1 0.0
 source [file dirname [info script]]/layer_rc.tcl
 
 # TOPMETAL1 OVER THE BANKS
-# The global route counts TopMetal1 on the floorplan's tracks, 3.28 um apart,
-# so that zero overflow means the detailed router can finish. Over the banks
-# TopMetal1 is the only upright layer, and the plan gives it half of its
-# tracks in any 100 um window and none within 400 um of a channel's mouth,
-# where the nets between the bands cross in the channel instead. Release 1.0
-# routed globally on tracks 2.28 um apart and counted about 37% more upright
-# capacity over the banks than the router could use.
-set mouth_reach [expr {round(400.0 * $dbu)}]
-set bank_boxes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $sram_master} continue
-    regexp {bank\\?\[([0-9]+)\\?\]} [$inst getName] -> bank
-    set box [$inst getBBox]
-    dict set bank_boxes $bank [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-proc bank_edge {bank side} {
-    return [lindex [dict get $::bank_boxes $bank] [expr {$side eq "east" ? 2 : 0}]]
-}
-# Channels: {west bank, east bank, banks beside it}
-set channels [list \
-    [list [bank_edge 5 east] [bank_edge 6 west] {4 5 6 7 8 9 10 11}] \
-    [list [bank_edge 12 east] [bank_edge 13 west] {12 13}]]
-dict for {bank box} $bank_boxes {
-    lassign $box x0 y0 x1 y1
-    set reduce_from $x1
-    set reduce_to $x0
-    foreach channel $channels {
-        lassign $channel west east beside
-        if {$bank ni $beside} continue
-        set reduce_from [expr {max($x0, min($reduce_from, $west - $mouth_reach))}]
-        set reduce_to [expr {min($x1, max($reduce_to, $east + $mouth_reach))}]
-    }
-    set half [list [list $x0 $y0 $x1 $y1]]
-    if {$reduce_from < $reduce_to} {
-        set_global_routing_region_adjustment [list [expr {$reduce_from / double($dbu)}] [expr {$y0 / double($dbu)}] \
-            [expr {$reduce_to / double($dbu)}] [expr {$y1 / double($dbu)}]] -layer TopMetal1 -adjustment 1.0
-        set half {}
-        if {$reduce_from > $x0} { lappend half [list $x0 $y0 $reduce_from $y1] }
-        if {$reduce_to < $x1} { lappend half [list $reduce_to $y0 $x1 $y1] }
-    }
-    foreach part $half {
-        lassign $part a b c d
-        set_global_routing_region_adjustment [list [expr {$a / double($dbu)}] [expr {$b / double($dbu)}] \
-            [expr {$c / double($dbu)}] [expr {$d / double($dbu)}]] -layer TopMetal1 -adjustment 0.5
-    }
-}
+# TopMetal1 is counted on the floorplan's tracks, 3.28 um apart, so that zero
+# overflow means the detailed router can finish. Release 1.0 routed globally
+# on tracks 2.28 um apart and counted about 37% more upright capacity over
+# the banks than the router could use. TopMetal1 is not derated over the
+# banks: held to half its tracks there, and to none within 400 um of a
+# channel's mouth, the route overflowed by 20,652 and 25,213 (runs: crossing
+# trials).
 
 # METAL4 OVER THE BANKS
 # The SRAM's Metal4 supply pins run the full height of the macro, and the
