@@ -280,11 +280,12 @@ crossing plan, made before any release 1.1 work. They replace the R7 fix.
        at placement, and routing adds 4 to 5 points to every band, so the
        base reaches 60% routed before repair and the final's growth adds
        about 3 more.
-     - Every cell is held to one side of rows B and C by its unit. Each
-       engine stays whole (its units exchange several hundred nets), so
-       band S takes the engines of channels 2 and 3 and the east pair of
-       rows B and C stands 98 um higher, which puts both sides at about
-       the same density.
+     - Tried and withdrawn: every cell was held to one side of rows B and
+       C by its unit, with the engines of channels 2 and 3 in band S and
+       the east pair of rows B and C 98 um higher. Held so, the engines
+       spread along their bands and the global route on the legal pitch
+       overflowed by 25,213. The block is placed freely with the rows
+       level, and the bands place at 51 to 53% (runs: crossing trials).
      - floorplan check: each band's density at placement and routed, both
        revisions, none above 60%
    * - C2
@@ -309,8 +310,9 @@ crossing plan, made before any release 1.1 work. They replace the R7 fix.
      - Budget per mouth against the band's horizontal tracks less the
        cells' use, per channel against its upright tracks, and TopMetal1
        per 100 um window over the banks, none within 400 um of a mouth. The
-       global route counts TopMetal1 at its legal pitch and holds it to that
-       budget.
+       global route counts TopMetal1 at its legal pitch. Held to the
+       TopMetal1 budget it overflowed (77 on the free placement), so the
+       budget is measured by the count and is not imposed on the route.
      - ``make crossings`` at placement and after global route, per mouth,
        channel and window (runs: crossings)
    * - C4

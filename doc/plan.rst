@@ -253,8 +253,7 @@ row   banks     pins   place
 ===== ========= ====== =====================================================
 A     0 to 3    north  south edge, 2 + 2 with a 100 um gap in the middle for
                        the south-edge pins
-B     4 to 7    south  2 + 2, flush with the west and east edges, the east
-                       pair 98.28 um (26 rows) higher than the west pair
+B     4 to 7    south  2 + 2, flush with the west and east edges
 C     8 to 11   north  on row B, back to back, bank for bank
 D     12, 13    south  45.36 um above the foot of the west arm, 1 + 1 with a
                        150 um gap
@@ -273,37 +272,26 @@ router's violations at the frozen outline's first pass gathered in band N
 between x = 800 and 1,600 um, where the west half of band N and band W
 turn east into the channel, and band W had tracks to spare.
 
-Sides of the bank walls
-~~~~~~~~~~~~~~~~~~~~~~~
+Placement across the bank walls
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.0 let the placer spread each engine over both sides of rows B
-and C, and about 1,200 nets crossed them at placement. From release 1.1
-every cell belongs to side S (below row B) or side N (above row C, with the
-west arm), by the unit that it serves:
+and C, and 1,218 nets crossed them at placement. For release 1.1 we first
+held every cell to side S or side N of the wall by its unit, with channel
+2's engine in band S and the east pair of rows B and C 98.28 um higher for
+balance. Held to sides, the engines spread along their bands: channel 2's
+generators went to band S's west end and its table and frame builder to the
+east end, so that band S's own nets filled its horizontal tracks at the
+channel's mouth, and the global route on TopMetal1's legal pitch overflowed
+by 25,213.
 
-- side S: banks 0 to 7 with their bank ports and the band S copy of the
-  request registers, and the whole engines of channels 3 and 2;
-- side N: everything else, that is banks 8 to 15 with their ports and
-  request registers, the engines of channels 0 and 1, the input stage of
-  channel 2 at its pins, the register block and the ring node.
-
-An engine stays whole because its table, generators and frame builder
-exchange several hundred nets. Channel 2's engine sits in band S because
-side N would otherwise hold three engines. With it, both sides place at
-about the same density once the east pair of rows B and C stands 98.28 um
-higher (band S east of the channel is 329 um high, band N there 106 um).
-The west pair stays, because the cell inputs of channels 3 and 2 are on the
-west edge beside bands S and N, and every pin stays where release 1.0 put
-it. Registers take their side from their names. A gate takes the side of
-most of its loads, a hub gate whose inputs all come from one side goes to
-that side (so that a band's merge of returns crosses as one result), and a
-gate then moves wherever it cuts fewer nets. The placer's own regions
-could not be used: they count every macro of the block against each
-region and diverge. So the block is placed once, the cells on the wrong
-side are moved to the nearest point of their own side, and the legalizer
-spreads them there. The
-project's crossing count (``make crossings``) reports every net across a
-wall by the units at its ends.
+The request copies and return merges of each band (see Read pipeline)
+already keep most of a band's traffic in that band. So the placer places
+the block freely, and rows B and C stand level, as in release 1.0. With the
+same netlist 705 nets cross rows B and C at placement, the global route on
+the legal pitch has no overflow and its wirelength is 35% shorter (runs:
+crossing trials). The project's crossing count (``make crossings``) reports
+every net across a wall by the units at its ends.
 
 The issues of the ports whose engines lie across the wall, their grants and
 the band merges of the returns still put several hundred nets between band S

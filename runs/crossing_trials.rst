@@ -125,8 +125,8 @@ stage to its engine and the output paths of channels 2 and 3 to their
 pins (about 76), resets (32), and nets between two channels' tables on
 the register write bus (142).
 
-What limits it, and next steps
-------------------------------
+What limited the sided placement
+--------------------------------
 
 The floor of this architecture is about 700 crossing nets: every issue
 must reach the copy of the band that owns its bank (4 x 56 nets in one
@@ -147,7 +147,8 @@ b5, because band S and band N were still full at the channel's mouths
 (gate: 550 and 455 nets against budgets of 0) and the traffic that
 turned to the ends crowded the bands' west and east parts instead. The
 trial ran in a scratch work tree with this floorplan change only; it is
-not on main. Not tried yet:
+not on main. Not tried, and not needed once the placement was freed
+(below):
 
 - the register block and ring node in band S beside the channel, which
   takes the register bus of two tables off the wall and puts the ring's
@@ -167,3 +168,78 @@ it), the final revision's earlier trials, and timing at global
 route (the stage stops on congestion before its reports). The clock-tree
 stage of b5 gave slow-corner setup -0.109 ns (TNS -1.148) after repair and
 hold +0.050 ns at the fast corner.
+
+Free placement
+--------------
+
+Every trial above held the cells to sides and held TopMetal1 to the plan's
+budget in the global route. To find which of the two caused the overflow,
+b5's tree database was routed again without the TopMetal1 derating, and
+b5's netlist was then placed without the sides, in scratch work trees
+(744aa0c with the change named; the tree databases of g1 and g2 are b5's,
+those of p3 and p4 are p2's):
+
+======= ========= ============= ============================= ============ ========== ============
+trial   placement rows B and C  TopMetal1 in the global route nets over    overflow   wirelength
+                                                              B and C at              (um)
+                                                              placement
+======= ========= ============= ============================= ============ ========== ============
+b5      sides     east pair     half, none within 400 um of a 780          25,213     14,807,512
+                  higher        mouth
+g1      sides     east pair     not derated                   780          5,712      13,105,980
+                  higher
+g2      sides     east pair     half over the banks           780          20,652     14,553,691
+                  higher
+p1      free      east pair     not derated                   479          19         9,862,876
+                  higher
+p2      free      level         not derated                   705          0          9,569,563
+p3      free      level         half over the banks           705          16         10,423,411
+p4      free      level         half, none within 400 um of a 705          77         10,371,549
+                                mouth
+======= ========= ============= ============================= ============ ========== ============
+
+Held to sides, the global route overflows even with TopMetal1 free (g1),
+and 4,356 of its 5,712 overflow lie in band S below the channel's south
+mouth and at the pin edges of banks 5 and 6 (x = 1,200 to 2,400 um). On
+b5's global route 973 nets run east-west through band S across the
+mouth's west edge. The largest groups are the nets between band S's bank
+ports (271, the request and return buses once buffered) and channel 2's
+two generators (213). The placer had stretched channel 2's engine along
+the whole band, with the generators at its west end beside the inputs and
+band S's request copy, and the table and frame builder at its east end
+below the notch's outputs. Placed freely, each band's request copy and
+return merge stay with its banks, fewer nets cross rows B and C than held
+to sides (p1 479, p2 705, against 780), and the wirelength is 35% shorter.
+
+The lifted east pair balanced the two sides and has no purpose without
+them. It leaves band N only 106 um high under the notch, where p1's 19
+congested gcells lie; with the rows level (p2) the route is clear. Holding
+TopMetal1 to the plan's budget costs 16 to 77 overflow on p2's tree
+database (p3, p4). So main (5f5e6eb) places freely, keeps rows B and C
+level and routes without the TopMetal1 derating, and the budget is
+reported by the count. The final revision held to sides overflowed by
+104,851 without the derating (744aa0c's final netlist and tree database).
+
+The gate on p2's global route::
+
+    GATE FAIL (global route database, 26 findings)
+      mouth rows B and C south: 321 nets against a budget of 72
+      mouth rows B and C north: 318 nets against a budget of 50
+      mouth row D south: 203 nets against a budget of 172
+      TopMetal1 over rows B and C, banks 4,5,8,9, x 405 to 505 um: 30 wires against a budget of 13
+      TopMetal1 over rows B and C: 83 nets within 400 um of a mouth
+      TopMetal1 over row D: 64 nets within 400 um of a mouth
+
+    channel rows B and C   345 wires of 1,491 upright tracks     pass
+    channel row D          203 wires of 468                      pass
+
+Of the 706 nets that cross rows B and C, 345 cross in the channel, 285
+over the west pair and 68 over the east pair. Thirteen of the sixteen
+100 um windows over the west pair carry more than half their legal
+tracks, and the fullest carries 30 wires against 26 tracks clear of the
+supply stripes. The global route reports no overflow there, so it counts
+more tracks in that window than the count does; detailed routing shows
+which is right. Setup at global route on sign-off's parasitics was -2.042 ns
+(TNS -732.986) before repair and -0.116 ns on one endpoint after it
+(``u_channel2.u_frame_builder.tag_keep``, behind a chain of 19 ``sg13g2_buf_1``
+cells from the repair's rebuffering), with hold +0.052 ns at the fast corner.
