@@ -31,7 +31,8 @@ $(eval $(call openroad_stage,9_groute,$(FLOW_BUILD)/8_cts.odb,global_route.tcl,$
 $(eval $(call openroad_stage,10_route,$(FLOW_BUILD)/9_groute.odb,detail_route.tcl,$(ROUTE_COMMON) $(FLOW_BUILD)/route_threads.txt))
 $(eval $(call openroad_stage,11_antenna,$(FLOW_BUILD)/10_route.odb,antenna.tcl,$(ROUTE_COMMON) $(FLOW_BUILD)/route_threads.txt))
 $(eval $(call openroad_stage,12_eco,$(FLOW_BUILD)/11_antenna.odb,eco.tcl,$(ROUTE_COMMON) $(FLOW_SCRIPTS)/layer_rc.tcl $(FLOW_SCRIPTS)/parasitics.tcl $(FLOW_BUILD)/route_threads.txt))
-$(eval $(call openroad_stage,6_final,$(FLOW_BUILD)/12_eco.odb,finish.tcl,$(ROUTE_COMMON)))
+$(eval $(call openroad_stage,13_reroute,$(FLOW_BUILD)/12_eco.odb,reroute.tcl,$(ROUTE_COMMON) $(FLOW_BUILD)/route_threads.txt))
+$(eval $(call openroad_stage,6_final,$(FLOW_BUILD)/13_reroute.odb,finish.tcl,$(ROUTE_COMMON)))
 
 # GDS
 # KLayout resolves the LEF paths of its technology file from the DEF's

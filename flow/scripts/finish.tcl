@@ -1,4 +1,4 @@
-set stage_input $::env(FLOW_BUILD)/12_eco.odb
+set stage_input $::env(FLOW_BUILD)/13_reroute.odb
 set clock_tree_built 1
 source [file dirname [info script]]/corners.tcl
 set reports $build/reports
