@@ -285,7 +285,7 @@ crossing plan, made before any release 1.1 work. They replace the R7 fix.
        the east pair of rows B and C 98 um higher. Held so, the engines
        spread along their bands and the global route on the legal pitch
        overflowed by 25,213. The block is placed freely with the rows
-       level, and the bands place at 51 to 53% (runs: crossing trials).
+       level, and the bands place at 51 to 54% (runs: crossing trials).
      - floorplan check: each band's density at placement and routed, both
        revisions, none above 60%
    * - C2

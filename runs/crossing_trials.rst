@@ -243,3 +243,64 @@ which is right. Setup at global route on sign-off's parasitics was -2.042 ns
 (TNS -732.986) before repair and -0.116 ns on one endpoint after it
 (``u_channel2.u_frame_builder.tag_keep``, behind a chain of 19 ``sg13g2_buf_1``
 cells from the repair's rebuffering), with hold +0.052 ns at the fast corner.
+
+Main's flow at 5f5e6eb
+----------------------
+
+Main's flow wrote placement, tree and global-route databases identical
+(md5) to trial p2's, so p2's detailed route (the same script on 9 threads)
+was taken into main's build, and the base went on from there with main's
+stages. The router converged, where release 1.0's never did:
+
+========================== ======================= ==========================
+stage                      release 1.0 (ce6a064)   5f5e6eb
+========================== ======================= ==========================
+global route overflow      0 on 2.28 um tracks     0 on the legal pitch
+wirelength at global route 10,432,591 um           9,569,563 um
+detailed route, 9 threads  174 after iteration 11, 3 after iteration 11,
+                           57 min                  22 min
+antenna stage              48 violations, 10 nets, 0 violations, 7 nets,
+                           2,023 s                 558 s
+ECO, extracted setup       -0.781 ns               -0.300 ns (TNS -1.304)
+before repair
+ECO route and antenna      184 router violations   6 router violations,
+round                                              16 diodes, 0 antenna nets,
+                                                   2,359 s
+final timing               +0.076 ns               +0.048 ns, hold +0.094 ns
+                                                   (fast)
+sign-off setup, hold       +0.076 ns, +0.079 ns    +0.048 ns, +0.089 ns
+sign-off routing check     125 markers             3 shorts (1 Metal5, 2
+                                                   TopMetal1)
+rule deck                  18 markers              0
+LVS                        8 shorts                2 shorts
+power (workload, typical)  78.6 mW                 82.8 mW
+========================== ======================= ==========================
+
+The sign-off run of 5f5e6eb was made without ``--record`` on the GDS of
+this chain. Every group passed apart from routing and LVS (open, under
+their pending rows), the rule deck (zero markers, failed only because its
+pending row had nothing left to hold) and the record (power, wirelength
+and endpoint counts differ from release 1.0's recorded figures, as they
+must until the release run records new ones). The project's own checks
+passed on the same database: scan shift through all 8 chains, the
+floorplan check (49.8% routed, bands S 57.3, N 59.5, W 55.3, notch strip
+56.9%) and the four-state check.
+
+The violations of the detailed route fell 42,175, 11,647, 11,222, 400,
+152, 141, 100, 9, 4, 4, 3, 3 over its twelve iterations. The three
+shorts left at sign-off lie over the east end of bank 13 in row D
+(x = 1,461 to 1,504 um, y = 1,573 to 1,623 um), on five nets.
+
+The final revision at 5f5e6eb places at 48.2% (bands S 54.0, N 58.9,
+W 53.2, notch strip 55.8%) and its global route overflows by 121 (110
+congested gcells, 119 of it horizontal on Metal3 and Metal5), in band N
+just east of the channel's north mouth under the notch (x = 2,050 to
+2,300 um, y = 1,200 to 1,450 um). There the placer packs the tables of
+channels 1 and 2 and channel 1's frame builder at about 60%. So the
+final revision's flow stops at its global route. Two changes of the
+placement were tried on the final alone and did not clear it: a target
+density of 0.50 (the placer replaces any target below the free area's
+uniform density, 0.72 for the final and 0.69 for the base, so the
+placement came out identical and 121 again), and two sites of padding
+on each side of every cell (105). Sixty extra iterations of the global
+route, against twenty, left 198.

@@ -131,6 +131,24 @@ ce6a064 sign-off (final), ext.  0.157  0.000    0.038  n/a      34      1.49 GR 
 744aa0c global route (b5)       n/a    n/a      n/a    25,213   n/a     n/a  crossing trials
 744aa0c clock tree (b5, final)  -0.660 -3.110   0.050  n/a      n/a     n/a  crossing trials
 744aa0c global route (b5, fin.) n/a    n/a      n/a    129,239  n/a     n/a  crossing trials
+744aa0c global route (g1)       n/a    n/a      n/a    5,712    n/a     n/a  crossing trials
+744aa0c global route (g2)       n/a    n/a      n/a    20,652   n/a     n/a  crossing trials
+744aa0c global route (g1, fin.) n/a    n/a      n/a    104,851  n/a     n/a  crossing trials
+744aa0c global route (p1)       n/a    n/a      n/a    19       n/a     n/a  crossing trials
+744aa0c global route (p3)       n/a    n/a      n/a    16       n/a     n/a  crossing trials
+744aa0c global route (p4)       n/a    n/a      n/a    77       n/a     n/a  crossing trials
+5f5e6eb clock tree              -0.006 -0.032   0.050  n/a      n/a     n/a  crossing trials
+5f5e6eb global route            -2.042 -732.986 -0.043 0        n/a     n/a  crossing trials
+5f5e6eb global route, repaired  -0.116 -0.116   0.052  n/a      n/a     n/a  crossing trials
+5f5e6eb detailed route          n/a    n/a      n/a    n/a      3       n/a  crossing trials
+5f5e6eb antenna stage           n/a    n/a      n/a    n/a      0       n/a  crossing trials
+5f5e6eb ECO stage, extracted    -0.300 -1.304   -0.024 n/a      n/a     n/a  crossing trials
+5f5e6eb ECO stage, repaired     0.110  0.000    0.100  n/a      6       n/a  crossing trials
+5f5e6eb final timing            0.048  0.000    0.094  n/a      n/a     n/a  crossing trials
+5f5e6eb sign-off, extracted     0.048  0.000    0.089  n/a      0       1.47 crossing trials
+717c50c reroute stage           n/a    n/a      n/a    n/a      2       n/a  crossing trials
+5f5e6eb clock tree (final)      -0.149 -1.467   0.050  n/a      n/a     n/a  crossing trials
+5f5e6eb global route (final)    n/a    n/a      n/a    121      n/a     n/a  crossing trials
 ======= ======================= ====== ======== ====== ======== ======= ==== =====================
 
 The rows of f710e70 are the base's eighth pass from the global route of
@@ -204,6 +222,10 @@ release rows are `make -j2 signoff` from a clean clone (flow of ce6a064,
 sign-off at 7d707dd), which rebuilt both passes to the byte.
 
 The rows marked b1, b3 and b5 are trials of release 1.1 on TopMetal1's legal
-pitch (runs: crossing trials). Their global routes stopped on congestion,
+pitch (runs: crossing trials), and those marked g1 to p4 are b5 routed or
+placed again in scratch work trees with the change that the record names.
+The rows of 5f5e6eb are main's flow with the free placement; its global
+route wrote the same database as trial p2's, whose detailed route it
+took. Their global routes stopped on congestion,
 so they have no slack at global route. Clock-tree rows give the fast
 corner's hold.

@@ -138,8 +138,8 @@ the commit named there.
 | about 61,000 logic cells base (estimate, corrected at the first synthesis), PLP_DEPTH 4 to 8 | 60,933 logic cells after synthesis at PLP_DEPTH 4 | synthesis at f098ce5 (runs: sizing), repeated at 98f5491 |
 | utilization 48% over the L less the SRAMs, 60% per band | 44.7% placed; bands S 51.8%, N 52.2%, W 49.6%, notch strip 52.3%. Routed: 48.9%; bands S 56.8%, N 57.1%, W 54.6%, notch strip 56.6% | own floorplan check on the placement of 51d1705, CI; on the routed database of the tenth pass |
 | outline: 3:2 box, northeast notch 45% by 40%; die box at most 8,755,000 um2 (goal) | 3624.00 x 2415.42 um die, 8,753,482 um2, ratio 1.500, notch 44.9% by 39.9% | own floorplan check, fourth pass and tenth pass |
-| no overflow at the bank-row crossings (review R7) | not met: the 0 of release 1.0 was counted on TopMetal1 tracks 2.28 um apart, where the router can use 3.28 um; on the legal pitch main overflows (b3: 57,457). Release 1.0: 0 at global route (tenth pass, and every pass since the fifth); about 480 nets cross rows B and C west of the channel against about 410 TopMetal1 tracks there (23 overflow in the fourth pass, 1,178 at f960174) | tenth pass (ce6a064); runs: congestion |
-| detailed route converges in about an hour | does not converge to zero. Tenth pass: 174 violations after iteration 11 in 57 min on 9 threads, 48 after the antenna stage, 184 after the ECO's route. Eighth pass: 524 in 76 min; sixth pass: 791 in 2 h 35 min; fifth pass: 3,661 in 3 h 44 min | tenth pass (ce6a064; runs: global route with sign-off's parasitics); eighth, sixth and fifth passes |
+| no overflow at the bank-row crossings (review R7) | *main*: 0 on the legal TopMetal1 pitch (base, 5f5e6eb); the final revision overflows by 121. Release 1.0: not met, its 0 was counted on TopMetal1 tracks 2.28 um apart, where the router can use 3.28 um (b3 on the legal pitch: 57,457) | *main*: 5f5e6eb (runs: crossing trials); tenth pass (ce6a064); runs: congestion |
+| detailed route converges in about an hour | *main*: 3 violations after iteration 11 in 22 min on 9 threads, 0 after the antenna stage, 6 after the ECO's route, 2 after the reroute stage (base). Release 1.0 did not converge: tenth pass 174 after iteration 11 in 57 min, 48 after the antenna stage, 184 after the ECO's route | *main*: 5f5e6eb and 717c50c (runs: crossing trials); tenth pass (ce6a064; runs: global route with sign-off's parasitics) |
 | SRAM clock about 0.9 ns ahead of the bank-port registers (review R10) | 0.67 (bank 4) to 1.34 ns (bank 12) slow, 0.30 to 0.57 ns fast | final timing's clock report, tenth pass |
 | port registers within the sign-off skew bound (0.5 ns) | 0.378 ns, pass (the clock-gate balance of 289fa21). Sixth pass: 1.271 ns | sign-off of the tenth pass; of the sixth pass (ed0ab19) |
 | clock slew at the register pins, 150 ps typical | pass, 78 ps (3 pins at 252 ps at f960174) | sign-off of the tenth pass; of f960174 |
