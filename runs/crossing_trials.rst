@@ -304,3 +304,51 @@ uniform density, 0.72 for the final and 0.69 for the base, so the
 placement came out identical and 121 again), and two sites of padding
 on each side of every cell (105). Sixty extra iterations of the global
 route, against twenty, left 198.
+
+Reroute stage (717c50c)
+-----------------------
+
+The ECO's route left 6 markers in the router's report, on 7 nets, and
+sign-off found 3 shorts among them. Ripping the 7 nets up and routing them
+again within their guides gave 99 violations in the router's first
+iteration and 7 after the eleventh, some of them shorts to bank 13's
+Metal4 supplies; ripping them up after an incremental global route gave
+the same first iterations and was stopped. Resuming the router on the
+ECO's database without a rip-up took the 3 markers to 2 in about 7
+minutes, and the reroute stage does that. Sign-off of 717c50c (not
+recorded): routing 2 shorts, ``_052498_`` with ``net41343`` on Metal5
+at (1464.52, 1596.00) um and ``net41466`` with ``net41468`` on TopMetal1
+at (1503.88, 1573.11) um, LVS the same 2 shorts, rule deck 0, setup
++0.032 ns, hold +0.089 ns, and the project's own checks pass. Both shorts
+lie in the TopMetal1 window over row D that carries the most wires
+(x = 1,439 to 1,539 um, 27 wires against 26 tracks clear of the stripes).
+
+Band N held at the north mouth
+------------------------------
+
+The final revision's 121 overflow lay where band N, east of the channel
+and under the notch, carries the nets that turn into the channel's north
+mouth, and where the placer had packed the tables of channels 1 and 2 and
+channel 1's frame builder at about 60% (49,364 um2 of cells in the 400 by
+205 um box, against 45,921 um2 in the base). A placement blockage of 45%
+maximum density over that box (400 um east of the channel, from bank 10's
+keep-out to the notch) held during global placement and removed before
+legalization clears it:
+
+============= ============= ========================== ========== ============ =====================
+revision      nets over B/C bands S / N / W / strip     overflow   wirelength   setup, hold after
+              at placement  placed (%)                             (um)         repair at global route
+============= ============= ========================== ========== ============ =====================
+base          705           52.5 / 54.0 / 50.8 / 52.4  0          9,569,563    -0.116, +0.052 ns
+base, limit   716           53.0 / 52.5 / 51.5 / 53.6  0          9,390,772    +0.092, +0.051 ns
+final         n/a           54.0 / 58.9 / 53.2 / 55.8  121        10,912,449   n/a
+final, limit  n/a           55.7 / 55.9 / 53.7 / 56.6  0          10,287,820   not finished
+============= ============= ========================== ========== ============ =====================
+
+The limited runs were made first in scratch work trees with the box given
+in numbers, and then again with main's flow, which finds the box from
+bank 10 and the notch; both wrote the same tree databases (md5) and the
+same global routes (wirelength and overflow). The final revision's repair
+at global route was still in its second setup round after 35 minutes
+(-0.940 ns, TNS -170.0, 973 endpoints, before that round) when these
+records were written. Neither revision has been routed with the limit.

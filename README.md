@@ -11,24 +11,25 @@ the PLP tables and frame parameters. The block is flat, one level named
 
 ![Routed layout](doc/images/layout_routed.png)
 
-*Routed layout of the base's tenth pass (flow of ce6a064, from clock tree
-to GDS), drawn from its GDS by `flow/scripts/route_picture.py` (`make
-routed-picture`): SRAMs grey-blue, the block's own wires over them, Metal3
-light blue, Metal4 light green, Metal5 red, TopMetal1 orange. Bands S, N
-and W are the red strips of Metal5 between the bank rows, the channels
-through rows B and C and through row D carry the crossbar on Metal4
-(green), and the nets that cross the bank rows elsewhere run on TopMetal1.
-The placed picture with the module colours is in
-doc/images/layout_placed.png.*
+*Routed layout of the base on main (chain of 5f5e6eb with the reroute
+stage of 717c50c; not signed off, two shorts open), drawn from its GDS by
+`flow/scripts/route_picture.py` (`make routed-picture`): SRAMs grey-blue,
+the block's own wires over them, Metal3 light blue, Metal4 light green,
+Metal5 red, TopMetal1 orange. Bands S, N and W are the red strips of
+Metal5 between the bank rows. The nets between bands S and N cross rows B
+and C in the channel between the pairs and on TopMetal1 over the west
+pair. The placed picture with the module colours
+(doc/images/layout_placed.png) is release 1.0's.*
 
 Two revisions share one outline and one pin list: `base`, and `final`,
 which adds type-2 PLPs with sub-slicing as a patch in `eco/final/`.
 
-**Neither revision is signed off.** In the release run, `make -j2
+**Neither revision is signed off.** Main's state is given under "Release
+1.1, in progress on main" below. In release 1.0's release run, `make -j2
 signoff` from a clean clone (runs: release 1.0 run), both revisions end
 SIGNOFF OPEN: every group passes except routing, the rule deck and LVS,
-which are open and listed in `signoff/pending` with their figures and
-cause. The release run rebuilt the recorded passes below to the byte, and
+which were open and listed in `v1.0`'s `signoff/pending` with their
+figures and cause. The release run rebuilt the recorded passes below to the byte, and
 its figures are those in `runs/signoff.csv`:
 
 | revision, run | verdict | open |
@@ -55,45 +56,77 @@ Main carries the work of release 1.1, which cuts the nets that cross bank
 rows B and C at their cause. It is not released, and `v1.0` stays the
 last release. What has changed since `v1.0`:
 
-- The global route counts TopMetal1 at its legal pitch (3.28 um), with
-  TopMetal1 over the banks held to half its tracks and to none within
-  400 um of a channel's mouth, and the global-route stage stops on any
-  congested gcell. Release 1.0's zero overflow was counted on 2.28 um
-  tracks, about 37% more upright capacity over the banks than the router
-  can use, so the review's R7 row below is not met and R7's fix is
-  withdrawn (design review, "Crossing the bank walls").
-- Every cell is held to one side of rows B and C by its unit; band S takes
-  the engines of channels 2 and 3, and the east pair of rows B and C stands
-  98.28 um higher so that both sides place at about the same density.
 - RTL (after freeze, for the crossing count): the request registers of the
   eight store ports sit in the hub, one copy per band of banks, with
   registered grants back to the generators; each band registers its merged
   return, so read latency is 6 cycles (specification: at most 7).
   Bench 16 of 16 runs at 11.000 cycles per cell, coverage 99.1% lines and
   97.6% branches, mutants 30 of 30 (function sign-off groups at f347eaf).
+- The global route counts TopMetal1 at its legal pitch (3.28 um), and the
+  global-route stage stops on any congested gcell. Release 1.0's zero
+  overflow was counted on 2.28 um tracks, about 37% more upright capacity
+  over the banks than the router can use, so R7's fix is withdrawn
+  (design review, "Crossing the bank walls").
+- The block is placed freely, with rows B and C level as in release 1.0.
+  Holding every unit to one side of the rows (with the east pair 98 um
+  higher) and holding TopMetal1 to the plan's budget were tried and
+  withdrawn: on the same netlist they overflowed by 25,213, against 0
+  placed freely (runs: crossing trials).
+- During global placement band N is held to 45% over 400 um east of the
+  channel's north mouth, where the final revision's route overflowed.
+- A reroute stage after the ECO lets the router resume on the routed
+  database for the markers that the ECO's route left.
 - Tools of the project: `make crossings` (nets across every wall by unit
   pair, per mouth, channel and TopMetal1 window, with a gate) and `make
   congestion-picture`.
 
-**The global-route gate is not met.** With these changes the global route
-on the legal pitch still overflows, so `make signoff` on main stops at the
-global-route stage by design, and the router is not started. At 744aa0c
-(trial b5) 780 nets cross rows B and C at placement (release 1.0: 1,218),
-every band places at 54.6% or less (final revision: 57.3% in band S), and
-the global route overflows by 25,213 in the base and 129,239 in the final
-revision (trial b1 at 92d08a1: 259,574). The channel has room; band S
-at the channel's south mouth has no horizontal track left. Holding the
-mouths to 30% placed (b4) and passages at the ends of rows B and C (b7,
-31,398) were tried and not kept. The trials,
-their crossing counts and what is to be tried next are in the run records
-(runs: crossing trials; crossings).
+**Base, chain of 5f5e6eb with the reroute stage of 717c50c: the router
+converges, and two shorts remain.** 705 nets cross rows B and C at
+placement (release 1.0: 1,218), the global route on the legal pitch has
+no overflow, and the detailed route ends at 3 violations after iteration
+11 in 22 minutes on 9 threads (release 1.0: 174 in 57 minutes). An
+unrecorded sign-off run on its GDS gives SIGNOFF FAIL with 26 groups
+passing: setup +0.032 ns and hold +0.089 ns extracted, 82.8 mW, antennas,
+electrical rules, IR drop and the kit's rule deck with no marker. Routing
+(2 shorts) and LVS (the same 2 shorts) are open. The rule deck failed only
+because its pending row had nothing left to hold (the row is removed),
+and the record because power, wirelength and endpoint counts differ from
+release 1.0's recorded figures. The project's own checks pass on the same
+database: scan shift through all 8 chains, floorplan and bands (49.8%
+routed, band N 59.5%), four-state check.
 
-![Congestion at global route, base, trial b5](doc/images/congestion_groute.png)
+**Final revision: the global route at 717c50c overflows by 121** in band N
+just east of the channel's north mouth, where the placer packed the tables
+of channels 1 and 2 at about 60%, so its flow stops there and main has no
+routed database of it. A lower placement density, wider padding and more
+global-route iterations did not clear it. With band N held to 45% over 400 um east
+of the channel's north mouth during global placement (main's flow after
+717c50c), the final revision's global route has no overflow (wirelength
+10,287,820 um) and neither has the base's (9,390,772 um, setup +0.092 ns
+after repair at global route, hold +0.051 ns). Neither revision has been
+routed with the limit yet, so the routed figures above are 717c50c's,
+without it.
 
-*Global route of the base at 744aa0c (trial b5), drawn by `make
-congestion-picture` from the database that the stage writes when it
-stops on congestion: every gcell coloured by its worse direction against
-the tracks left after supplies and the route's adjustments.*
+**The crossing plan's gate is met in part.** On the base's global route at
+5f5e6eb: no overflow, and both channels within budget. Not met: the
+mouths (rows B and C south 321 nets against a budget of 72, north 318
+against 50, row D south 203 against 172), TopMetal1 over the west pair of
+rows B and C (13 of 16 windows over half their tracks, the fullest 30
+wires against 26 tracks clear of the stripes), 147 nets on TopMetal1
+within 400 um of a mouth, and setup after repair at global route (-0.116
+ns on one endpoint, repaired by the ECO). The router finished the west
+pair's windows anyway. The two shorts left lie in the TopMetal1 window
+that carries the most wires over row D (x = 1,439 to 1,539 um, 27 wires
+against 26 tracks).
+
+![Congestion at global route, base, 5f5e6eb](doc/images/congestion_groute.png)
+
+*Global route of the base at 5f5e6eb, drawn by `make congestion-picture`:
+every gcell coloured by its worse direction against the tracks left after
+supplies and the route's layer adjustments, as the project counts them.
+The router finished the TopMetal1 that the picture shows at and over 100%
+above the west pair of rows B and C, so the project's track count is
+stricter than the router's there.*
 
 ## Targets and results
 
@@ -188,9 +221,16 @@ routed databases.
 The block is flat, one level, so there is no separate flat timing across a
 hierarchy and no IR-drop budget shared between levels.
 
-Open (each with its figure and cause in `signoff/pending`): detailed
-routing of both revisions (review R7), and with it the rule deck and LVS.
-The router stops at 125 (base) and 204 (final) markers in sign-off's
+Open on main (each with its figure and cause in `signoff/pending`): the
+base's last 2 routing shorts and the LVS shorts that they make, over the
+east end of bank 13 in row D; the final revision's global route at
+717c50c (121 overflow), so it has no routed database on main; the
+release run of both revisions. The rest of this section is release
+1.0's account.
+
+Open in release 1.0: detailed routing of both revisions (review R7), and
+with it the rule deck and LVS. The router stopped at 125 (base) and 204
+(final) markers in sign-off's
 routing check where the nets between bands S and N cross the bank rows
 on TopMetal1 (base: x = 2,800 to 3,200 um over the east end of rows B
 and C, and x = 1,200 to 1,400 um at the pin edges of banks 5 and 9;
@@ -217,10 +257,13 @@ with its figures:
    parasitics): sign-off's routing markers 385 -> 125 (base), LVS 5 -> 8
    shorts, rule deck 45 -> 18; final 182 -> 204.
 
-Not tried: a wider outline (the die is at the specification's goal,
-8,753,482 of 8,755,000 um2), TopMetal2 for signals (left to the chip by
-the specification), and a scripted ECO that rips up and reroutes only
-the nets in the markers.
+Not tried in release 1.0: a wider outline (the die is at the
+specification's goal, 8,753,482 of 8,755,000 um2), TopMetal2 for signals
+(left to the chip by the specification), and a scripted ECO that rips up
+and reroutes only the nets in the markers. Release 1.1 removed the cause
+instead (see "Release 1.1, in progress on main"); its reroute stage
+resumes the router, because a rip-up of the marker nets made them worse
+(runs: crossing trials).
 
 ## Release 1.0
 
