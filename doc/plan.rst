@@ -293,6 +293,13 @@ the legal pitch has no overflow and its wirelength is 35% shorter (runs:
 crossing trials). The project's crossing count (``make crossings``) reports
 every net across a wall by the units at its ends.
 
+East of the channel, band N lies under the notch and carries the nets that
+turn into the channel's north mouth. Placed freely, the final revision
+packed the tables of channels 1 and 2 there at about 60% and its global
+route overflowed in that corner, so band N is held to 45% over 400 um
+east of the channel during global placement. The limit is removed before
+legalization.
+
 The issues of the ports whose engines lie across the wall, their grants and
 the band merges of the returns still put several hundred nets between band S
 and band N. With rows B and C
