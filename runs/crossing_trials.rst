@@ -352,3 +352,14 @@ same global routes (wirelength and overflow). The final revision's repair
 at global route was still in its second setup round after 35 minutes
 (-0.940 ns, TNS -170.0, 973 endpoints, before that round) when these
 records were written. Neither revision has been routed with the limit.
+
+The gate on the base's global route with the limit (``make crossings``)
+has 22 findings against p2's 26. Met: no overflow, both channels (309 of
+1,491 and 162 of 468 wires), both mouths of row D (162 nets against
+budgets of 191 and 372), and setup and hold after repair (+0.092 ns,
++0.051 ns at the fast corner). Not met: the mouths of rows B and C (south
+294 against 75, north 309 against 140), 15 TopMetal1 windows over the
+banks (the fullest 28 wires against 26 tracks over the west pair and 27
+against 27 over bank 12's west end), and 127 nets on TopMetal1 within
+400 um of a mouth. The window over bank 13's east end, where 717c50c's
+two shorts lie, now carries no TopMetal1 wire (27 before).

@@ -117,7 +117,11 @@ within 400 um of a mouth, and setup after repair at global route (-0.116
 ns on one endpoint, repaired by the ECO). The router finished the west
 pair's windows anyway. The two shorts left lie in the TopMetal1 window
 that carries the most wires over row D (x = 1,439 to 1,539 um, 27 wires
-against 26 tracks).
+against 26 tracks). With the limit in band N the gate has 22 findings
+against 26: setup after repair and row D's mouths are then met, and that
+window carries no TopMetal1 wire; the mouths of rows B and C (294 and 309
+nets against 75 and 140), 15 TopMetal1 windows and 127 nets near a mouth
+are not (runs: crossing trials).
 
 ![Congestion at global route, base, 5f5e6eb](doc/images/congestion_groute.png)
 
