@@ -358,7 +358,7 @@ has 22 findings against p2's 26. Met: no overflow, both channels (309 of
 1,491 and 162 of 468 wires), both mouths of row D (162 nets against
 budgets of 191 and 372), and setup and hold after repair (+0.092 ns,
 +0.051 ns at the fast corner). Not met: the mouths of rows B and C (south
-294 against 75, north 309 against 140), 15 TopMetal1 windows over the
+294 against 75, north 309 against 140), 18 TopMetal1 windows over the
 banks (the fullest 28 wires against 26 tracks over the west pair and 27
 against 27 over bank 12's west end), and 127 nets on TopMetal1 within
 400 um of a mouth. The window over bank 13's east end, where 717c50c's

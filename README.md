@@ -120,7 +120,7 @@ that carries the most wires over row D (x = 1,439 to 1,539 um, 27 wires
 against 26 tracks). With the limit in band N the gate has 22 findings
 against 26: setup after repair and row D's mouths are then met, and that
 window carries no TopMetal1 wire; the mouths of rows B and C (294 and 309
-nets against 75 and 140), 15 TopMetal1 windows and 127 nets near a mouth
+nets against 75 and 140), 18 TopMetal1 windows and 127 nets near a mouth
 are not (runs: crossing trials).
 
 ![Congestion at global route, base, 5f5e6eb](doc/images/congestion_groute.png)
