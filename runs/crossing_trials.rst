@@ -363,3 +363,9 @@ banks (the fullest 28 wires against 26 tracks over the west pair and 27
 against 27 over bank 12's west end), and 127 nets on TopMetal1 within
 400 um of a mouth. The window over bank 13's east end, where 717c50c's
 two shorts lie, now carries no TopMetal1 wire (27 before).
+
+The base's detailed route with the limit (same script, 9 threads, beside
+other runs) ended at 5 violations after iteration 11 in 1,951 s (41,344,
+11,462, 10,665, 517, 90, 56, 56, 10, 10, 6, 6, 5), against 3 without it.
+Its antenna, ECO and reroute stages and the final revision's route had
+not finished when these records were written.

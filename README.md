@@ -103,9 +103,10 @@ global-route iterations did not clear it. With band N held to 45% over 400 um ea
 of the channel's north mouth during global placement (main's flow after
 717c50c), the final revision's global route has no overflow (wirelength
 10,287,820 um) and neither has the base's (9,390,772 um, setup +0.092 ns
-after repair at global route, hold +0.051 ns). Neither revision has been
-routed with the limit yet, so the routed figures above are 717c50c's,
-without it.
+after repair at global route, hold +0.051 ns). With the limit the base's
+detailed route ends at 5 violations after iteration 11 (3 without it);
+its later stages and the final revision's route have not run to the end,
+so the routed figures above are 717c50c's, without the limit.
 
 **The crossing plan's gate is met in part.** On the base's global route at
 5f5e6eb: no overflow, and both channels within budget. Not met: the
