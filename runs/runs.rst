@@ -147,6 +147,11 @@ ce6a064 sign-off (final), ext.  0.157  0.000    0.038  n/a      34      1.49 GR 
 5f5e6eb final timing            0.048  0.000    0.094  n/a      n/a     n/a  crossing trials
 5f5e6eb sign-off, extracted     0.048  0.000    0.089  n/a      0       1.47 crossing trials
 717c50c reroute stage           n/a    n/a      n/a    n/a      2       n/a  crossing trials
+717c50c sign-off, extracted     0.032  0.000    0.089  n/a      0       1.47 crossing trials
+28e63e2 global route            -1.860 -581.795 -0.100 0        n/a     n/a  crossing trials
+28e63e2 global route, repaired  0.092  0.000    0.051  n/a      n/a     n/a  crossing trials
+28e63e2 global route (final)    n/a    n/a      n/a    0        n/a     n/a  crossing trials
+28e63e2 detailed route          n/a    n/a      n/a    n/a      5       n/a  crossing trials
 5f5e6eb clock tree (final)      -0.149 -1.467   0.050  n/a      n/a     n/a  crossing trials
 5f5e6eb global route (final)    n/a    n/a      n/a    121      n/a     n/a  crossing trials
 ======= ======================= ====== ======== ====== ======== ======= ==== =====================
@@ -226,6 +231,7 @@ pitch (runs: crossing trials), and those marked g1 to p4 are b5 routed or
 placed again in scratch work trees with the change that the record names.
 The rows of 5f5e6eb are main's flow with the free placement; its global
 route wrote the same database as trial p2's, whose detailed route it
-took. Their global routes stopped on congestion,
+took. The rows of 28e63e2 hold band N to 45% at the channel's north
+mouth during global placement. Their global routes stopped on congestion,
 so they have no slack at global route. Clock-tree rows give the fast
 corner's hold.
