@@ -49,10 +49,14 @@ if {$antennas > 0} {
     }
     check_placement -verbose
     set drc_report $reports/antenna_drc1.rpt
-    # A restart reroutes the whole die, and on every pass so far the
-    # router's iterations 9 to 11 cleared most of what was left, so the
-    # reroute runs to iteration 11 like the route stage.
-    detailed_route -output_drc $drc_report -droute_end_iter 11 -verbose 1
+    # A restart reroutes the whole die. It stops after iteration 3: in the
+    # base's layout run of 768d870 the restart (337 nets, 483 diodes, 5
+    # jumpers) went 4,856, 497, 360 and 84 in iterations 0 to 3 (17
+    # minutes on 9 threads), and then the router turned to guide tiles,
+    # which ran on one thread for 25 minutes an iteration (84 -> 54, and
+    # the next as long). The ECO stage's two routes and the reroute stage
+    # resume on the same wires, so what this stage leaves is worked there.
+    detailed_route -output_drc $drc_report -droute_end_iter 3 -verbose 1
 }
 set antennas [check_antennas -report_file $reports/antenna_repair.txt]
 puts "antenna stage: $antennas nets over the ratio, [drc_count $drc_report] routing violations"
