@@ -97,11 +97,16 @@ dict for {name net} $touched {
 }
 puts "cells changed by the ECO: [expr {[llength [$block getInsts]] - [llength $locked]}], nets rerouted: [dict size $touched]"
 global_route -end_incremental -resistance_aware -congestion_iterations 20 -allow_congestion
-# The router stops after iteration 11 (on the sixth pass iterations 0-11
-# took 28 minutes and iteration 12 alone 51 minutes, for 464 -> 432), so
-# that the stage ends within a session, and what it leaves is reported.
+# The router stops after iteration 3, so that the stage ends within a
+# session, and what it leaves is reported. Below 100 or so violations the
+# router turns to guide tiles: each worker is the global-route guide of a
+# net in a marker, and the nets in the markers here are the long ones that
+# cross the bank rows (guides of 670 to 760 um on Metal4 and TopMetal1), so
+# those iterations run on one thread. In the base's antenna stage of the
+# 768d870 layout run one such iteration took 25 minutes (84 -> 54), where
+# iterations 0 to 3 together took 17. The reroute stage works what is left.
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 11 -verbose 1
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 3 -verbose 1
 # The routed database is saved before the antenna round, so that a failure
 # there loses no routing (the final revision's first run of 810e964 lost
 # 55 minutes of it).
@@ -148,8 +153,8 @@ if {[check_antennas -report_file $reports/antenna_eco.txt] > 0} {
     puts "guides marked congested, made again unmarked: $remade"
     # The router lists the markers of this session's first route again in
     # its report of this one (runs: ECO parasitics); sign-off's routing
-    # check counts what is left. It runs to iteration 11 as well.
-    detailed_route -output_drc $reports/eco_antenna_drc.rpt -droute_end_iter 11 -verbose 1
+    # check counts what is left. It stops after iteration 3 as well.
+    detailed_route -output_drc $reports/eco_antenna_drc.rpt -droute_end_iter 3 -verbose 1
     check_antennas -report_file $reports/antenna_eco2.txt
 }
 

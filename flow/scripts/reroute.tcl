@@ -27,10 +27,14 @@ puts "markers in [file tail $report]: $markers"
 # within their guides or after an incremental global route, took the base's
 # six markers to 99 in the router's first iteration, and the rip-up within
 # the guides ended at 7 after the eleventh.
+# The router stops after iteration 5: the ECO's routes stop after
+# iteration 3, and this stage is the one that gives the router two
+# iterations of guide tiles (about 25 minutes each on the long nets that
+# cross the bank rows; see eco.tcl).
 if {$markers > 0} {
     set_thread_count $::env(ROUTE_THREADS)
     set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-    detailed_route -output_drc $reports/reroute_drc.rpt -droute_end_iter 11 -verbose 1
+    detailed_route -output_drc $reports/reroute_drc.rpt -droute_end_iter 5 -verbose 1
 }
 check_antennas -report_file $reports/antenna_reroute.txt
 
