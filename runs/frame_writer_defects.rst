@@ -169,13 +169,14 @@ threads (the previous RTL's chain with the skid move: 114 after iteration
 11 in 104 minutes). Its routed database has 402 nets over the antenna
 ratio before the antenna stage, the base's 337.
 
-The base's antenna stage put in its diodes and restarted the router on
-the whole die. The restart went 4,856, 497, 360, 84 and 54 over its first
-five passes, each of which stalled for about 25 minutes at half way, held
-by a few regions of the die. The stage had run 61 minutes when it was
-stopped at the end of the session. Which regions held it was not read. The
-final revision's antenna stage was stopped with it, 12 minutes in, after
-the restart's first pass (7,167 violations).
+The base's antenna stage put in 483 diodes and 5 jumpers (337 nets over
+the ratio) and restarted the router on the whole die. The restart's
+iterations 0 to 3 took 4.2, 3.6, 0.8 and 0.9 minutes on 9 threads (4,856,
+497, 360 and 84 violations); iteration 4 took 25.3 minutes with 26.7
+minutes of processor time, so on one thread (84 -> 54), and iteration 5
+was as slow. The stage had run 61 minutes when it was stopped at the end
+of the session. The final revision's antenna stage was stopped with it, 12
+minutes in, after the restart's iteration 0 (7,167 violations).
 
 The views were built once, in a scratch folder, from the base's
 detailed-routed database (``10_route.odb``, before its antenna stage) with
