@@ -187,5 +187,92 @@ against 1 in the typical file, and the slow model's clock-to-output
 on the slow SPEF (within the check's 0.1 ns), with 1.995 ns typical and
 1.359 ns fast.
 
-Not run in this session: the ECO, reroute and final stages of either
-revision and their sign-off. The pending rows of both revisions say so.
+The session of that run ended there, before the ECO, reroute and final
+stages. The next section takes the same layout on.
+
+Layout to sign-off
+------------------
+
+A clean clone of main (b222af0) was given the build folder of the 768d870
+run, and ``make -j2 signoff SIGNOFF_ARGS=--record`` was started in it. The
+stage rule compares the content of each stage's inputs, so synthesis to
+clock tree and the detailed route were kept, and the global-route stage
+ran again with main's gate (485d8f9). Its databases are identical by md5
+to the 768d870 run's in both revisions (base ``7274f6f1``, final
+``fb119a92``), and the gate, now reading each route's own report, found 0
+congested gcells on all four routes of both revisions (727 s and 935 s).
+
+The antenna stage then started as in 768d870 and was stopped a few
+minutes in, to stop its routes short of the guide tiles. Below about 100
+violations the router turns to guide tiles, where each worker is the
+global-route guide of a net in a marker. Of the 84 markers that the base's
+restart leaves after iteration 3, 72 are shorts and 12 spacing, nearly all
+on Metal5 in two clusters (x = 1,880 to 2,010 um, y = 300 to 340 um, and
+x = 2,150 to 2,250 um, y = 1,200 to 1,250 um), and their nets are long
+ones that cross the bank rows and got a diode in the stage: net37241 (in
+22 markers, a guide of 691 um on TopMetal1), net38150 and net37581 (guides
+of 763 and 670 um on Metal4). A worker along such a guide takes in every
+net beside it, and the workers overlap, so they run one after another. The
+antenna stage's restart and the ECO stage's two routes now stop after
+iteration 3 (6a7c251, 75d8719), and the reroute stage after iteration 5,
+so that it alone gives the router up to two guide-tile iterations.
+
+The base's ECO stage was started again four minutes in with the script of
+75d8719 (``make signoff-base``), and the final revision's chain ran on in
+the first ``make`` with the scripts of 75d8719 from its ECO stage on. The
+antenna stage of 6a7c251 has the script of 75d8719. Every database of the
+run is therefore what a clean build of 75d8719 makes, stage by stage.
+
+============================================= ========== ==========
+stage (times in s, slack in ns)               base       final
+============================================= ========== ==========
+antenna stage: nets over the ratio            337        402
+antenna stage: diodes, jumpers                483, 5     593, 4
+antenna stage: restart, iterations 0 to 3     4,856,     7,167,
+                                              497, 360,  770, 572,
+                                              84         153
+antenna stage: nets over the ratio after      15         10
+antenna stage                                 1,195      1,822
+ECO: extracted, slow setup                    +0.055     +0.104
+ECO: extracted, fast hold                     -0.044     -0.050
+ECO: buffers (slew and capacitance, hold)     271, 53    356, 73
+ECO: cells changed, nets rerouted             1,087,     1,253,
+                                              1,176      1,292
+ECO: route, iterations 0 to 3                 6,269,     9,518,
+                                              979, 828,  1,486,
+                                              114        1,233, 366
+ECO: antenna round, nets, diodes              18, 22     15, 22
+ECO: antenna round's route, iterations 0-3    875, 273,  1,070, 760,
+                                              253, 209   742, 717
+ECO stage                                     2,445      4,177
+reroute, iterations 0 to 5                    95, 95,    351, 351,
+                                              95, 35,    351, 349,
+                                              34, 33     301, 274
+reroute stage                                 8,001      1,837
+antenna nets after the reroute                1          0
+final timing, slow setup                      +0.133     +0.083
+final timing, fast hold                       +0.061     +0.070
+============================================= ========== ==========
+
+The base's reroute went from 209 to 95 in its iteration 0, stayed there
+in iterations 1 and 2, and its guide-tile iteration 3 took 45 minutes on
+one thread (95 -> 35). Iterations 4 and 5 were guide tiles too, 42 and
+30 minutes (34, 33), so the stage took 133 minutes. The 33 markers left
+are 22 shorts and 11 spacing, 16 on Metal5 and 17 on TopMetal1, none more
+than three in one 100 um square. One net (net30169, at ``wire36679/A``) is
+over the antenna ratio after the reroute.
+
+The final revision's 274 markers are 250 shorts and 24 spacing, 230 of
+them on Metal5, and 199 lie in one band: x = 2,100 to 2,600 um, y = 1,200
+to 1,300 um, east of the channel's north mouth, where band N is held to
+45% during placement. One of the base's antenna-stage clusters above lies
+in the same band.
+The routes that stop after iteration 3 leave more than the stages to
+iteration 11 did (the previous RTL's chain: 13 after the antenna stage, 30
+after the ECO, 9 after the reroute), and the final revision's reroute,
+whose count never fell below 100, ran no guide-tile iteration.
+
+The final revision's views stop at their SPEF check: the driver
+``place31373/X`` (net31373) reaches ``_177476_/A2``, 19 um away, in the
+netlist but not in the extraction, so the net is partly unannotated.
+The net is in no router marker.
