@@ -254,20 +254,20 @@ the Liberty check was seen to fail on a truncated copy of the fast model (a
 syntax error in OpenSTA).
 
 The corner SPEF files, and the models and constraints written from them,
-were built once from a routed database of the present RTL: the base's
-detailed route before its antenna and ECO stages, in a scratch folder
-(runs: frame and writer defects). Every check of ``make views-one``
-passed, the slow and fast files carried ``*C_UNIT 1.12 PF`` and
+were built with ``make views-one`` from the base's final database of the
+layout run of 75d8719 (runs: frame and writer defects). Every check
+passed, the slow and fast files carry ``*C_UNIT 1.12 PF`` and
 ``0.88 PF``, and the slow model's clock-to-output (``clk_core`` to
-``ch0_out_valid``) was 3.154 ns against OpenSTA's 3.086 ns on the slow
-SPEF, with 1.995 ns typical and 1.359 ns fast. On the base's global-route
+``ch0_out_valid``) is 3.761 ns against OpenSTA's 3.694 ns on the slow
+SPEF, with 2.375 ns typical and 1.617 ns fast. The final revision's views
+of that layout stop at the SPEF check: the extraction reaches one net,
+net31373, only in part (a likely open pin, open in sign-off too), so no
+final-revision view of the present RTL exists. On the base's global-route
 database, with the route's estimated parasitics in place of the
 extraction, the models written at nominal capacitance for every corner
 gave 2.97 ns (slow) and 1.34 ns (fast) where the corner files gave 3.04
 and 1.31 ns. The SPEF check was seen to fail on a slow file left at
-nominal capacitance and on one with a single capacitance changed. No view
-has been built from a finished (ECO and final stage) database of the
-present RTL.
+nominal capacitance and on one with a single capacitance changed.
 
 Not run: no chip-level placement or timing with these views, no comparison
 of the models with flat timing at a top, no DRC or LVS of the abstract

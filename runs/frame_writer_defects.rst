@@ -276,3 +276,72 @@ The final revision's views stop at their SPEF check: the driver
 ``place31373/X`` (net31373) reaches ``_177476_/A2``, 19 um away, in the
 netlist but not in the extraction, so the net is partly unannotated.
 The net is in no router marker.
+
+Sign-off of the layout run of 75d8719
+-------------------------------------
+
+``make signoff-base SIGNOFF_ARGS=--record`` and ``make
+signoff-final SIGNOFF_ARGS=--record`` were run side by side on the
+databases above (from a clone of 75d8719 beside the project's other
+folders, so that the lock is compared; the first start, in a folder
+without them, was stopped 20 seconds in). Each target found every stage
+up to date and ran the sign-off and the own checks. The verdicts are those
+of the pending rows of 75d8719, which still described the layout as
+unfinished; the rows now in ``signoff/pending`` are written from this run.
+
+============================= ======================== ========================
+group                         base                     final
+============================= ======================== ========================
+verdict                       none, deck unfinished    none, deck unfinished
+setup, worst (slow corner)    +0.237 ns                +0.083 ns
+hold, worst (fast corner)     +0.061 ns                +0.070 ns
+routing (router's checker)    30 markers: 12           264 markers: 209 Metal5,
+                              TopMetal1 and 10 Metal5  28 TopMetal1, 7 Metal4
+                              shorts, 5 TopMetal1 and  and 1 Metal2 shorts,
+                              3 Metal5 spacing         19 spacing
+routing, shorts between nets  19                       126
+LVS                           7 shorts                 8 shorts (one joins VDD
+                                                       and VSS)
+rule deck                     3 of 6 parts, no marker  3 of 6 parts, no marker
+antenna                       1 net (net30169, ratio   pass
+                              461 against 200)
+clocks                        clock slew 257.6 ps on   pass
+                              4 of 10,422 pins
+                              (typical corner, both
+                              modes)
+parasitics                    pass                     net31373 partly
+                                                       unannotated at all three
+                                                       corners
+electrical                    designs' items pass; the pass
+                              pending row on clock
+                              fanout has nothing
+                              under it
+============================= ======================== ========================
+
+Every other group passes in both: lock, design, placement, bench, size,
+structure, coverage, grid, macros, crossings, equivalence, corners,
+slack, exceptions, constraints, SDC, gate-level simulation, mutants,
+power, IR drop and RTL; the final revision's ``[frozen]`` pins, pin order
+and outline too.
+
+The flow's own final timing read the base's setup at +0.133 ns, 0.104 ns
+below sign-off's +0.237 ns (final revision: +0.083 ns against +0.083 ns).
+
+The four slow clock pins are the two stages of each ring-domain reset
+synchroniser (``u_ring_reset``, ``u_ring_node.u_core_reset``), placed at
+the south edge by their reset pins (x = 1,785 to 1,824 um, y = 4 um). They
+hang on leaves of the ``clk_ring`` tree about 1.1 mm away
+(``clkbuf_5_24_0_clk_ring`` at x = 2,803 um, y = 442 um, whose other loads
+are three ring-node registers beside it). The clock tree is that of the
+768d870 run's clock-tree stage; the last sign-off of a routed base
+(previous RTL) passed this check.
+
+The base's clock-tree fanout of the previous sign-off (two buffers of
+channel 2's table gate at 16 loads) does not recur: no pin is over the
+fanout limit, and the pending row is removed.
+
+The base's views were built from this database (``make views-one`` at
+75d8719): every check passes, and the slow model's clock-to-output is
+3.761 ns against OpenSTA's 3.694 ns on the slow SPEF, 2.375 ns typical and
+1.617 ns fast. The routed picture in the README is drawn from the base's
+GDS of this run.

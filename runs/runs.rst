@@ -171,6 +171,16 @@ ce6a064 sign-off (final), ext.  0.157  0.000    0.038  n/a      34      1.49 GR 
 768d870 global route, rep. (f.) 0.091  0.000    0.050  0        n/a     n/a  frame and writer defects
 768d870 detailed route          n/a    n/a      n/a    n/a      11      n/a  frame and writer defects
 768d870 detailed route (final)  n/a    n/a      n/a    n/a      14      n/a  frame and writer defects
+75d8719 antenna stage           n/a    n/a      n/a    n/a      84      n/a  frame and writer defects
+75d8719 antenna stage (final)   n/a    n/a      n/a    n/a      153     n/a  frame and writer defects
+75d8719 ECO stage, extracted    0.055  0.000    -0.044 n/a      n/a     n/a  frame and writer defects
+75d8719 ECO, extracted (final)  0.104  0.000    -0.050 n/a      n/a     n/a  frame and writer defects
+75d8719 ECO stage, repaired     0.146  0.000    0.100  n/a      209     n/a  frame and writer defects
+75d8719 ECO, repaired (final)   0.104  0.000    0.100  n/a      717     n/a  frame and writer defects
+75d8719 reroute stage           n/a    n/a      n/a    n/a      33      n/a  frame and writer defects
+75d8719 reroute stage (final)   n/a    n/a      n/a    n/a      274     n/a  frame and writer defects
+75d8719 sign-off, extracted     0.237  0.000    0.061  n/a      n/a     n/a  frame and writer defects
+75d8719 sign-off (final)        0.083  0.000    0.070  n/a      n/a     n/a  frame and writer defects
 ======= ======================= ====== ======== ====== ======== ======= ==== =====================
 
 The rows of f710e70 are the base's eighth pass from the global route of

@@ -11,15 +11,14 @@ the PLP tables and frame parameters. The block is flat, one level named
 
 ![Routed layout](doc/images/layout_routed.png)
 
-*Routed layout of the base with the RTL before the frame and writer mends
-(chain of 5f5e6eb with the reroute stage of 717c50c; not signed off, two
-shorts open), drawn from its GDS by
-`flow/scripts/route_picture.py` (`make routed-picture`): SRAMs grey-blue,
-the block's own wires over them, Metal3 light blue, Metal4 light green,
-Metal5 red, TopMetal1 orange. Bands S, N and W are the red strips of
-Metal5 between the bank rows. The nets between bands S and N cross rows B
-and C in the channel between the pairs and on TopMetal1 over the west
-pair. The placed picture with the module colours
+*Routed layout of the base (layout run of 75d8719, signed off with the
+routing, LVS, rule deck, antenna and clock-slew items open), drawn from its
+GDS by `flow/scripts/route_picture.py` (`make routed-picture`): SRAMs
+grey-blue, the block's own wires over them, Metal3 light blue, Metal4
+light green, Metal5 red, TopMetal1 orange. Bands S, N and W are the red
+strips of Metal5 between the bank rows. The nets between bands S and N
+cross rows B and C in the channel between the pairs and on TopMetal1 over
+the banks. The placed picture with the module colours
 (doc/images/layout_placed.png) is release 1.0's.*
 
 Two revisions share one outline and one pin list: `base`, and `final`,
@@ -30,8 +29,8 @@ which adds type-2 PLPs with sub-slicing as a patch in `eco/final/`.
 signoff` from a clean clone (runs: release 1.0 run), both revisions end
 SIGNOFF OPEN: every group passes except routing, the rule deck and LVS,
 which were open and listed in `v1.0`'s `signoff/pending` with their
-figures and cause. The release run rebuilt the recorded passes below to the byte, and
-its figures are those in `runs/signoff.csv`:
+figures and cause. The release run rebuilt the recorded passes below to
+the byte, and its figures are those in `v1.0`'s `runs/signoff.csv`:
 
 | revision, run | verdict | open |
 |---|---|---|
@@ -102,28 +101,42 @@ last release. What has changed since `v1.0`:
 - The hand-off views come per corner at sign-off's capacitance (SPEF times
   1.12 slow and 0.88 fast), and each timing model, the SDC's reference
   lookup and the clock-to-output check (`make views-c2q`, within 0.1 ns of
-  OpenSTA) read their corner's file. Built once from the base's
-  detailed-routed database of the layout below (before its antenna stage):
-  slow clock-to-output 3.154 ns against OpenSTA's 3.086 ns.
+  OpenSTA) read their corner's file. Built from the base's final
+  database of the layout below: slow clock-to-output 3.761 ns against
+  OpenSTA's 3.694 ns, typical 2.375 ns, fast 1.617 ns. The final
+  revision's views stop at their SPEF check on net31373, which the
+  extraction reaches only in part (see below).
+- The routes of the antenna, ECO and reroute stages stop short of the
+  router's guide-tile iterations (antenna restart and both ECO routes
+  after iteration 3, reroute after iteration 5). Those iterations route
+  along the guides of the nets in the markers, here the long nets across
+  the bank rows, and ran on one thread for 25 to 45 minutes each.
 - CI runs the function groups and the four-state check of both revisions
-  (passed at a1de764 in 28 minutes on a clean clone).
+  (passed at 7b6be5b in 39 minutes on a clean clone).
 
-**Both revisions laid out again, not signed off.** Both were laid out from
-an empty build folder with the RTL and flow of 768d870 (runs: frame and
-writer defects). The global route has no congested gcell on any of its
-four routes in either revision, and setup after its repair is -0.036 ns
-(TNS -0.208) on the base and +0.091 ns on the final revision. The base's
-detailed route ends at 11 violations after iteration 11 (6,908 s on 9
-threads, beside the final's route and a CI run). Its antenna stage (337
-nets over the ratio) was still rerouting after 60 minutes, at 54
-violations, when the run was stopped at the end of the session. The final
-revision's detailed route ends at 14 violations after iteration 11 (143
-minutes of routing on 6 threads; 114 with the previous RTL). Neither
-revision reached sign-off in that run, so main has no sign-off figure of
-this RTL. The last sign-off run of a routed base (the previous RTL,
-chain of 28e63e2: routing 8 TopMetal1 shorts and 3 spacing markers, LVS 4
-shorts, two clock buffers over the fanout limit, setup +0.181 ns) stand in
-the crossing trials record.
+**Both revisions laid out and signed off again, open.** The layout run of
+75d8719 (runs: frame and writer defects) took both revisions from the
+768d870 run's detailed route, whose stages it kept because their inputs
+were unchanged (global route rebuilt identical by md5), through the
+antenna, ECO, reroute and final stages, and `signoff run --record` judged
+each. Global route: 0 congested gcells on all four routes of both
+revisions. The router left 33 markers on the base and 274 on the final
+revision.
+
+| revision | verdict | open |
+|---|---|---|
+| base | no verdict: the kit's rule deck had not finished when this was written (3 of its 6 parts done, no marker in them); every other group ran | routing 30 markers and 19 shorts, LVS 7 shorts, rule deck not finished, 1 net over the antenna ratio (net30169, 461 against 200), clock slew 257.6 ps on 4 pins of the ring-domain reset synchronisers (typical corner, limit 150 ps) |
+| final | no verdict: the rule deck had not finished (3 of 6 parts done, no marker in them); every other group ran | routing 264 markers and 126 shorts (199 of the router's markers east of the channel's north mouth), LVS 8 shorts (one joins VDD and VSS), rule deck not finished, net31373 partly unextracted (likely an open pin) |
+
+Setup and hold pass in both revisions (base setup +0.237 ns and hold
++0.061 ns, final +0.083 ns and +0.070 ns, the worst at the slow and fast
+corners); so do the electrical rules, IR drop, power, equivalence,
+gate-level simulation, crossings and mutants. The
+base's pending row on clock-tree fanout is gone: no buffer is over the
+limit in this layout. Against the previous RTL's base (chain of 28e63e2:
+11 routing markers, LVS 4 shorts) this layout is worse, because its routes
+stop short of the guide tiles; release 1.0's recorded runs had 125 (base)
+and 204 (final) markers.
 
 **The crossing plan's gate is met in part.** On the base's global route at
 5f5e6eb: no overflow, and both channels within budget. Not met: the
@@ -156,9 +169,15 @@ The tables below are release 1.0's (`v1.0`, 9d25de3), apart from rows marked
 *main*. Figures come from the runs named in the last column, each made at
 the commit named there.
 
-- "CI" is the CI script run on a clean clone of main (passed at a1de764
-  in 28 minutes, and at 1103bc2 in 38 minutes beside the layout runs; the
-  later commits change records and documents only).
+- "CI" is the CI script run on a clean clone of main (passed at 7b6be5b
+  in 39 minutes, beside the layout run below; the later commits change
+  records and documents only).
+- "Sign-off of the layout run of 75d8719" is `signoff run --record` (the
+  `signoff-base` and `signoff-final` targets) on both revisions' routed
+  databases and GDS of that run: stages to detailed route from the 768d870
+  run (same RTL and scripts; global route rebuilt identical by md5), the
+  antenna, ECO, reroute and final stages with the scripts of 75d8719 (runs:
+  frame and writer defects). Its figures are not yet in `runs/signoff.csv`, which the run writes at its end.
 - "Sign-off of the tenth pass" is the complete sign-off run with
   `--record` on the GDS of the base's tenth pass: synthesis, placement
   (the clock-gate balance of 83b96d7) and clock tree as in the eighth
@@ -183,8 +202,8 @@ the commit named there.
 
 | target (specification) | measured | run |
 |---|---|---|
-| `clk_core` 100.571 MHz, setup at the slow corner, 5% OCV, extracted | +0.076 ns, met (worst from channel 2's `wr_req` to channel 0's read generator `ctx_cell[47]`); the ECO stage repaired -0.781 ns extracted at sign-off's slow-corner capacitance (TNS -6.2). Earlier: eighth pass -0.290 ns at 27 endpoints; f960174 -5.785 ns | sign-off of the tenth pass; eighth pass; f960174 |
-| hold at the slow and fast corners, extracted | +0.079 ns (fast corner, `ch2_out_ready` to `out_valid`), both modes. Eighth pass +0.040 ns; f960174 -0.263 ns | sign-off of the tenth pass; eighth pass; f960174 |
+| `clk_core` 100.571 MHz, setup at the slow corner, 5% OCV, extracted | *main*: +0.237 ns, met. Release 1.0: +0.076 ns, met (worst from channel 2's `wr_req` to channel 0's read generator `ctx_cell[47]`); the ECO stage repaired -0.781 ns extracted at sign-off's slow-corner capacitance (TNS -6.2). Earlier: eighth pass -0.290 ns at 27 endpoints; f960174 -5.785 ns | *main*: sign-off of the layout run of 75d8719 (runs: frame and writer defects); sign-off of the tenth pass; eighth pass; f960174 |
+| hold at the slow and fast corners, extracted | *main*: +0.061 ns (fast corner), both modes. Release 1.0: +0.079 ns (fast corner, `ch2_out_ready` to `out_valid`), both modes. Eighth pass +0.040 ns; f960174 -0.263 ns | *main*: sign-off of the layout run of 75d8719 (runs: frame and writer defects); sign-off of the tenth pass; eighth pass; f960174 |
 | throughput: one cell per 11 cycles per channel, four channels | 11.000 cycles per cell (worst channel) | bench workload run, CI |
 | read latency, request to output register, at most 7 cycles | 5 cycles in release 1.0; *main*: 6 cycles (registered return merge per band), held by an RTL assertion on every read | every bench run |
 | bench, coverage 90% lines and branches | *main*: 12 of 12 runs pass; 99.1% lines, 97.7% branches. Release 1.0: 12 of 12; 99.1%, 97.5% | CI |
@@ -194,17 +213,17 @@ the commit named there.
 | utilization 48% over the L less the SRAMs, 60% per band | 44.7% placed; bands S 51.8%, N 52.2%, W 49.6%, notch strip 52.3%. Routed: 48.9%; bands S 56.8%, N 57.1%, W 54.6%, notch strip 56.6% | own floorplan check on the placement of 51d1705, CI; on the routed database of the tenth pass |
 | outline: 3:2 box, northeast notch 45% by 40%; die box at most 8,755,000 um2 (goal) | 3624.00 x 2415.42 um die, 8,753,482 um2, ratio 1.500, notch 44.9% by 39.9% | own floorplan check, fourth pass and tenth pass |
 | no overflow at the bank-row crossings (review R7) | *main*: 0 congested gcells on the legal TopMetal1 pitch on all four routes of the global-route stage, both revisions. Release 1.0: not met, its 0 was counted on TopMetal1 tracks 2.28 um apart, where the router can use 3.28 um (b3 on the legal pitch: 57,457) | *main*: layout run of 768d870 (runs: frame and writer defects); tenth pass (ce6a064); runs: congestion |
-| detailed route converges in about an hour | *main* (base): 11 violations after iteration 11 in 115 min on 9 threads beside the final's route and a CI run; final 14 after iteration 11 in 143 min on 6 threads. Previous RTL (28e63e2): 5 after iteration 11 in 33 min, 9 after the reroute stage. Release 1.0 did not converge: tenth pass 174 after iteration 11 in 57 min, 48 after the antenna stage, 184 after the ECO's route | *main*: layout run of 768d870 (runs: frame and writer defects); 28e63e2 (runs: crossing trials); tenth pass (ce6a064; runs: global route with sign-off's parasitics) |
+| detailed route converges in about an hour | *main* (base): 11 violations after iteration 11 in 115 min on 9 threads beside the final's route and a CI run; 33 left after the antenna, ECO and reroute stages, whose routes stop short of the guide tiles; final 14 after iteration 11 in 143 min on 6 threads, 274 after the reroute. Previous RTL (28e63e2): 5 after iteration 11 in 33 min, 9 after the reroute stage. Release 1.0 did not converge: tenth pass 174 after iteration 11 in 57 min, 48 after the antenna stage, 184 after the ECO's route | *main*: layout runs of 768d870 and 75d8719 (runs: frame and writer defects); 28e63e2 (runs: crossing trials); tenth pass (ce6a064; runs: global route with sign-off's parasitics) |
 | SRAM clock about 0.9 ns ahead of the bank-port registers (review R10) | 0.67 (bank 4) to 1.34 ns (bank 12) slow, 0.30 to 0.57 ns fast | final timing's clock report, tenth pass |
 | port registers within the sign-off skew bound (0.5 ns) | 0.378 ns, pass (the clock-gate balance of 289fa21). Sixth pass: 1.271 ns | sign-off of the tenth pass; of the sixth pass (ed0ab19) |
-| clock slew at the register pins, 150 ps typical | pass, 78 ps (3 pins at 252 ps at f960174) | sign-off of the tenth pass; of f960174 |
-| slew, capacitance and fanout within the libraries' limits | pass. Eighth pass, 207c5b1: 24 slew and 32 capacitance pins at the slow corner; f960174: 823 and 270 | sign-off of the tenth pass; eighth pass (207c5b1); f960174 |
+| clock slew at the register pins, 150 ps typical | *main*: not met, 257.6 ps at the typical corner on 4 pins (the ring-domain reset synchronisers at the south edge, on a leaf 1.1 mm away). Release 1.0: pass, 78 ps (3 pins at 252 ps at f960174) | *main*: sign-off of the layout run of 75d8719 (runs: frame and writer defects); sign-off of the tenth pass; of f960174 |
+| slew, capacitance and fanout within the libraries' limits | *main*: pass (no clock buffer over the fanout limit). Release 1.0: pass. Eighth pass, 207c5b1: 24 slew and 32 capacitance pins at the slow corner; f960174: 823 and 270 | *main*: sign-off of the layout run of 75d8719 (runs: frame and writer defects); sign-off of the tenth pass; eighth pass (207c5b1); f960174 |
 | static IR drop 3% per rail | 0.25% VDD, 0.19% VSS (estimate, typical SRAM power) | sign-off of the tenth pass |
 | power | 78.6 mW, workload run, typical corner | sign-off of the tenth pass |
 | scan: eight chains by domain | 7 on `clk_core` (1,349 to 1,352 flops), 1 on `clk_ring` (141), all 9,602 scan flops on chains; shift through every chain of the routed netlist passes | own floorplan and scan shift checks, CI and the tenth pass |
 | constraints, crossings, structure | pass in both modes | sign-off of the tenth pass |
-| antennas | pass, 0 nets (23 diodes in the ECO's antenna round). Eighth pass: 4 nets; f960174: 443 | sign-off of the tenth pass; eighth pass; f960174 |
-| routing, DRC, LVS | open: 125 routing markers (59 TopMetal1 and 45 Metal5 shorts, 21 spacing), 18 rule-deck markers (10 TM1.b, 6 M5.b, 2 M2.b), LVS 8 shorts. Eighth pass: 385, 45, 5; f960174: 100,578 rule-deck markers, LVS 16 shorts | sign-off of the tenth pass; eighth pass; f960174 |
+| antennas | *main*: not met, 1 net (net30169, ratio 461 against 200), left by the reroute stage. Release 1.0: pass, 0 nets (23 diodes in the ECO's antenna round). Eighth pass: 4 nets; f960174: 443 | *main*: sign-off of the layout run of 75d8719 (runs: frame and writer defects); sign-off of the tenth pass; eighth pass; f960174 |
+| routing, DRC, LVS | *main*: open: 30 routing markers and 19 shorts, rule deck not finished, LVS 7 shorts. Release 1.0: open: 125 routing markers (59 TopMetal1 and 45 Metal5 shorts, 21 spacing), 18 rule-deck markers (10 TM1.b, 6 M5.b, 2 M2.b), LVS 8 shorts. Eighth pass: 385, 45, 5; f960174: 100,578 rule-deck markers, LVS 16 shorts | *main*: sign-off of the layout run of 75d8719 (runs: frame and writer defects); sign-off of the tenth pass; eighth pass; f960174 |
 
 ### Final revision
 
@@ -216,11 +235,11 @@ the commit named there.
 | about 65,000 logic cells (estimate) | 64,126 (64,312 before the read generator's pipeline stage); PLP table, reader and frame builder +12.5% against the plan's 8% at 3e055cc | synthesis at a97e705 (runs: final revision, second pass) |
 | utilization 52% over the L less the SRAMs, 60% per band | 46.2% placed; bands S 53.2%, N 55.0%, W 50.8%, notch strip 53.4%. Routed: 50.5%; bands S 58.5%, N 59.9%, W 55.2%, notch strip 58.0% | own floorplan check on the placement of a97e705; on the routed database of the final's sixth pass |
 | same outline, pins and pin order as the base | `[frozen]` pass: pins, pin order and outline equal to the base's routed database | sign-off of the final's sixth pass |
-| setup at the slow corner, hold, extracted | setup +0.157 ns (worst from channel 3's `wr_req` to channel 0's `work_addr[9]`), hold +0.038 ns (fast corner, `ch0_out_valid` output). The ECO repaired -0.704 ns extracted (TNS -3.4); final timing +0.130 ns. Fourth pass: -0.186 ns, hold +0.042 ns | sign-off of the final's sixth pass; final's fourth pass |
+| setup at the slow corner, hold, extracted | *main*: setup +0.083 ns, hold +0.070 ns (fast corner). Release 1.0: setup +0.157 ns (worst from channel 3's `wr_req` to channel 0's `work_addr[9]`), hold +0.038 ns (fast corner, `ch0_out_valid` output). The ECO repaired -0.704 ns extracted (TNS -3.4); final timing +0.130 ns. Fourth pass: -0.186 ns, hold +0.042 ns | *main*: sign-off of the layout run of 75d8719 (runs: frame and writer defects); sign-off of the final's sixth pass; final's fourth pass |
 | clocks: port-register skew, clock slew | pass: 0.389 ns, 88 ps | sign-off of the final's sixth pass |
 | slew, capacitance, fanout; IR drop; power | pass; 0.21% VDD, 0.14% VSS; 81.5 mW (workload with type-2 PLPs, typical corner) | sign-off of the final's sixth pass |
-| antennas | pass, 0 nets (28 diodes in the ECO's antenna round); fourth pass: 1 net | sign-off of the final's sixth pass; fourth pass |
-| routing, DRC, LVS | open: 204 routing markers (125 TopMetal1 and 32 Metal5 shorts, 47 spacing and cut), 34 rule-deck markers (27 TM1.b, 5 M5.b, 2 TV1.a), LVS 10 shorts. Router 197 after iteration 11 (58 min on 6 threads), 187 after the antenna stage, 224 after the ECO's route. Fourth pass: 182, 31, 11 | sign-off of the final's sixth pass; runs: global route with sign-off's parasitics; fourth pass |
+| antennas | *main*: pass, 0 nets. Release 1.0: pass, 0 nets (28 diodes in the ECO's antenna round); fourth pass: 1 net | *main*: sign-off of the layout run of 75d8719 (runs: frame and writer defects); sign-off of the final's sixth pass; fourth pass |
+| routing, DRC, LVS | *main*: open: 264 routing markers and 126 shorts, rule deck not finished, LVS 8 shorts (one joins VDD and VSS); parasitics open on net31373 (partly unextracted). Release 1.0: open: 204 routing markers (125 TopMetal1 and 32 Metal5 shorts, 47 spacing and cut), 34 rule-deck markers (27 TM1.b, 5 M5.b, 2 TV1.a), LVS 10 shorts. Router 197 after iteration 11 (58 min on 6 threads), 187 after the antenna stage, 224 after the ECO's route. Fourth pass: 182, 31, 11 | *main*: sign-off of the layout run of 75d8719 (runs: frame and writer defects); sign-off of the final's sixth pass; runs: global route with sign-off's parasitics; fourth pass |
 
 ## What is closed and open
 
@@ -243,15 +262,18 @@ routed databases.
 The block is flat, one level, so there is no separate flat timing across a
 hierarchy and no IR-drop budget shared between levels.
 
-Open on main (each with its figure and cause in `signoff/pending`): the
-layout of both revisions with this RTL through the ECO, reroute and final
-stages, and their sign-off. The last sign-off of a routed base (previous
-RTL, chain of 28e63e2) left routing (8 TopMetal1 shorts and 3 spacing
-markers over the west pair of rows B and C), LVS (4 shorts), the rule deck
-(3 TM1.b) and the electrical rules (two clock buffers of channel 2's table
-gate at 16 loads against the fanout limit of 8) open. Also open: the
-release run of both revisions, `runs/signoff.csv`, the views of main and
-the `v1.1` tag. The rest of this section is release 1.0's account.
+Open on main (each with its figure and cause in `signoff/pending`), from
+the sign-off of the layout run of 75d8719: routing, LVS and the rule deck
+of both revisions (base 30 routing markers and 19 shorts, LVS 7 shorts;
+final 264 markers and 126 shorts, LVS 8 shorts, one of them between the
+supplies), the base's antenna net (net30169) and its clock slew on four
+ring-domain reset synchroniser pins, and the final revision's net31373,
+which the extraction reaches only in part (so its views are not built).
+Both revisions' routes now stop short of the router's guide-tile
+iterations; the previous RTL's base reached 11 routing markers with the
+routes run to iteration 11. Also open: a release run from an empty build
+folder, the final revision's views and the `v1.1` tag. The rest of this
+section is release 1.0's account.
 
 Open in release 1.0: detailed routing of both revisions (review R7), and
 with it the rule deck and LVS. The router stopped at 125 (base) and 204
