@@ -302,7 +302,7 @@ routing (router's checker)    30 markers: 12           264 markers: 209 Metal5,
 routing, shorts between nets  19                       126
 LVS                           7 shorts                 8 shorts (one joins VDD
                                                        and VSS)
-rule deck                     3 of 6 parts, no marker  3 of 6 parts, no marker
+rule deck                     not finished             not finished
 antenna                       1 net (net30169, ratio   pass
                               461 against 200)
 clocks                        clock slew 257.6 ps on   pass

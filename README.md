@@ -125,8 +125,8 @@ revision.
 
 | revision | verdict | open |
 |---|---|---|
-| base | no verdict: the kit's rule deck had not finished when this was written (3 of its 6 parts done, no marker in them); every other group ran | routing 30 markers and 19 shorts, LVS 7 shorts, rule deck not finished, 1 net over the antenna ratio (net30169, 461 against 200), clock slew 257.6 ps on 4 pins of the ring-domain reset synchronisers (typical corner, limit 150 ps) |
-| final | no verdict: the rule deck had not finished (3 of 6 parts done, no marker in them); every other group ran | routing 264 markers and 126 shorts (199 of the router's markers east of the channel's north mouth), LVS 8 shorts (one joins VDD and VSS), rule deck not finished, net31373 partly unextracted (likely an open pin) |
+| base | no verdict: the kit's rule deck had not finished when this was written; every other group ran | routing 30 markers and 19 shorts, LVS 7 shorts, rule deck not finished, 1 net over the antenna ratio (net30169, 461 against 200), clock slew 257.6 ps on 4 pins of the ring-domain reset synchronisers (typical corner, limit 150 ps) |
+| final | no verdict: the rule deck had not finished; every other group ran | routing 264 markers and 126 shorts (199 of the router's markers east of the channel's north mouth), LVS 8 shorts (one joins VDD and VSS), rule deck not finished, net31373 partly unextracted (likely an open pin) |
 
 Setup and hold pass in both revisions (base setup +0.237 ns and hold
 +0.061 ns, final +0.083 ns and +0.070 ns, the worst at the slow and fast
