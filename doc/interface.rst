@@ -87,7 +87,8 @@ closing zero   ``28'h0000000``  cells of the frame closing symbol past ``C_FC``
 filler         ``28'h0000000``  stored in place of the missing cells of a short FEC
                                 block, and sent like any stored cell
 L1 substitute  ``28'h2000000``  an L1 or auxiliary position whose stream cell was
-                                rejected (see L1 stream)
+                                rejected, or that follows an early end of the
+                                share (see L1 stream)
 ============== ================ ====================================================
 
 Dummy cells carry the BB scrambling sequence (PRBS 1 + X^14 + X^15, register
@@ -736,10 +737,11 @@ auxiliary position comes before an L1 position. Otherwise those positions
 take stream cells of the wrong kind and reject them, because the stream
 carries every L1 cell first.
 
-- A cell whose bit 1 does not match its position is rejected: a dummy is sent
-  in its place, and it is counted in ``L1_ERRORS``.
+- A cell whose bit 1 does not match its position is rejected: an L1
+  substitute is sent in its place, and it is counted in ``L1_ERRORS``.
 - A cell with bit 0 set before the last position of the frame's share ends the
-  share: every remaining L1 and auxiliary position of the frame sends a dummy.
+  share: every remaining L1 and auxiliary position of the frame sends an L1
+  substitute.
   The mismatch is counted once in ``L1_ERRORS``.
 - A last cell without bit 0 is sent, counted in ``L1_ERRORS``, and the stream
   then drops cells up to and including the next cell with bit 0 set, counting

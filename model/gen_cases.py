@@ -364,7 +364,7 @@ def case_resync():
     shares[2][20] |= 1
     channel.l1 = l1_stream(rng, [], lead=1) + shares[0] + shares[1] + shares[2]
     channel.features += ["L1 cell with the auxiliary bit", "auxiliary cell without it",
-                         "bit 0 on L1 cell 20 of 70: rest of the share dummy",
+                         "bit 0 on L1 cell 20 of 70: rest of the share L1 substitutes",
                          "auxiliary cells at T"]
     channels.append(relabel(channel, {0: 2}))
 

@@ -6,6 +6,9 @@ ID_VALUE = 0x7F1B0000
 DUMMY = 0x2000000
 DUMMY_NEGATIVE = 0xE000000
 DUMMY_PRBS_START = 0x4A80
+# Sent at an L1 or auxiliary position whose stream cell was rejected or that
+# follows an early end of the share; it does not step the dummy sequence.
+L1_SUBSTITUTE = 0x2000000
 ZERO = 0
 CELL_PERIOD = 11
 
@@ -681,7 +684,7 @@ class Channel:
 
     def take_l1(self, aux, last):
         if self.l1_share_ended:
-            return DUMMY
+            return L1_SUBSTITUTE
         while self.l1_dropping:
             cell = self.pop_l1()
             self.count(L1_ERRORS)
@@ -697,7 +700,7 @@ class Channel:
         if kind != aux:
             self.count(L1_ERRORS)
             self.flags |= 32
-            return DUMMY
+            return L1_SUBSTITUTE
         if end and not last:
             self.count(L1_ERRORS)
             self.flags |= 32
