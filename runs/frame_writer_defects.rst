@@ -282,17 +282,25 @@ Sign-off of the layout run of 75d8719
 
 ``make signoff-base SIGNOFF_ARGS=--record`` and ``make
 signoff-final SIGNOFF_ARGS=--record`` were run side by side on the
-databases above (from a clone of 75d8719 beside the project's other
-folders, so that the lock is compared; the first start, in a folder
-without them, was stopped 20 seconds in). Each target found every stage
-up to date and ran the sign-off and the own checks. The verdicts are those
-of the pending rows of 75d8719, which still described the layout as
-unfinished; the rows now in ``signoff/pending`` are written from this run.
+databases above, from a clone beside the project's other folders so that
+the lock is compared. The first run, from a clone of 75d8719, ran every
+group but the rule deck, whose front-end part (``extra0``, 181 rules on
+one thread) had not finished after 85 minutes in either revision when it
+was stopped. The run was then repeated from a clean clone of 9f9e24d,
+whose commits after 75d8719 change documents, records and the pending
+rows only: each target found every stage up to date (content stamps) and
+ran the sign-off to its end, with the pending rows of 9f9e24d, and the
+own checks. It took 7,798 s (base) and 8,234 s (final); the rule deck
+alone 7,483 s and 7,901 s. Every figure below is from the second run.
+Its items equal the first run's in every group that both ran; the first
+also failed the base's stale pending row on clock fanout, since removed.
+The run wrote ``runs/signoff.csv``; the DRC rows of ``signoff/pending``
+are written from it.
 
 ============================= ======================== ========================
 group                         base                     final
 ============================= ======================== ========================
-verdict                       none, deck unfinished    none, deck unfinished
+verdict                       OPEN, 24 groups pass     OPEN, 26 groups pass
 setup, worst (slow corner)    +0.237 ns                +0.083 ns
 hold, worst (fast corner)     +0.061 ns                +0.070 ns
 routing (router's checker)    30 markers: 12           264 markers: 209 Metal5,
@@ -302,7 +310,8 @@ routing (router's checker)    30 markers: 12           264 markers: 209 Metal5,
 routing, shorts between nets  19                       126
 LVS                           7 shorts                 8 shorts (one joins VDD
                                                        and VSS)
-rule deck                     not finished             not finished
+rule deck                     8: 5 TM1.b, 3 M5.b       18: 11 M5.b, 5 TM1.b,
+                                                       1 M4.b, 1 M2.b
 antenna                       1 net (net30169, ratio   pass
                               461 against 200)
 clocks                        clock slew 257.6 ps on   pass
@@ -321,8 +330,41 @@ electrical                    designs' items pass; the pass
 Every other group passes in both: lock, design, placement, bench, size,
 structure, coverage, grid, macros, crossings, equivalence, corners,
 slack, exceptions, constraints, SDC, gate-level simulation, mutants,
-power, IR drop and RTL; the final revision's ``[frozen]`` pins, pin order
-and outline too.
+power, IR drop, RTL and goals; the final revision's ``[frozen]`` pins, pin
+order and outline too. Power: 83.1 mW (base) and 89.3 mW (final).
+
+The rule deck's markers lie where the router's checker finds shorts. In
+the base, seven of the eight (3 M5.b, 4 TM1.b) lie at x = 1,031 to 1,033
+um, y = 650 to 851 um, along net37241's shorts, and one TM1.b over the
+west pair (x = 436 um, y = 801 um). In the final revision, ten (5 M5.b,
+5 TM1.b) lie over the west pair (x = 403 to 438 um, y = 604 to 1,163 um),
+where net38587 runs, and eight (6 M5.b, 1 M4.b, 1 M2.b) east of the
+channel's north mouth (x = 2,155 to 2,452 um, y = 1,230 to 1,246 um).
+
+The own checks after sign-off: scan shift through all eight chains and the
+four-state check pass in both revisions; the floorplan check fails in
+both, so both make targets end in an error. The check was also run on
+each stage's database (``make flow-check FLOW_CHECK_ODB=...``):
+
+================================ ======= ======= ======= ======= =======
+database                         all     band S  band N  band W  notch
+================================ ======= ======= ======= ======= =======
+base, placed (7_place)           46.0%   53.9%   52.9%   51.9%   54.5%
+base, clock tree (8_cts)         49.6%   58.2%   57.1%   55.9%   58.9%
+base, detailed route (10_route)  49.9%   58.9%   57.4%   56.2%   59.1%
+base, ECO and final              50.3%   59.3%   57.7%   56.5%   60.0%
+final, placed (7_place)          48.3%   55.8%   55.4%   54.6%   57.4%
+final, clock tree (8_cts)        52.2%   60.7%   59.8%   58.9%   61.8%
+final, detailed route (10_route) 52.5%   61.4%   60.2%   59.2%   62.1%
+final, ECO and final             53.0%   61.9%   60.6%   59.5%   62.8%
+================================ ======= ======= ======= ======= =======
+
+The check fails the base's notch strip (printed 60.0%, above the 60%
+limit by less than 0.05 points), and the final revision's utilization
+(53.0% against the requirements' 52%) and bands S, N and the notch strip.
+The antenna stage's database reads as the detailed route's. Release
+1.0's final read 46.2% placed and 50.5% routed; this RTL places 2.1 points higher,
+and the clock-tree stage, with its repairs, adds 3.9 points. Not mended.
 
 The flow's own final timing read the base's setup at +0.133 ns, 0.104 ns
 below sign-off's +0.237 ns (final revision: +0.083 ns against +0.083 ns).

@@ -179,8 +179,8 @@ ce6a064 sign-off (final), ext.  0.157  0.000    0.038  n/a      34      1.49 GR 
 75d8719 ECO, repaired (final)   0.104  0.000    0.100  n/a      717     n/a  frame and writer defects
 75d8719 reroute stage           n/a    n/a      n/a    n/a      33      n/a  frame and writer defects
 75d8719 reroute stage (final)   n/a    n/a      n/a    n/a      274     n/a  frame and writer defects
-75d8719 sign-off, extracted     0.237  0.000    0.061  n/a      n/a     n/a  frame and writer defects
-75d8719 sign-off (final)        0.083  0.000    0.070  n/a      n/a     n/a  frame and writer defects
+75d8719 sign-off, extracted     0.237  0.000    0.061  n/a      8       1.48 frame and writer defects
+75d8719 sign-off (final)        0.083  0.000    0.070  n/a      18      1.56 frame and writer defects
 ======= ======================= ====== ======== ====== ======== ======= ==== =====================
 
 The rows of f710e70 are the base's eighth pass from the global route of

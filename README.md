@@ -30,7 +30,7 @@ signoff` from a clean clone (runs: release 1.0 run), both revisions end
 SIGNOFF OPEN: every group passes except routing, the rule deck and LVS,
 which were open and listed in `v1.0`'s `signoff/pending` with their
 figures and cause. The release run rebuilt the recorded passes below to
-the byte, and its figures are those in `v1.0`'s `runs/signoff.csv`:
+the byte, and its figures are those in `v1.0`'s `runs/signoff.csv` (main's `runs/signoff.csv` now holds those of the sign-off of the layout run of 75d8719):
 
 | revision, run | verdict | open |
 |---|---|---|
@@ -125,8 +125,8 @@ revision.
 
 | revision | verdict | open |
 |---|---|---|
-| base | no verdict: the kit's rule deck had not finished when this was written; every other group ran | routing 30 markers and 19 shorts, LVS 7 shorts, rule deck not finished, 1 net over the antenna ratio (net30169, 461 against 200), clock slew 257.6 ps on 4 pins of the ring-domain reset synchronisers (typical corner, limit 150 ps) |
-| final | no verdict: the rule deck had not finished; every other group ran | routing 264 markers and 126 shorts (199 of the router's markers east of the channel's north mouth), LVS 8 shorts (one joins VDD and VSS), rule deck not finished, net31373 partly unextracted (likely an open pin) |
+| base | SIGNOFF OPEN, 24 groups pass; every item that fails is on the pending list | routing 30 markers and 19 shorts, LVS 7 shorts, rule deck 8 markers (5 TM1.b, 3 M5.b), 1 net over the antenna ratio (net30169, 461 against 200), clock slew 257.6 ps on 4 pins of the ring-domain reset synchronisers (typical corner, limit 150 ps) |
+| final | SIGNOFF OPEN, 26 groups pass, `[frozen]` pins, pin order and outline among them; every item that fails is on the pending list | routing 264 markers and 126 shorts (199 of the router's markers east of the channel's north mouth), LVS 8 shorts (one joins VDD and VSS), rule deck 18 markers (11 M5.b, 5 TM1.b, 1 M4.b, 1 M2.b), net31373 partly unextracted (likely an open pin) |
 
 Setup and hold pass in both revisions (base setup +0.237 ns and hold
 +0.061 ns, final +0.083 ns and +0.070 ns, the worst at the slow and fast
@@ -137,6 +137,28 @@ limit in this layout. Against the previous RTL's base (chain of 28e63e2:
 11 routing markers, LVS 4 shorts) this layout is worse, because its routes
 stop short of the guide tiles; release 1.0's recorded runs had 125 (base)
 and 204 (final) markers.
+
+**The own floorplan check fails on both routed databases.** The
+`signoff-base` and `signoff-final` targets run it after sign-off, with
+the scan shift and four-state checks, which pass. The requirements ask
+for 52% utilization for the final revision and the plan for at most 60%
+routed in every band; the check counts standard cells over the L less
+the SRAMs:
+
+| database | utilization | band S | band N | band W | notch strip |
+|---|---|---|---|---|---|
+| base, placed | 46.0% | 53.9% | 52.9% | 51.9% | 54.5% |
+| base, routed | 50.3% | 59.3% | 57.7% | 56.5% | 60.0%, counted above 60% |
+| final, placed | 48.3% | 55.8% | 55.4% | 54.6% | 57.4% |
+| final, after the clock tree | 52.2% | 60.7% | 59.8% | 58.9% | 61.8% |
+| final, routed | 53.0%, above 52% | 61.9% | 60.6% | 59.5% | 62.8% |
+
+(Own floorplan check, `make flow-check` on each stage's database of the
+layout run of 75d8719.) The final revision misses the requirements' 52%
+by 1.0 point, and three of its bands pass 60%. Release 1.0's final read
+46.2% placed and 50.5% routed: this RTL places 2.1 points higher, and the
+clock tree and its repairs add 3.9 points, global route's repairs 0.3 and
+the ECO 0.5. Not mended.
 
 **The crossing plan's gate is met in part.** On the base's global route at
 5f5e6eb: no overflow, and both channels within budget. Not met: the
@@ -177,7 +199,11 @@ the commit named there.
   databases and GDS of that run: stages to detailed route from the 768d870
   run (same RTL and scripts; global route rebuilt identical by md5), the
   antenna, ECO, reroute and final stages with the scripts of 75d8719 (runs:
-  frame and writer defects). Its figures are not yet in `runs/signoff.csv`, which the run writes at its end.
+  frame and writer defects). The run that finished, the rule deck
+  included, was made from a clean clone of 9f9e24d (documents and records
+  changed since 75d8719), with every stage up to date: 2 h 10 min (base)
+  and 2 h 17 min (final) side by side, of which the rule deck took 2 h 05
+  min and 2 h 12 min. Its figures are in `runs/signoff.csv`.
 - "Sign-off of the tenth pass" is the complete sign-off run with
   `--record` on the GDS of the base's tenth pass: synthesis, placement
   (the clock-gate balance of 83b96d7) and clock tree as in the eighth
@@ -210,7 +236,7 @@ the commit named there.
 | mutants | *main*: 30 of 30, 20 of 20 control. Release 1.0: 29 of 30 | CI |
 | gate-level simulation, RTL and netlist equivalence | pass (synthesized and final netlists) | sign-off of the tenth pass |
 | about 61,000 logic cells base (estimate, corrected at the first synthesis), PLP_DEPTH 4 to 8 | *main*: 62,592 logic cells after synthesis at PLP_DEPTH 4. Release 1.0: 60,933 | *main*: layout run of 768d870 (runs: frame and writer defects); release 1.0: f098ce5 (runs: sizing), repeated at 98f5491 |
-| utilization 48% over the L less the SRAMs, 60% per band | 44.7% placed; bands S 51.8%, N 52.2%, W 49.6%, notch strip 52.3%. Routed: 48.9%; bands S 56.8%, N 57.1%, W 54.6%, notch strip 56.6% | own floorplan check on the placement of 51d1705, CI; on the routed database of the tenth pass |
+| utilization 48% over the L less the SRAMs, 60% per band | *main*: 46.0% placed, 50.3% routed; notch strip 60.0% routed, which the check counts above 60% (not met), the other bands at most 59.3%. Release 1.0: 44.7% placed; bands S 51.8%, N 52.2%, W 49.6%, notch strip 52.3%. Routed: 48.9%; bands S 56.8%, N 57.1%, W 54.6%, notch strip 56.6% | own floorplan check on the placement of 51d1705, CI; on the routed database of the tenth pass; *main*: own floorplan check on the databases of the layout run of 75d8719 (runs: frame and writer defects) |
 | outline: 3:2 box, northeast notch 45% by 40%; die box at most 8,755,000 um2 (goal) | 3624.00 x 2415.42 um die, 8,753,482 um2, ratio 1.500, notch 44.9% by 39.9% | own floorplan check, fourth pass and tenth pass |
 | no overflow at the bank-row crossings (review R7) | *main*: 0 congested gcells on the legal TopMetal1 pitch on all four routes of the global-route stage, both revisions. Release 1.0: not met, its 0 was counted on TopMetal1 tracks 2.28 um apart, where the router can use 3.28 um (b3 on the legal pitch: 57,457) | *main*: layout run of 768d870 (runs: frame and writer defects); tenth pass (ce6a064); runs: congestion |
 | detailed route converges in about an hour | *main* (base): 11 violations after iteration 11 in 115 min on 9 threads beside the final's route and a CI run; 33 left after the antenna, ECO and reroute stages, whose routes stop short of the guide tiles; final 14 after iteration 11 in 143 min on 6 threads, 274 after the reroute. Previous RTL (28e63e2): 5 after iteration 11 in 33 min, 9 after the reroute stage. Release 1.0 did not converge: tenth pass 174 after iteration 11 in 57 min, 48 after the antenna stage, 184 after the ECO's route | *main*: layout runs of 768d870 and 75d8719 (runs: frame and writer defects); 28e63e2 (runs: crossing trials); tenth pass (ce6a064; runs: global route with sign-off's parasitics) |
@@ -219,11 +245,11 @@ the commit named there.
 | clock slew at the register pins, 150 ps typical | *main*: not met, 257.6 ps at the typical corner on 4 pins (the ring-domain reset synchronisers at the south edge, on a leaf 1.1 mm away). Release 1.0: pass, 78 ps (3 pins at 252 ps at f960174) | *main*: sign-off of the layout run of 75d8719 (runs: frame and writer defects); sign-off of the tenth pass; of f960174 |
 | slew, capacitance and fanout within the libraries' limits | *main*: pass (no clock buffer over the fanout limit). Release 1.0: pass. Eighth pass, 207c5b1: 24 slew and 32 capacitance pins at the slow corner; f960174: 823 and 270 | *main*: sign-off of the layout run of 75d8719 (runs: frame and writer defects); sign-off of the tenth pass; eighth pass (207c5b1); f960174 |
 | static IR drop 3% per rail | 0.25% VDD, 0.19% VSS (estimate, typical SRAM power) | sign-off of the tenth pass |
-| power | 78.6 mW, workload run, typical corner | sign-off of the tenth pass |
-| scan: eight chains by domain | 7 on `clk_core` (1,349 to 1,352 flops), 1 on `clk_ring` (141), all 9,602 scan flops on chains; shift through every chain of the routed netlist passes | own floorplan and scan shift checks, CI and the tenth pass |
+| power | *main*: 83.1 mW. Release 1.0: 78.6 mW; workload run, typical corner | *main*: sign-off of the layout run of 75d8719 (runs: frame and writer defects); sign-off of the tenth pass |
+| scan: eight chains by domain | *main*: 7 on `clk_core` (1,467 to 1,469 flops), 1 on `clk_ring` (141), all 10,422 scan flops on chains; shift through every chain of the routed netlist passes. Release 1.0: 7 on `clk_core` (1,349 to 1,352), 1 on `clk_ring` (141), 9,602 flops; shift passes | *main*: own floorplan and scan shift checks on the routed base of the layout run of 75d8719; release 1.0: the same checks, CI and the tenth pass |
 | constraints, crossings, structure | pass in both modes | sign-off of the tenth pass |
 | antennas | *main*: not met, 1 net (net30169, ratio 461 against 200), left by the reroute stage. Release 1.0: pass, 0 nets (23 diodes in the ECO's antenna round). Eighth pass: 4 nets; f960174: 443 | *main*: sign-off of the layout run of 75d8719 (runs: frame and writer defects); sign-off of the tenth pass; eighth pass; f960174 |
-| routing, DRC, LVS | *main*: open: 30 routing markers and 19 shorts, rule deck not finished, LVS 7 shorts. Release 1.0: open: 125 routing markers (59 TopMetal1 and 45 Metal5 shorts, 21 spacing), 18 rule-deck markers (10 TM1.b, 6 M5.b, 2 M2.b), LVS 8 shorts. Eighth pass: 385, 45, 5; f960174: 100,578 rule-deck markers, LVS 16 shorts | *main*: sign-off of the layout run of 75d8719 (runs: frame and writer defects); sign-off of the tenth pass; eighth pass; f960174 |
+| routing, DRC, LVS | *main*: open: 30 routing markers and 19 shorts, rule deck 8 markers (5 TM1.b, 3 M5.b), LVS 7 shorts. Release 1.0: open: 125 routing markers (59 TopMetal1 and 45 Metal5 shorts, 21 spacing), 18 rule-deck markers (10 TM1.b, 6 M5.b, 2 M2.b), LVS 8 shorts. Eighth pass: 385, 45, 5; f960174: 100,578 rule-deck markers, LVS 16 shorts | *main*: sign-off of the layout run of 75d8719 (runs: frame and writer defects); sign-off of the tenth pass; eighth pass; f960174 |
 
 ### Final revision
 
@@ -233,13 +259,13 @@ the commit named there.
 | bench and coverage, 90% lines and branches | *main*: 12 of 12 runs pass, `one_bank`, `walls`, `filler_order` and `no_p2` among them; 99.2% lines, 97.8% branches. Release 1.0: 12 of 12 without those two cases; 99.2%, 97.7% | same |
 | mutants | *main*: 30 of 30, 20 of 20 control. Release 1.0: 29 of 30 (the survivor argued equivalent), 20 of 20 control | same |
 | about 65,000 logic cells (estimate) | 64,126 (64,312 before the read generator's pipeline stage); PLP table, reader and frame builder +12.5% against the plan's 8% at 3e055cc | synthesis at a97e705 (runs: final revision, second pass) |
-| utilization 52% over the L less the SRAMs, 60% per band | 46.2% placed; bands S 53.2%, N 55.0%, W 50.8%, notch strip 53.4%. Routed: 50.5%; bands S 58.5%, N 59.9%, W 55.2%, notch strip 58.0% | own floorplan check on the placement of a97e705; on the routed database of the final's sixth pass |
+| utilization 52% over the L less the SRAMs, 60% per band | *main*: not met: 48.3% placed, 52.2% after the clock tree, 53.0% routed; bands S 61.9%, N 60.6%, W 59.5%, notch strip 62.8% routed. Release 1.0: 46.2% placed; bands S 53.2%, N 55.0%, W 50.8%, notch strip 53.4%. Routed: 50.5%; bands S 58.5%, N 59.9%, W 55.2%, notch strip 58.0% | own floorplan check on the placement of a97e705; on the routed database of the final's sixth pass; *main*: own floorplan check on the databases of the layout run of 75d8719 (runs: frame and writer defects) |
 | same outline, pins and pin order as the base | `[frozen]` pass: pins, pin order and outline equal to the base's routed database | sign-off of the final's sixth pass |
 | setup at the slow corner, hold, extracted | *main*: setup +0.083 ns, hold +0.070 ns (fast corner). Release 1.0: setup +0.157 ns (worst from channel 3's `wr_req` to channel 0's `work_addr[9]`), hold +0.038 ns (fast corner, `ch0_out_valid` output). The ECO repaired -0.704 ns extracted (TNS -3.4); final timing +0.130 ns. Fourth pass: -0.186 ns, hold +0.042 ns | *main*: sign-off of the layout run of 75d8719 (runs: frame and writer defects); sign-off of the final's sixth pass; final's fourth pass |
 | clocks: port-register skew, clock slew | pass: 0.389 ns, 88 ps | sign-off of the final's sixth pass |
-| slew, capacitance, fanout; IR drop; power | pass; 0.21% VDD, 0.14% VSS; 81.5 mW (workload with type-2 PLPs, typical corner) | sign-off of the final's sixth pass |
+| slew, capacitance, fanout; IR drop; power | pass; 0.21% VDD, 0.14% VSS; 81.5 mW (workload with type-2 PLPs, typical corner). *main*: electrical rules and IR drop pass; 89.3 mW | sign-off of the final's sixth pass; *main*: sign-off of the layout run of 75d8719 (runs: frame and writer defects) |
 | antennas | *main*: pass, 0 nets. Release 1.0: pass, 0 nets (28 diodes in the ECO's antenna round); fourth pass: 1 net | *main*: sign-off of the layout run of 75d8719 (runs: frame and writer defects); sign-off of the final's sixth pass; fourth pass |
-| routing, DRC, LVS | *main*: open: 264 routing markers and 126 shorts, rule deck not finished, LVS 8 shorts (one joins VDD and VSS); parasitics open on net31373 (partly unextracted). Release 1.0: open: 204 routing markers (125 TopMetal1 and 32 Metal5 shorts, 47 spacing and cut), 34 rule-deck markers (27 TM1.b, 5 M5.b, 2 TV1.a), LVS 10 shorts. Router 197 after iteration 11 (58 min on 6 threads), 187 after the antenna stage, 224 after the ECO's route. Fourth pass: 182, 31, 11 | *main*: sign-off of the layout run of 75d8719 (runs: frame and writer defects); sign-off of the final's sixth pass; runs: global route with sign-off's parasitics; fourth pass |
+| routing, DRC, LVS | *main*: open: 264 routing markers and 126 shorts, rule deck 18 markers (11 M5.b, 5 TM1.b, 1 M4.b, 1 M2.b), LVS 8 shorts (one joins VDD and VSS); parasitics open on net31373 (partly unextracted). Release 1.0: open: 204 routing markers (125 TopMetal1 and 32 Metal5 shorts, 47 spacing and cut), 34 rule-deck markers (27 TM1.b, 5 M5.b, 2 TV1.a), LVS 10 shorts. Router 197 after iteration 11 (58 min on 6 threads), 187 after the antenna stage, 224 after the ECO's route. Fourth pass: 182, 31, 11 | *main*: sign-off of the layout run of 75d8719 (runs: frame and writer defects); sign-off of the final's sixth pass; runs: global route with sign-off's parasitics; fourth pass |
 
 ## What is closed and open
 
@@ -264,11 +290,16 @@ hierarchy and no IR-drop budget shared between levels.
 
 Open on main (each with its figure and cause in `signoff/pending`), from
 the sign-off of the layout run of 75d8719: routing, LVS and the rule deck
-of both revisions (base 30 routing markers and 19 shorts, LVS 7 shorts;
-final 264 markers and 126 shorts, LVS 8 shorts, one of them between the
-supplies), the base's antenna net (net30169) and its clock slew on four
-ring-domain reset synchroniser pins, and the final revision's net31373,
-which the extraction reaches only in part (so its views are not built).
+of both revisions (base 30 routing markers and 19 shorts, LVS 7 shorts,
+8 rule-deck markers; final 264 markers and 126 shorts, LVS 8 shorts, one
+of them between the supplies, 18 rule-deck markers), the base's antenna
+net (net30169) and its clock slew on four ring-domain reset synchroniser
+pins, and the final revision's net31373, which the extraction reaches
+only in part (so its views are not built). The own floorplan check fails
+on both routed databases: the final revision's utilization is 53.0%
+against the requirements' 52%, its bands S, N and the notch strip pass
+60%, and the base's notch strip reaches 60.0% (see "Both revisions laid
+out and signed off again, open").
 Both revisions' routes now stop short of the router's guide-tile
 iterations; the previous RTL's base reached 11 routing markers with the
 routes run to iteration 11. Also open: a release run from an empty build
