@@ -387,3 +387,37 @@ The base's views were built from this database (``make views-one`` at
 3.761 ns against OpenSTA's 3.694 ns on the slow SPEF, 2.375 ns typical and
 1.617 ns fast. The routed picture in the README is drawn from the base's
 GDS of this run.
+
+Wall crossings of this layout
+-----------------------------
+
+The crossing count (``make crossings`` at 74a548d, whose script is that of
+75d8719) was run on both revisions' global-route databases of this layout,
+after the sign-off. Its gate fails in both:
+
+=============================================== ============ ============
+item (nets or wires against budget)             base         final
+=============================================== ============ ============
+mouth of rows B and C, south                    260 / 22     299 / 11
+mouth of rows B and C, north                    263 / 61     319 / 42
+mouth of row D, south                           214 / 134    264 / 77
+mouth of row D, north                           215 / 364    264 / 366
+channel through rows B and C                    265 / 1,491  321 / 1,491
+channel through row D                           215 / 468    264 / 468
+TopMetal1 windows over half their tracks        25           32
+fullest window (wires / budget)                 29 / 13      28 / 13
+TopMetal1 nets within 400 um of a mouth (B, C)  91           103
+TopMetal1 nets within 400 um of a mouth (D)     68           70
+gate findings                                   30           37
+=============================================== ============ ============
+
+The budgets at the mouths of rows B and C are small because the bands
+there are placed at 62.7 to 66.1% (base) and 65.0 to 70.8% (final), and
+the global route's other nets take most of the Metal3 and Metal5 tracks
+across them: at the south mouth of rows B and C, 891 (base) and 907
+(final) of 923 tracks, leaving 32 and 16. In the base the failing windows
+lie over rows B and C (22) and row D (3); in the final revision over rows
+B and C (20), row A (7) and row D (5). The previous RTL's base (chain of
+28e63e2, with the limit in band N) had 22 findings, with budgets of 75
+and 140 at the mouths of rows B and C. Nothing was changed on this count;
+its findings stand in the pending list.

@@ -160,21 +160,17 @@ by 1.0 point, and three of its bands pass 60%. Release 1.0's final read
 clock tree and its repairs add 3.9 points, global route's repairs 0.3 and
 the ECO 0.5. Not mended.
 
-**The crossing plan's gate is met in part.** On the base's global route at
-5f5e6eb: no overflow, and both channels within budget. Not met: the
-mouths (rows B and C south 321 nets against a budget of 72, north 318
-against 50, row D south 203 against 172), TopMetal1 over the west pair of
-rows B and C (13 of 16 windows over half their tracks, the fullest 30
-wires against 26 tracks clear of the stripes), 147 nets on TopMetal1
-within 400 um of a mouth, and setup after repair at global route (-0.116
-ns on one endpoint, repaired by the ECO). The router finished the west
-pair's windows anyway. The two shorts left lie in the TopMetal1 window
-that carries the most wires over row D (x = 1,439 to 1,539 um, 27 wires
-against 26 tracks). With the limit in band N the gate has 22 findings
-against 26: setup after repair and row D's mouths are then met, and that
-window carries no TopMetal1 wire; the mouths of rows B and C (294 and 309
-nets against 75 and 140), 18 TopMetal1 windows and 127 nets near a mouth
-are not (runs: crossing trials).
+**The crossing plan's gate fails in both revisions.** The crossing count
+on the global-route databases of the layout run of 75d8719 (`make
+crossings`, runs: frame and writer defects) has 30 findings in the base
+and 37 in the final revision. Both channels and row D's north mouth are
+within budget. Not met: the mouths of rows B and C (base south 260 nets
+against a budget of 22, north 263 against 61; final 299 against 11 and 319
+against 42) and row D's south mouth (214 against 134; 264 against 77),
+where the bands are placed at 62.7 to 70.8% and the other nets' guides
+take most of the Metal3 and Metal5 tracks, 25 and 32 TopMetal1 windows
+over the banks (the fullest 29 and 28 wires against 13), and 159 and 173
+nets on TopMetal1 within 400 um of a mouth. Not mended.
 
 ![Congestion at global route, base, 5f5e6eb](doc/images/congestion_groute.png)
 
@@ -239,6 +235,7 @@ the commit named there.
 | utilization 48% over the L less the SRAMs, 60% per band | *main*: 46.0% placed, 50.3% routed; notch strip 60.0% routed, which the check counts above 60% (not met), the other bands at most 59.3%. Release 1.0: 44.7% placed; bands S 51.8%, N 52.2%, W 49.6%, notch strip 52.3%. Routed: 48.9%; bands S 56.8%, N 57.1%, W 54.6%, notch strip 56.6% | own floorplan check on the placement of 51d1705, CI; on the routed database of the tenth pass; *main*: own floorplan check on the databases of the layout run of 75d8719 (runs: frame and writer defects) |
 | outline: 3:2 box, northeast notch 45% by 40%; die box at most 8,755,000 um2 (goal) | 3624.00 x 2415.42 um die, 8,753,482 um2, ratio 1.500, notch 44.9% by 39.9% | own floorplan check, fourth pass and tenth pass |
 | no overflow at the bank-row crossings (review R7) | *main*: 0 congested gcells on the legal TopMetal1 pitch on all four routes of the global-route stage, both revisions. Release 1.0: not met, its 0 was counted on TopMetal1 tracks 2.28 um apart, where the router can use 3.28 um (b3 on the legal pitch: 57,457) | *main*: layout run of 768d870 (runs: frame and writer defects); tenth pass (ce6a064); runs: congestion |
+| nets across the bank walls within the plan's budgets per mouth, channel and TopMetal1 window | *main*: not met, 30 findings: mouths of rows B and C 260 and 263 nets against 22 and 61, row D south 214 against 134, 25 TopMetal1 windows over half their tracks, 159 TopMetal1 nets within 400 um of a mouth; both channels within budget | *main*: own crossing count on the global route of the layout run of 75d8719 (runs: frame and writer defects) |
 | detailed route converges in about an hour | *main* (base): 11 violations after iteration 11 in 115 min on 9 threads beside the final's route and a CI run; 33 left after the antenna, ECO and reroute stages, whose routes stop short of the guide tiles; final 14 after iteration 11 in 143 min on 6 threads, 274 after the reroute. Previous RTL (28e63e2): 5 after iteration 11 in 33 min, 9 after the reroute stage. Release 1.0 did not converge: tenth pass 174 after iteration 11 in 57 min, 48 after the antenna stage, 184 after the ECO's route | *main*: layout runs of 768d870 and 75d8719 (runs: frame and writer defects); 28e63e2 (runs: crossing trials); tenth pass (ce6a064; runs: global route with sign-off's parasitics) |
 | SRAM clock about 0.9 ns ahead of the bank-port registers (review R10) | 0.67 (bank 4) to 1.34 ns (bank 12) slow, 0.30 to 0.57 ns fast | final timing's clock report, tenth pass |
 | port registers within the sign-off skew bound (0.5 ns) | 0.378 ns, pass (the clock-gate balance of 289fa21). Sixth pass: 1.271 ns | sign-off of the tenth pass; of the sixth pass (ed0ab19) |
@@ -260,6 +257,7 @@ the commit named there.
 | mutants | *main*: 30 of 30, 20 of 20 control. Release 1.0: 29 of 30 (the survivor argued equivalent), 20 of 20 control | same |
 | about 65,000 logic cells (estimate) | 64,126 (64,312 before the read generator's pipeline stage); PLP table, reader and frame builder +12.5% against the plan's 8% at 3e055cc | synthesis at a97e705 (runs: final revision, second pass) |
 | utilization 52% over the L less the SRAMs, 60% per band | *main*: not met: 48.3% placed, 52.2% after the clock tree, 53.0% routed; bands S 61.9%, N 60.6%, W 59.5%, notch strip 62.8% routed. Release 1.0: 46.2% placed; bands S 53.2%, N 55.0%, W 50.8%, notch strip 53.4%. Routed: 50.5%; bands S 58.5%, N 59.9%, W 55.2%, notch strip 58.0% | own floorplan check on the placement of a97e705; on the routed database of the final's sixth pass; *main*: own floorplan check on the databases of the layout run of 75d8719 (runs: frame and writer defects) |
+| nets across the bank walls within the plan's budgets | *main*: not met, 37 findings: mouths of rows B and C 299 and 319 nets against 11 and 42, row D south 264 against 77, 32 TopMetal1 windows over half their tracks, 173 TopMetal1 nets within 400 um of a mouth; both channels within budget | *main*: own crossing count on the global route of the layout run of 75d8719 (runs: frame and writer defects) |
 | same outline, pins and pin order as the base | `[frozen]` pass: pins, pin order and outline equal to the base's routed database | sign-off of the final's sixth pass |
 | setup at the slow corner, hold, extracted | *main*: setup +0.083 ns, hold +0.070 ns (fast corner). Release 1.0: setup +0.157 ns (worst from channel 3's `wr_req` to channel 0's `work_addr[9]`), hold +0.038 ns (fast corner, `ch0_out_valid` output). The ECO repaired -0.704 ns extracted (TNS -3.4); final timing +0.130 ns. Fourth pass: -0.186 ns, hold +0.042 ns | *main*: sign-off of the layout run of 75d8719 (runs: frame and writer defects); sign-off of the final's sixth pass; final's fourth pass |
 | clocks: port-register skew, clock slew | pass: 0.389 ns, 88 ps | sign-off of the final's sixth pass |
@@ -288,22 +286,28 @@ routed databases.
 The block is flat, one level, so there is no separate flat timing across a
 hierarchy and no IR-drop budget shared between levels.
 
-Open on main (each with its figure and cause in `signoff/pending`), from
-the sign-off of the layout run of 75d8719: routing, LVS and the rule deck
-of both revisions (base 30 routing markers and 19 shorts, LVS 7 shorts,
-8 rule-deck markers; final 264 markers and 126 shorts, LVS 8 shorts, one
-of them between the supplies, 18 rule-deck markers), the base's antenna
-net (net30169) and its clock slew on four ring-domain reset synchroniser
-pins, and the final revision's net31373, which the extraction reaches
-only in part (so its views are not built). The own floorplan check fails
-on both routed databases: the final revision's utilization is 53.0%
-against the requirements' 52%, its bands S, N and the notch strip pass
-60%, and the base's notch strip reaches 60.0% (see "Both revisions laid
-out and signed off again, open").
+Open on main, each with its figure and cause in `signoff/pending`
+(sign-off's items under their check's key, the project's own checks under
+keys without a colon):
+
+- From the sign-off of the layout run of 75d8719: routing, LVS and the
+  rule deck of both revisions (base 30 routing markers and 19 shorts, LVS
+  7 shorts, 8 rule-deck markers; final 264 markers and 126 shorts, LVS 8
+  shorts, one of them between the supplies, 18 rule-deck markers), the
+  base's antenna net (net30169) and its clock slew on four ring-domain
+  reset synchroniser pins, and the final revision's net31373, which the
+  extraction reaches only in part.
+- Own checks on the same layout: the floorplan check on both routed
+  databases (final utilization 53.0% against the requirements' 52%, its
+  bands S, N and the notch strip above 60%, and the base's notch strip at
+  60.0%), the crossing count on both global routes (30 and 37 findings),
+  and the final revision's hand-off views, which stop on net31373. Scan
+  shift and the four-state check pass in both revisions.
+
 Both revisions' routes now stop short of the router's guide-tile
 iterations; the previous RTL's base reached 11 routing markers with the
 routes run to iteration 11. Also open: a release run from an empty build
-folder, the final revision's views and the `v1.1` tag. The rest of this
+folder and the `v1.1` tag. The rest of this
 section is release 1.0's account.
 
 Open in release 1.0: detailed routing of both revisions (review R7), and
