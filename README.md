@@ -112,7 +112,7 @@ last release. What has changed since `v1.0`:
   along the guides of the nets in the markers, here the long nets across
   the bank rows, and ran on one thread for 25 to 45 minutes each.
 - CI runs the function groups and the four-state check of both revisions
-  (passed at 420c083 in 38 minutes on a clean clone).
+  (passed at 9a48e3f in 24 minutes on a clean clone).
 
 **Both revisions laid out and signed off again, open.** The layout run of
 75d8719 (runs: frame and writer defects) took both revisions from the
@@ -187,9 +187,8 @@ The tables below are release 1.0's (`v1.0`, 9d25de3), apart from rows marked
 *main*. Figures come from the runs named in the last column, each made at
 the commit named there.
 
-- "CI" is the CI script run on a clean clone of main (passed at 420c083
-  in 38 minutes, beside the sign-off run below; the later commits change
-  records and documents only).
+- "CI" is the CI script run on a clean clone of main (passed at 9a48e3f
+  in 24 minutes; the later commits change records and documents only).
 - "Sign-off of the layout run of 75d8719" is `signoff run --record` (the
   `signoff-base` and `signoff-final` targets) on both revisions' routed
   databases and GDS of that run: stages to detailed route from the 768d870
